@@ -113,7 +113,7 @@ start of its cycle, as given in the table below.
 ==========  ===============  =============================================================
 Pass open   Headers pending  Outcome
 ==========  ===============  =============================================================
-no          both             opens a pass: first beat, EA and EW taken from the slots, which empty
+no          both             opens a pass as its first beat, with EA and EW from the slots, which empty
 no          one              discarded, ``hdr_missing``, the pending header stays
 no          none             discarded, ``no_pass``
 yes         none or one      counts in the open pass
