@@ -121,10 +121,11 @@ yes         both             closes the open pass short (``pass_short``), then o
 ==========  ===============  =============================================================
 
 A pass closes after ``pass_blocks`` beats. Its last beat loads the result
-registers with the sums including that beat. A pass closed short loads them
-with its sums as they stand before the beat that closed it, so it gives an
-ordinary, shorter result. Beats that are discarded change no pass, no slot
-and no count.
+registers with the sums including that beat. A pass closed short gives no
+result. Its sums are dropped, it loads no result register, writes no SRAM
+word or scale entry and sends no output block. It only sets ``pass_short``
+and takes its place in the pass count of the sweep. Beats that are
+discarded change no pass, no slot and no count.
 
 4.4 Sweeps
 ----------
@@ -175,23 +176,17 @@ second-half pass of group g reads the same address and scale entry and
 sends the column, upper rows with the stored scale SU and lower rows with
 its own scale SL, to the requantizer with the sweep's ``round_mode``.
 
-Passes of full length never overlap their drains, because a pass has at
-least 4 beats. A pass closed short can be followed by another result load
-less than ``COLUMNS`` cycles later. The later load then restarts the drain
-at column 0, and the columns of the earlier pass that were not yet drained
-are dropped. A dropped first-half column is not written, and a dropped
-second-half column is neither requantized nor sent. Column 0 of a pass is
-never dropped, so the scale entry is always written. If result loads are
-n cycles apart (n < ``COLUMNS``), the earlier pass drains columns 0 to
-n - 1. The cycle distance of two result loads equals the cycle distance, at
-the ports, of the beats that caused them (the last beat, or the beat that
-closed the pass short).
+Only the last beat of a full pass loads the result registers, so two result
+loads are at least ``pass_blocks`` (4 or more) cycles apart and two drains
+never overlap. Every pass that loads a result drains all ``COLUMNS``
+columns.
 
-A second-half column whose upper half was not written by a first-half pass
-of the same sweep (for example because that column was dropped) reads
-whatever the SRAM holds. Its output block and its effect on ``out_range``
-are undefined, but it is still sent in its place in the column order. The
-SRAM contents are unknown at power-up and are never reset.
+A second-half pass whose first-half pass of the same group and sweep was
+closed short, or never opened in that sweep, reads SRAM words and a scale
+entry that this sweep did not write. Its columns are requantized and sent
+in their place in the column order, but their upper rows, their output
+blocks and their effect on ``out_range`` are undefined. The SRAM contents
+are unknown at power-up and are never reset.
 
 7 Requantization
 ================
@@ -262,13 +257,13 @@ below.
    next = (x >> 1) ^ (x[0] ? 16'hB400 : 16'h0000)
 
 All 16 lanes step once for every column that is requantized, in either
-rounding mode, and that column uses the states before the step. A column
-dropped by a restarted drain is not requantized and does not step the
-LFSRs. A column dropped at a full output queue has been requantized and
-has stepped them. Each lane is loaded with its seed at compute reset and at
-every configuration copy, and a zero seed is loaded as 16'h0001 without a
-flag. When a copy and a step fall in the same cycle, the column uses the
-old state and the lanes load the new seed.
+rounding mode, and that column uses the states before the step. A pass
+closed short has no columns and does not step the LFSRs. A column dropped
+at a full output queue has been requantized and has stepped them. Each lane
+is loaded with its seed at compute reset and at every configuration copy,
+and a zero seed is loaded as 16'h0001 without a flag. When a copy and a
+step fall in the same cycle, the column uses the old state and the lanes
+load the new seed.
 
 8 Output
 ========
@@ -280,6 +275,7 @@ Requantized columns enter a queue of 4 blocks. A column that arrives while
 the queue holds 4 blocks is dropped and sets ``out_drop``, even if a block
 leaves in the same cycle. Blocks leave in column order, which is the order
 of the second-half passes and, within a pass, column 0 to ``COLUMNS`` - 1.
+A second-half pass closed short sends no block.
 The latency from a beat to its output block is not part of the interface.
 When ``out_drop`` is clear, the sent blocks are exactly the expected blocks
 in order. When it is set, they are the expected blocks in order with some
@@ -537,10 +533,8 @@ header and beat inside a pass      the beat counts in the pass, the header is pe
 header and consuming beat          the beat takes the old header of that stream, the new one is pending
                                    from the next cycle, no ``hdr_overrun``
 second header                      the new one replaces the pending one, ``hdr_overrun``
-both headers pending, pass open    the beat closes the open pass short (``pass_short``), which loads its
-                                   result, and opens the next pass
-two result loads, n < COLUMNS      the later one restarts the drain, columns n and up of the earlier
-                                   pass are dropped (6)
+both headers pending, pass open    the beat closes the open pass short (``pass_short``), whose sums are
+                                   dropped, and opens the next pass
 credit and queue filling           the credit is counted
 credit and send                    both act, the count is unchanged, no overflow at 15
 credit at count 15, no send        ignored, ``credit_overflow``

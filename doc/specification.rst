@@ -102,7 +102,6 @@ ctl_reset   in   1      north M5    synchronous reset from the top's reset tree
 ctl_beat    in   1      north M5    the beat one cycle earlier was accepted into a pass
 ctl_first   in   1      north M5    that beat is the first of its pass
 ctl_last    in   1      north M5    that beat is the last of its pass
-ctl_flush   in   1      north M5    copy the accumulator before this slot's beat
 ctl_exp_a   in   8      north M5    header exponent EA of that beat
 ctl_exp_w   in   8      north M5    header exponent EW of that beat
 scan_en     in   1      north M5    scan shift enable
@@ -137,9 +136,10 @@ Errors never stop the engine. A lone valid, a missing or repeated header, a
 pass closed short, a beat with no pass, a block exponent above its header,
 an out-of-range configuration field, a dropped output block, an extra
 credit and an output exponent out of range each set a sticky status bit
-that is read through the ring. A pass that is closed short still gives its
-result, and the first beat after both headers always opens a new pass, so
-the pass boundaries realign after any error.
+that is read through the ring. The first beat after both headers always
+opens a new pass, so the pass boundaries realign after any error. A pass
+closed short gives no result and sends no block, because its result load
+could fall inside the drain of the next pass.
 
 4 Pipeline
 ==========
@@ -166,8 +166,8 @@ acc    3     tile accumulators, result register   5-level shift, 32-bit add, fir
 
 The sequencer registers the ``ctl_*`` signals of a beat at edge 1, so they
 reach the tile pins during cycle 1 and are used from the tree stage on. The
-result register loads at edge 3 with the accumulator as it stands
-(``ctl_flush``) or with the sum including the beat (``ctl_last``).
+result register loads at edge 3 with the sum including the beat, and only
+for a beat with ``ctl_last``. A pass closed short never loads it.
 
 The stage table reports the worst SS slack of each stage. Every stage must
 meet, with a spread under 120 ps. The split above is set from placed
@@ -302,7 +302,7 @@ clock pins, with delayed taps for the top's register groups.
 The channels are 10 um wide, within the limit of 12 um. Each channel beside
 a tile holds that tile's clones of the input registers, its ``ctl_*``
 registers, repeaters and the clock branches. The clones of one tile are 273
-activation and 161 weight and control flops, 434 in all, which at
+activation and 160 weight and control flops, 433 in all, which at
 0.29 um^2 each take 126 um^2. A 10 um channel along a 72 um tile offers
 720 um^2, or 432 um^2 at 60% utilization, so the clones fill about 29% of it
 and leave the rest to repeaters and clock buffers.
@@ -317,7 +317,7 @@ are checked against the tracks below.
 Edge               Layer  Pitch  Length  Tracks  Pins       Use
 =================  =====  =====  ======  ======  =========  =========
 tile west          M4     48 nm  72 um   1,501   273        36%
-tile north         M5     48 nm  72 um   1,501   161        21%
+tile north         M5     48 nm  72 um   1,501   160        21%
 tile south         M5     48 nm  72 um   1,501   67         9%
 engine west        M6     64 nm  374 um  5,843   1,098      38%
 engine, one row    M6     64 nm  72 um   1,125   272        48%
@@ -326,7 +326,7 @@ engine, one col.   M7     64 nm  72 um   1,125   136        24%
 engine south       M7     64 nm  245 um  3,828   190        10%
 =================  =====  =====  ======  ======  =========  =========
 
-The tile north count is 136 weight bits, ``wgt_valid``, five control bits,
+The tile north count is 136 weight bits, ``wgt_valid``, four control bits,
 16 exponent bits, ``scan_en`` and two scan inputs. The engine south count is
 the 139 output pins (``out_valid``, ``out_data``, ``out_credit``,
 ``out_active``), 9 clock, reset and ring pins and 42 scan and mode pins. The

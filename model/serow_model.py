@@ -328,7 +328,7 @@ class Engine:
         self.blocks = 4
         self.round_mode = 0
         self.cycle = 0
-        self.draining = None
+        self.last_load = None
         self.outputs.append("reset")
 
     def flag(self, name):
@@ -338,13 +338,8 @@ class Engine:
 
     # configuration copy, at the end of the current cycle
     def copy(self, shadow):
-        if self.draining is not None:
-            load_cycle = self.draining[0]
-            if self.cycle - load_cycle < self.columns:
-                raise ValueError("a copy during a drain is not modelled")
-            events = self.set_this_cycle
-            self.finish()
-            self.set_this_cycle = events
+        if self.last_load is not None and self.cycle - self.last_load < self.columns:
+            raise ValueError("a copy during a drain is not modelled")
         fields = chain_unpack(shadow)
         low, high = PASS_BLOCKS_RANGE
         blocks = min(high, max(low, fields["pass_blocks"]))
@@ -396,9 +391,10 @@ class Engine:
 
         first = False
         if both:
+            # The short pass's sums are dropped, because its result load
+            # could overlap the drain of the pass that follows.
             if self.open_pass is not None:
                 self.flag("pass_short")
-                self.result_load(self.open_pass, self.snapshot())
             self.open(self.pending_act, self.pending_wgt)
             self.pending_act = None
             self.pending_wgt = None
@@ -441,18 +437,11 @@ class Engine:
 
     # drain
     def result_load(self, finished, results):
-        if self.draining is not None:
-            earlier_cycle = self.draining[0]
-            self.drain(*self.draining[1:], min(self.columns, self.cycle - earlier_cycle))
-        self.draining = (self.cycle, finished, results)
+        self.last_load = self.cycle
+        self.drain(finished, results)
 
-    def finish(self):
-        if self.draining is not None:
-            self.drain(*self.draining[1:], self.columns)
-            self.draining = None
-
-    def drain(self, finished, results, count):
-        for j in range(count):
+    def drain(self, finished, results):
+        for j in range(self.columns):
             address = self.columns * finished.group + j
             column = [results[row][j] for row in range(HALF_ROWS)]
             if finished.upper:
@@ -472,5 +461,4 @@ class Engine:
             self.outputs.append(Output(word, address, finished.sweep, defined, out_range))
 
     def output_words(self):
-        self.finish()
         return [o.word for o in self.outputs if isinstance(o, Output)]

@@ -233,25 +233,56 @@ def test_sequencer():
     check("last beat closes, header pending", engine.open_pass is None and engine.status == 0)
 
 
-def test_restarted_drain():
+def random_step(engine, rng, act_header=None, wgt_header=None, act_valid=1, wgt_valid=1):
+    act, wgt = gen_cases.random_beat(rng, 110, 100, 2)
+    engine.step(act_valid=act_valid, act_data=model.pack_blocks(act), act_header=act_header,
+                wgt_valid=wgt_valid, wgt_data=model.pack_blocks(wgt), wgt_header=wgt_header)
+
+
+def outputs_of(engine):
+    return [o for o in engine.outputs if isinstance(o, model.Output)]
+
+
+def test_short_pass():
+    # sweep_groups 2: L0, L1, U0 closed short after 3 beats, U1
+    def run(short):
+        rng = random.Random(5)
+        engine = model.Engine()
+        engine.copy(model.chain_pack(4, 2, 0, [model.reset_seed(k) for k in range(16)]))
+        engine.step(act_header=110, wgt_header=100)
+        for number in range(8):
+            following = (110, 100) if number in (3, 7) else (None, None)
+            random_step(engine, rng, *following)
+        random_step(engine, rng)
+        random_step(engine, rng, act_valid=1, wgt_valid=0 if short else 1)
+        random_step(engine, rng)
+        random_step(engine, rng, 110, 100)
+        for number in range(4):
+            random_step(engine, rng)
+        return engine
+
+    clean = run(False)
+    engine = run(True)
+    outputs = outputs_of(engine)
+    check("short pass flagged", names(engine) == {"lone_valid", "pass_short"},
+          str(sorted(names(engine))))
+    check("short pass sends no block", [o.column for o in outputs] == [4, 5, 6, 7],
+          str([o.column for o in outputs]))
+    check("pass after a short pass is exact",
+          [o.word for o in outputs] == [o.word for o in outputs_of(clean)[4:]]
+          and all(o.defined for o in outputs))
+
+    # sweep_groups 1: L0 closed short after 2 beats, U0 reads unwritten words
+    rng = random.Random(6)
     engine = model.Engine()
-    engine.step(act_header=100, wgt_header=100)
-    beat(engine, 100, 100)
-    beat(engine, 100, 100)
-    beat(engine)
-    beat(engine)
-    beat(engine)
-    beat(engine, 100, 100)
+    engine.step(act_header=110, wgt_header=100)
+    random_step(engine, rng)
+    random_step(engine, rng, 110, 100)
     for _ in range(4):
-        beat(engine)
-    engine.finish()
-    outputs = [o for o in engine.outputs if isinstance(o, model.Output)]
-    columns = [o.column for o in outputs]
-    defined = [o.defined for o in outputs]
-    check("pass short flagged", "pass_short" in names(engine))
-    check("restarted drain drops columns", columns == [0, 1, 2, 0, 1, 2, 3], str(columns))
-    check("unwritten upper half undefined", defined == [True, False, False] + [True] * 4,
-          str(defined))
+        random_step(engine, rng)
+    outputs = outputs_of(engine)
+    check("second half after a short first half is sent undefined",
+          len(outputs) == 4 and not any(o.defined for o in outputs))
 
 
 def test_copy():
@@ -383,7 +414,7 @@ def main():
     test_out_of_range()
     test_value_bound()
     test_sequencer()
-    test_restarted_drain()
+    test_short_pass()
     test_copy()
     test_ring()
     test_credits()
