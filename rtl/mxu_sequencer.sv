@@ -1,0 +1,288 @@
+// ----------------------------------------------------------------------------
+// mxu_sequencer.sv    Pass sequencer and tile control
+// ----------------------------------------------------------------------------
+
+module mxu_sequencer #(
+  parameter int COLUMNS    = 4,
+  parameter int GROUP_BITS = 6
+) (
+  input  logic                  clk,
+  input  logic                  scan_en,
+  input  logic                  state_reset,
+  input  logic                  control_reset,
+
+  // Registered inputs
+  input  logic                  act_valid_q,
+  input  logic                  wgt_valid_q,
+  input  logic                  act_hdr_valid_q,
+  input  logic [7:0]            act_hdr_exp_q,
+  input  logic                  wgt_hdr_valid_q,
+  input  logic [7:0]            wgt_hdr_exp_q,
+  input  logic [8*8-1:0]        act_block_exp,
+  input  logic [8*COLUMNS-1:0]  wgt_block_exp,
+
+  // Live configuration
+  input  logic [5:0]            live_blocks_m1,
+  input  logic [GROUP_BITS-1:0] live_groups_m1,
+  input  logic                  live_round_mode,
+
+  // Tile control, registered at edge 1
+  output logic                  ctl_beat,
+  output logic                  ctl_first,
+  output logic                  ctl_last,
+  output logic                  ctl_flush,
+  output logic [7:0]            ctl_exp_a,
+  output logic [7:0]            ctl_exp_w,
+
+  // Pass attributes, in the cycle the tile result registers hold the pass
+  output logic                  result_load,
+  output logic                  result_half,
+  output logic [GROUP_BITS-1:0] result_group,
+  output logic [8:0]            result_scale,
+  output logic                  result_round_mode,
+
+  // Status events
+  output logic                  event_lone_valid,
+  output logic                  event_hdr_missing,
+  output logic                  event_hdr_overrun,
+  output logic                  event_pass_short,
+  output logic                  event_no_pass,
+  output logic                  event_exp_above
+);
+
+  // ---- Beat classification -------------------------------------------------
+
+  logic                  pending_a;
+  logic                  pending_w;
+  logic [7:0]            pending_exp_a;
+  logic [7:0]            pending_exp_w;
+  logic                  pass_open;
+  logic [5:0]            beat_count;
+  logic [5:0]            pass_blocks_m1;
+  logic [GROUP_BITS-1:0] sweep_groups_m1;
+  logic                  sweep_round_mode;
+  logic                  pass_half;
+  logic [GROUP_BITS-1:0] pass_group;
+  logic                  next_half;
+  logic [GROUP_BITS-1:0] next_group;
+
+  logic beat;
+  logic open_pass;
+  logic pass_beat;
+  logic accepted;
+  logic last_beat;
+  logic first_of_sweep;
+
+  assign beat      = act_valid_q && wgt_valid_q;
+  assign open_pass = beat && pending_a && pending_w;
+  assign pass_beat = beat && pass_open && !open_pass;
+  assign accepted  = open_pass || pass_beat;
+  assign last_beat = pass_beat && (beat_count == pass_blocks_m1);
+
+  assign first_of_sweep = !next_half && (next_group == '0);
+
+  // ---- Headers -------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (state_reset) begin
+      pending_a <= 1'b0;
+      pending_w <= 1'b0;
+    end else begin
+      pending_a <= act_hdr_valid_q || (pending_a && !open_pass);
+      pending_w <= wgt_hdr_valid_q || (pending_w && !open_pass);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (act_hdr_valid_q) begin
+      pending_exp_a <= act_hdr_exp_q;
+    end
+    if (wgt_hdr_valid_q) begin
+      pending_exp_w <= wgt_hdr_exp_q;
+    end
+  end
+
+  // ---- Pass and sweep counters ---------------------------------------------
+
+  logic [GROUP_BITS-1:0] groups_m1_in_use;
+
+  // Pass 0 compares against the live value it samples in the same cycle
+  assign groups_m1_in_use = first_of_sweep ? live_groups_m1 : sweep_groups_m1;
+
+  always_ff @(posedge clk) begin
+    if (state_reset) begin
+      pass_open  <= 1'b0;
+      next_half  <= 1'b0;
+      next_group <= '0;
+    end else begin
+      if (open_pass) begin
+        pass_open <= 1'b1;
+      end else if (last_beat) begin
+        pass_open <= 1'b0;
+      end
+
+      if (open_pass) begin
+        if (next_group == groups_m1_in_use) begin
+          next_half  <= !next_half;
+          next_group <= '0;
+        end else begin
+          next_group <= next_group + 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (open_pass) begin
+      beat_count <= 6'd1;
+    end else if (pass_beat) begin
+      beat_count <= beat_count + 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (open_pass) begin
+      pass_half  <= next_half;
+      pass_group <= next_group;
+    end
+    if (open_pass && first_of_sweep) begin
+      pass_blocks_m1   <= live_blocks_m1;
+      sweep_groups_m1  <= live_groups_m1;
+      sweep_round_mode <= live_round_mode;
+    end
+  end
+
+  // ---- Tile control --------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (control_reset) begin
+      ctl_beat  <= 1'b0;
+      ctl_first <= 1'b0;
+      ctl_last  <= 1'b0;
+      ctl_flush <= 1'b0;
+    end else begin
+      ctl_beat  <= accepted;
+      ctl_first <= open_pass;
+      ctl_last  <= last_beat;
+      ctl_flush <= open_pass && pass_open;
+    end
+  end
+
+  // The header exponents of the open pass stay in ctl_exp_* until the next
+  // pass opens.
+  logic header_clk;
+
+  mxu_clock_gate u_header_gate (
+    .clk         (clk),
+    .enable      (open_pass),
+    .test_enable (scan_en),
+    .gated_clk   (header_clk)
+  );
+
+  always_ff @(posedge header_clk) begin
+    ctl_exp_a <= pending_exp_a;
+    ctl_exp_w <= pending_exp_w;
+  end
+
+  // ---- Pass attributes to the result load ----------------------------------
+
+  // The pass that closes (last beat or closed short) is the one open before
+  // this edge, so its attributes are taken from the registers as they stand.
+  logic                  attr_valid   [1:3];
+  logic                  attr_half    [1:3];
+  logic [GROUP_BITS-1:0] attr_group   [1:3];
+  logic [8:0]            attr_scale   [1:3];
+  logic                  attr_round   [1:3];
+  logic                  attr_clk     [1:3];
+
+  logic close_pass;
+
+  assign close_pass = last_beat || (open_pass && pass_open);
+
+  always_ff @(posedge clk) begin
+    if (control_reset) begin
+      attr_valid[1] <= 1'b0;
+      attr_valid[2] <= 1'b0;
+      attr_valid[3] <= 1'b0;
+    end else begin
+      attr_valid[1] <= close_pass;
+      attr_valid[2] <= attr_valid[1];
+      attr_valid[3] <= attr_valid[2];
+    end
+  end
+
+  mxu_clock_gate u_attr_gate_1 (
+    .clk         (clk),
+    .enable      (close_pass),
+    .test_enable (scan_en),
+    .gated_clk   (attr_clk[1])
+  );
+
+  always_ff @(posedge attr_clk[1]) begin
+    attr_half[1]  <= pass_half;
+    attr_group[1] <= pass_group;
+    attr_scale[1] <= {1'b0, ctl_exp_a} + {1'b0, ctl_exp_w};
+    attr_round[1] <= sweep_round_mode;
+  end
+
+  for (genvar s = 2; s <= 3; s++) begin : g_attr
+    mxu_clock_gate u_attr_gate (
+      .clk         (clk),
+      .enable      (attr_valid[s-1]),
+      .test_enable (scan_en),
+      .gated_clk   (attr_clk[s])
+    );
+
+    always_ff @(posedge attr_clk[s]) begin
+      attr_half[s]  <= attr_half[s-1];
+      attr_group[s] <= attr_group[s-1];
+      attr_scale[s] <= attr_scale[s-1];
+      attr_round[s] <= attr_round[s-1];
+    end
+  end
+
+  assign result_load       = attr_valid[3];
+  assign result_half       = attr_half[3];
+  assign result_group      = attr_group[3];
+  assign result_scale      = attr_scale[3];
+  assign result_round_mode = attr_round[3];
+
+  // ---- Status events -------------------------------------------------------
+
+  logic [7:0] beat_exp_a;
+  logic [7:0] beat_exp_w;
+  logic       block_above;
+  logic       exp_above_hit;
+
+  assign beat_exp_a = open_pass ? pending_exp_a : ctl_exp_a;
+  assign beat_exp_w = open_pass ? pending_exp_w : ctl_exp_w;
+
+  always_comb begin
+    block_above = 1'b0;
+    for (int b = 0; b < 8; b++) begin
+      block_above = block_above || (act_block_exp[8*b +: 8] > beat_exp_a);
+    end
+    for (int c = 0; c < COLUMNS; c++) begin
+      block_above = block_above || (wgt_block_exp[8*c +: 8] > beat_exp_w);
+    end
+  end
+
+  // The comparison is registered once before it reaches the status bit,
+  // because the block exponents come from the far input registers.
+  always_ff @(posedge clk) begin
+    if (control_reset) begin
+      exp_above_hit <= 1'b0;
+    end else begin
+      exp_above_hit <= accepted && block_above;
+    end
+  end
+
+  assign event_lone_valid  = act_valid_q != wgt_valid_q;
+  assign event_hdr_missing = beat && !pass_open && (pending_a != pending_w);
+  assign event_no_pass     = beat && !pass_open && !pending_a && !pending_w;
+  assign event_pass_short  = open_pass && pass_open;
+  assign event_hdr_overrun = (act_hdr_valid_q && pending_a && !open_pass)
+                          || (wgt_hdr_valid_q && pending_w && !open_pass);
+  assign event_exp_above   = exp_above_hit;
+
+endmodule
