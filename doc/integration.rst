@@ -24,7 +24,7 @@ after power-up is given below.
    run, and the order of release is free.
 2. Wait for ``out_active`` to rise. Beats, headers and credits are accepted
    from the first cycle in which it is high.
-3. Program the ring as in section 4 from the 4th ``ring_clk`` edge after
+3. Program the ring as in section 5 from the 4th ``ring_clk`` edge after
    ``ring_rst_n`` rises, and issue the update only after ``out_active`` has
    risen, because a copy is never made while the compute side is in reset.
 4. Wait at least 8 ``clk`` cycles after the update before the first pass.
@@ -33,7 +33,18 @@ A compute reset alone returns the live configuration to its reset values,
 so software repeats the update afterwards. A ring reset alone keeps the
 live configuration.
 
-3 Consumer credit rule
+3 Feeders
+=========
+
+Each feeder sends its header no earlier than the cycle of the previous
+pass's last beat and no later than the cycle before the first beat of its
+own pass. The activation feeder sets ``act_hdr_sweep`` in the header of
+pass 0 of every sweep and clears it in every other header. A feeder that
+never sets it gets the same output while no pass is lost, but after a lost
+pass the engine pairs the wrong halves from then on, which no status bit
+shows.
+
+4 Consumer credit rule
 ======================
 
 The engine's credit count is 0 after a compute reset. The consumer must
@@ -50,12 +61,12 @@ Because the inputs cannot be stalled, a consumer that holds back credits
 for longer than the 4-entry output queue can absorb loses output blocks,
 which sets ``out_drop``.
 
-4 Ring programming
+5 Ring programming
 ==================
 
 The engines of the die are daisy-chained from ``ring_in`` to ``ring_out``,
-284 bits each. A value is written by shifting the last engine's bit 0
-first and the first engine's bit 283 last, then asserting ``ring_update``
+285 bits each. A value is written by shifting the last engine's bit 0
+first and the first engine's bit 284 last, then asserting ``ring_update``
 for one ``ring_clk`` cycle, which all engines take at once. The status
 field of a write holds 1 for each status bit to be cleared and 0 elsewhere.
 
@@ -67,7 +78,7 @@ otherwise it is dropped and sets ``update_lost``. After a sequence of
 updates, software reads ``update_lost`` once to confirm that none was
 dropped.
 
-5 Scan
+6 Scan
 ======
 
 The engine has 20 scan chains on ``scan_in`` and ``scan_out``. Chains 0 to 7
@@ -77,7 +88,7 @@ clock domain. During shift ``scan_en`` and ``test_mode`` are high, which
 enables every clock gate and selects the raw resets, and both clocks run at
 100 MHz. The reset synchronizers are the only flops off the chains.
 
-6 Hand-off views
+7 Hand-off views
 ================
 
 The Makefile builds the views below for the tile and for the engine.

@@ -33,6 +33,7 @@ act_valid      in   1      clk       activation beat
 act_data       in   1088   clk       activation blocks 0 to 7 (8 x 136)
 act_hdr_valid  in   1      clk       activation header
 act_hdr_exp    in   8      clk       header exponent EA
+act_hdr_sweep  in   1      clk       start-of-sweep bit of the activation header
 wgt_valid      in   1      clk       weight beat
 wgt_data       in   544    clk       weight blocks 0 to 3 (136 x ``COLUMNS``)
 wgt_hdr_valid  in   1      clk       weight header
@@ -93,7 +94,9 @@ and weight block c to output column c of the current column group.
 -----------
 
 Each stream has one header slot. A cycle with ``act_hdr_valid`` high writes
-``act_hdr_exp`` into the activation slot, and likewise for weights. The
+``act_hdr_exp`` and ``act_hdr_sweep`` into the activation slot, and a cycle
+with ``wgt_hdr_valid`` high writes ``wgt_hdr_exp`` into the weight slot.
+``act_hdr_sweep`` is ignored in a cycle with ``act_hdr_valid`` low. The
 header is pending from the next cycle on, so a header never acts on a beat
 of its own cycle. A header that arrives while its slot already holds a
 pending header replaces it and sets ``hdr_overrun``. A header that arrives
@@ -137,8 +140,19 @@ g = p - G and computes output rows 8 to 15. Column group g covers output
 columns ``COLUMNS`` x g to ``COLUMNS`` x g + ``COLUMNS`` - 1. After pass
 2G - 1 the next pass opened is pass 0 of a new sweep.
 
+The feeder sets ``act_hdr_sweep`` in the header of pass 0 of every sweep.
+A pass opened with a sweep bit of 1 in the activation slot is pass 0 of a
+new sweep. If the pass count of the sweep in progress is not back at 0,
+that sweep is left unfinished and ``sweep_short`` is set. A pass opened with
+a sweep bit of 0 continues the sweep in progress, and at a pass count of 0
+(after a complete sweep or a compute reset) it starts a new sweep without a
+flag. Because of this rule a lost header or a compute reset in mid-sweep
+misplaces passes only up to the next sweep bit, after which the halves
+pair correctly again.
+
 ``pass_blocks``, ``sweep_groups`` and ``round_mode`` are taken from the live
-configuration when pass 0 opens and hold for the whole sweep. A pass closed
+configuration when pass 0 opens, by either rule, and hold for the whole
+sweep. A pass closed
 short counts as a pass of its sweep. A compute reset returns the engine to
 pass 0 with no pass open.
 
@@ -321,20 +335,20 @@ right across a reset of either side.
 9.1 Chain and commands
 ----------------------
 
-The ring is a chain of 284 bits in the ``ring_clk`` domain. The commands
+The ring is a chain of 285 bits in the ``ring_clk`` domain. The commands
 act at a rising edge of ``ring_clk`` as listed below.
 
 ============  ======================================================================
 Command       Action
 ============  ======================================================================
-ring_shift    chain <= {ring_in, chain[283:1]}
+ring_shift    chain <= {ring_in, chain[284:1]}
 ring_capture  configuration fields of the chain <= shadow, status field <= status bits
 ring_update   shadow <= chain, then request a copy into the compute domain (9.4)
 ============  ======================================================================
 
 ``ring_out`` is chain bit 0 straight from its register. A value V is
-loaded by shifting V[0] first and V[283] last, 284 shifts in all, and it is
-read out by a capture followed by 283 shifts, bit 0 first. When several
+loaded by shifting V[0] first and V[284] last, 285 shifts in all, and it is
+read out by a capture followed by 284 shifts, bit 0 first. When several
 commands fall in one edge, ``ring_update`` takes the chain as it was before
 that edge, and ``ring_capture`` wins over ``ring_shift``. A capture and an
 update in one edge therefore exchange the chain's configuration fields and
@@ -355,7 +369,7 @@ pass_blocks       6:0            4                          4 to 64 (beats per p
 sweep_groups      15:7           1                          1 to 64 (256 / ``COLUMNS``)
 round_mode        16             0 (nearest-even)           0 or 1 (stochastic)
 seed k            16k+32:16k+17  16'hACE1 ^ (16'h0101 x k)  any, 0 is loaded as 16'h0001
-status            283:273        0                          write 1 to clear (9.3)
+status            284:273        0                          write 1 to clear (9.3)
 ================  =============  =========================  =================================
 
 Seed k is given for k = 0 to 15, so seed 0 lies at bits 32:17 and seed 15
@@ -382,15 +396,16 @@ Bit  Name             Domain  Set when
 7    out_drop         clk     a requantized column finds the output queue full
 8    credit_overflow  clk     a credit would raise the count above 15
 9    out_range        clk     a requantized column is out of range high or low
-10   update_lost      ring    ``ring_update`` arrives while the ring side is busy (9.4)
+10   sweep_short      clk     a sweep bit opens pass 0 while the pass count is not at 0 (4.4)
+11   update_lost      ring    ``ring_update`` arrives while the ring side is busy (9.4)
 ===  ===============  ======  ===============================================================
 
-Bits 0 to 9 are cleared by a compute reset and by a copy, and reach the
+Bits 0 to 10 are cleared by a compute reset and by a copy, and reach the
 chain through a 2-flop synchronizer each, so a capture sees a bit from the
-fourth ``ring_clk`` edge after the ``clk`` edge that set it. Bit 10 is
+fourth ``ring_clk`` edge after the ``clk`` edge that set it. Bit 11 is
 cleared by a ring reset and by an accepted ``ring_update`` whose chain bit
-283 is 1. An update that is ignored because the ring side is busy sets
-``update_lost`` even when its own bit 283 is 1.
+284 is 1. An update that is ignored because the ring side is busy sets
+``update_lost`` even when its own bit 284 is 1.
 
 9.4 Copy into the compute domain
 --------------------------------
@@ -430,8 +445,8 @@ waits at least 8 ``clk`` cycles after the update before the next pass. The
 ring side is busy for at most 8 ``ring_clk`` cycles plus 8 ``clk`` cycles
 after an accepted update.
 
-Reading and clearing the status is done with a capture, 283 shifts to read
-the bits out and 284 shifts to write back a value whose status field holds
+Reading and clearing the status is done with a capture, 284 shifts to read
+the bits out and 285 shifts to write back a value whose status field holds
 1 for each bit to clear, then an update. A capture directly followed by an
 update copies the shadow again and clears every bit that was set at the
 capture.
@@ -453,7 +468,7 @@ items below.
 * ack and armed, so a request that is high at the release is acknowledged
   without a copy.
 * The live configuration (reset values of 9.2), the LFSRs (reset seeds) and
-  status bits 0 to 9.
+  status bits 0 to 10.
 
 It leaves the ring chain, the shadow, req and ``update_lost`` as they are.
 The SRAM contents and the accumulators are not reset. ``out_active`` falls
@@ -535,6 +550,8 @@ header and consuming beat          the beat takes the old header of that stream,
 second header                      the new one replaces the pending one, ``hdr_overrun``
 both headers pending, pass open    the beat closes the open pass short (``pass_short``), whose sums are
                                    dropped, and opens the next pass
+sweep bit and pass count not 0     the pass opened is pass 0 of a new sweep, ``sweep_short``, and also
+                                   ``pass_short`` if a pass was open
 credit and queue filling           the credit is counted
 credit and send                    both act, the count is unchanged, no overflow at 15
 credit at count 15, no send        ignored, ``credit_overflow``

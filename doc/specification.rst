@@ -77,7 +77,7 @@ The ports are grouped by edge as listed below.
 ======  ================================================================================
 Edge    Ports
 ======  ================================================================================
-west    ``act_valid``, ``act_data``, ``act_hdr_valid``, ``act_hdr_exp``
+west    ``act_valid``, ``act_data``, ``act_hdr_valid``, ``act_hdr_exp``, ``act_hdr_sweep``
 north   ``wgt_valid``, ``wgt_data``, ``wgt_hdr_valid``, ``wgt_hdr_exp``
 south   ``clk``, ``rst_n``, ``out_*``, ``ring_*``, ``scan_en``, ``test_mode``, ``scan_in``,
         ``scan_out``
@@ -119,7 +119,8 @@ earlier than the cycle of the previous pass's last beat and no later than
 the cycle before the new pass's first beat, so back-to-back passes lose no
 cycle. The first beat with both headers pending opens a pass, and the pass
 closes after ``pass_blocks`` beats. A sweep has 2 x ``sweep_groups``
-passes. The first half computes output rows 0 to 7 of each column group and
+passes, and the activation header of its first pass carries the
+start-of-sweep bit (``act_hdr_sweep``). The first half computes output rows 0 to 7 of each column group and
 the second half rows 8 to 15 of the same groups, so a sweep covers up to
 256 output columns.
 
@@ -135,11 +136,13 @@ queue holds 4 blocks, which leave on credits.
 Errors never stop the engine. A lone valid, a missing or repeated header, a
 pass closed short, a beat with no pass, a block exponent above its header,
 an out-of-range configuration field, a dropped output block, an extra
-credit and an output exponent out of range each set a sticky status bit
-that is read through the ring. The first beat after both headers always
-opens a new pass, so the pass boundaries realign after any error. A pass
-closed short gives no result and sends no block, because its result load
-could fall inside the drain of the next pass.
+credit, an output exponent out of range and a sweep left unfinished each
+set a sticky status bit that is read through the ring. The first beat after
+both headers always opens a new pass, so the pass boundaries realign after
+any error. The start-of-sweep bit realigns the halves in the same way,
+since a lost pass would otherwise shift every later pass into the wrong
+half. A pass closed short gives no result and sends no block, because its
+result load could fall inside the drain of the next pass.
 
 4 Pipeline
 ==========
@@ -319,7 +322,7 @@ Edge               Layer  Pitch  Length  Tracks  Pins       Use
 tile west          M4     48 nm  72 um   1,501   273        36%
 tile north         M5     48 nm  72 um   1,501   160        21%
 tile south         M5     48 nm  72 um   1,501   67         9%
-engine west        M6     64 nm  374 um  5,843   1,098      38%
+engine west        M6     64 nm  374 um  5,843   1,099      38%
 engine, one row    M6     64 nm  72 um   1,125   272        48%
 engine north       M7     64 nm  332 um  5,187   554        21%
 engine, one col.   M7     64 nm  72 um   1,125   136        24%

@@ -15,7 +15,7 @@
 #   words 5..20    seed 0 to seed 15 as written to the ring
 #   word 21        number of passes P
 #   word 22        number of output blocks N
-#   word 23        expected status bits 10..0 after the last block
+#   word 23        expected status field (bits 11..0) after the last block
 #   then P passes  EA, EW, beat count B, then B beats of 8 activation
 #                  blocks (block 0 first) and COLUMNS weight blocks
 #   then N words   expected output blocks in the order they leave

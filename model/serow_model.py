@@ -6,7 +6,7 @@ COLUMNS = 4
 MANTISSAS = 16
 HALF_ROWS = 8
 BLOCK_BITS = 136
-RING_BITS = 284
+RING_BITS = 285
 QUEUE_DEPTH = 4
 CREDIT_MAX = 15
 
@@ -24,10 +24,12 @@ STATUS_NAMES = (
     "out_drop",
     "credit_overflow",
     "out_range",
+    "sweep_short",
     "update_lost",
 )
 STATUS_BIT = {name: bit for bit, name in enumerate(STATUS_NAMES)}
-COMPUTE_STATUS_MASK = (1 << 10) - 1
+COMPUTE_STATUS_MASK = (1 << 11) - 1
+STATUS_FIELD_MASK = (1 << 12) - 1
 
 
 # ----------------------------------------------------------------------------
@@ -189,7 +191,7 @@ def chain_pack(pass_blocks, sweep_groups, round_mode, seeds, status=0):
     chain = pass_blocks | sweep_groups << 7 | (round_mode & 1) << 16
     for k, seed in enumerate(seeds):
         chain |= (seed & 0xFFFF) << (16 * k + 17)
-    chain |= (status & 0x7FF) << 273
+    chain |= (status & STATUS_FIELD_MASK) << 273
     return chain
 
 
@@ -199,7 +201,7 @@ def chain_unpack(chain):
         "sweep_groups": chain >> 7 & 0x1FF,
         "round_mode": chain >> 16 & 1,
         "seeds": [chain >> (16 * k + 17) & 0xFFFF for k in range(MANTISSAS)],
-        "status": chain >> 273 & 0x7FF,
+        "status": chain >> 273 & STATUS_FIELD_MASK,
     }
 
 
@@ -230,12 +232,12 @@ class Ring:
             else:
                 self.shadow = old_chain
                 accepted = old_chain
-                if old_chain >> 283 & 1:
+                if old_chain >> STATUS_BIT["update_lost"] + 273 & 1:
                     self.update_lost = False
 
         if capture:
             shadow_fields = (old_shadow or 0) & CONFIG_FIELDS_MASK
-            full_status = (status & COMPUTE_STATUS_MASK) | (int(self.update_lost) << 10)
+            full_status = (status & COMPUTE_STATUS_MASK) | (int(self.update_lost) << STATUS_BIT["update_lost"])
             self.chain = shadow_fields | full_status << 273
         elif shift:
             self.chain = (old_chain >> 1) | (ring_in & 1) << (RING_BITS - 1)
@@ -322,6 +324,7 @@ class Engine:
         self.set_this_cycle = 0
         self.open_pass = None
         self.pending_act = None
+        self.pending_sweep = 0
         self.pending_wgt = None
         self.next_index = 0
         self.groups = 1
@@ -358,7 +361,7 @@ class Engine:
         self.lfsr = list(self.live.seeds)
 
     # one clk cycle
-    def step(self, act_valid=0, act_data=0, act_header=None,
+    def step(self, act_valid=0, act_data=0, act_header=None, act_sweep=0,
              wgt_valid=0, wgt_data=0, wgt_header=None):
         self.set_this_cycle = 0
         consumed = False
@@ -372,6 +375,7 @@ class Engine:
             if self.pending_act is not None and not consumed:
                 self.flag("hdr_overrun")
             self.pending_act = act_header
+            self.pending_sweep = act_sweep
         if wgt_header is not None:
             if self.pending_wgt is not None and not consumed:
                 self.flag("hdr_overrun")
@@ -395,7 +399,7 @@ class Engine:
             # could overlap the drain of the pass that follows.
             if self.open_pass is not None:
                 self.flag("pass_short")
-            self.open(self.pending_act, self.pending_wgt)
+            self.open(self.pending_act, self.pending_wgt, self.pending_sweep)
             self.pending_act = None
             self.pending_wgt = None
             first = True
@@ -421,8 +425,11 @@ class Engine:
             self.open_pass = None
         return both
 
-    def open(self, header_act, header_wgt):
+    def open(self, header_act, header_wgt, sweep_start):
         index = self.next_index
+        if sweep_start and index != 0:
+            self.flag("sweep_short")
+            index = 0
         if index == 0:
             self.sweep += 1
             self.groups = self.live.sweep_groups

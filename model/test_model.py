@@ -285,6 +285,77 @@ def test_short_pass():
           len(outputs) == 4 and not any(o.defined for o in outputs))
 
 
+def sweep_run(lost_header_pass, sweep_bit_passes, passes=6):
+    """L0 U0 L1 U1 L2 U2 with sweep_groups 1, beats random and distinct."""
+    rng = random.Random(9)
+    engine = model.Engine()
+    lost = lambda index: index == lost_header_pass
+    if not lost(0):
+        engine.step(act_header=110, act_sweep=int(0 in sweep_bit_passes), wgt_header=100)
+    for index in range(passes):
+        following = index + 1
+        for number in range(4):
+            send = number == 3 and following < passes and not lost(following)
+            act, wgt = gen_cases.random_beat(rng, 110, 100, 2)
+            engine.step(act_valid=1, act_data=model.pack_blocks(act),
+                        act_header=110 if send else None,
+                        act_sweep=int(following in sweep_bit_passes),
+                        wgt_valid=1, wgt_data=model.pack_blocks(wgt),
+                        wgt_header=100 if send else None)
+    return engine
+
+
+def test_sweep_bit():
+    everything = [o.word for o in outputs_of(sweep_run(None, {0, 2, 4}))]
+    engine = sweep_run(2, {0, 2, 4})
+    words = [o.word for o in outputs_of(engine)]
+    check("lost half with the sweep bit: flags", names(engine) == {"no_pass", "sweep_short"},
+          str(sorted(names(engine))))
+    check("lost half with the sweep bit: halves realign",
+          words == everything[:4] + everything[8:12], "%d blocks" % len(words))
+
+    engine = sweep_run(2, set())
+    words = [o.word for o in outputs_of(engine)]
+    check("lost half without the sweep bit pairs wrong halves",
+          len(words) == 8 and words[:4] == everything[:4] and words[4:] != everything[8:12]
+          and names(engine) == {"no_pass"})
+
+    engine = model.Engine()
+    engine.step(act_header=100, act_sweep=1, wgt_header=100)
+    beat(engine)
+    check("sweep bit at pass 0 sets nothing", engine.status == 0 and engine.open_pass.index == 0)
+
+    for _ in range(3):
+        beat(engine)
+    for _ in range(4):
+        engine.step()
+    engine.copy(model.chain_pack(8, 2, 0, [model.reset_seed(k) for k in range(16)]))
+    engine.step(act_header=100, act_sweep=1, wgt_header=100)
+    beat(engine)
+    check("sweep bit in mid-sweep opens pass 0 and samples the configuration",
+          names(engine) == {"sweep_short"} and engine.open_pass.index == 0
+          and engine.open_pass.blocks == 8 and engine.groups == 2 and engine.sweep == 1)
+
+    engine = model.Engine()
+    engine.step(act_header=100, wgt_header=100)
+    for number in range(6):
+        beat(engine, *((100, 100) if number == 3 else (None, None)))
+    engine.step(act_header=100, act_sweep=1, wgt_header=100)
+    beat(engine)
+    check("sweep bit closing the last pass short is no short sweep",
+          names(engine) == {"pass_short"} and engine.open_pass.index == 0)
+
+    engine = model.Engine()
+    engine.step(act_header=100, wgt_header=100)
+    for number in range(4):
+        beat(engine)
+    engine.step(act_header=100, act_sweep=1, wgt_header=100)
+    engine.step(act_header=101, act_sweep=0)
+    beat(engine)
+    check("replaced header takes its sweep bit along",
+          names(engine) == {"hdr_overrun"} and engine.open_pass.index == 1)
+
+
 def test_copy():
     engine = model.Engine()
     seeds = [0] + [model.reset_seed(k) for k in range(1, 16)]
@@ -297,7 +368,7 @@ def test_copy():
     engine.copy(model.chain_pack(4, 1, 0, seeds, model.status_word(["lone_valid", "cfg_range"])))
     check("set wins over clear", names(engine) == {"lone_valid"})
     engine.step()
-    engine.copy(model.chain_pack(4, 1, 0, seeds, 0x3FF))
+    engine.copy(model.chain_pack(4, 1, 0, seeds, 0x7FF))
     check("write one to clear", engine.status == 0)
 
     engine = model.Engine()
@@ -322,11 +393,12 @@ def test_ring():
     for bit in range(model.RING_BITS):
         ring.edge(ring_in=value >> bit & 1, shift=1)
     check("ring load order", ring.chain == value)
-    fields = model.chain_unpack(model.chain_pack(4, 1, 0, [0] * 15 + [0xFFFF], 0x7FF))
+    fields = model.chain_unpack(model.chain_pack(4, 1, 0, [0] * 15 + [0xFFFF], 0xFFF))
+    check("ring length 285", model.RING_BITS == 285)
     check("seed 15 and status positions",
           model.chain_pack(0, 0, 0, [0] * 15 + [0xFFFF]) == 0xFFFF << 257
-          and model.chain_pack(0, 0, 0, [0] * 16, 0x7FF) == 0x7FF << 273
-          and fields["seeds"][15] == 0xFFFF)
+          and model.chain_pack(0, 0, 0, [0] * 16, 0xFFF) == 0xFFF << 273
+          and fields["seeds"][15] == 0xFFFF and fields["status"] == 0xFFF)
 
     old = ring.chain
     accepted = ring.edge(ring_in=0, shift=1, update=1)
@@ -335,10 +407,17 @@ def test_ring():
     ring.edge(ring_in=1, shift=1, capture=1, status=0x200)
     check("capture wins over shift", ring.chain == 0x5A | 0x200 << 273)
 
-    ring.chain = 1 << 283
+    ring.chain = 1 << 284
     ring.update_lost = True
     ring.edge(update=1, busy=True)
     check("lost update keeps update_lost", ring.update_lost)
+    ring.edge(capture=1, status=model.status_word(["sweep_short"]))
+    check("update_lost at chain bit 284, sweep_short at 283",
+          ring.chain >> 273 == 0b110 << 9)
+    ring.chain = 1 << 283
+    ring.edge(update=1, busy=False)
+    check("sweep_short bit leaves update_lost", ring.update_lost)
+    ring.chain = 1 << 284
     ring.edge(update=1, busy=False)
     check("accepted update clears update_lost", not ring.update_lost)
 
@@ -415,6 +494,7 @@ def main():
     test_value_bound()
     test_sequencer()
     test_short_pass()
+    test_sweep_bit()
     test_copy()
     test_ring()
     test_credits()
