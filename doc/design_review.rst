@@ -133,3 +133,30 @@ run that covers it. Where that test or run does not exist yet, it says so.
        while ``out_active`` is low.
      - model self-test (credits ignored while inactive); bench run planned
        (engine reset alone with the consumer empty and with 3 blocks held)
+   * - R16
+     - With ``sweep_groups`` = 1 the feeder sends L0, U0, L1, U1, L2, U2 and
+       both headers of L1 are lost. Its beats are discarded, U1 opens the
+       next pass as a first half and is written to the SRAMs, and L2 is
+       taken as its second half. From then on every block joins two
+       unrelated halves and no bit is flagged. A compute reset in mid-sweep
+       while the feeder carries on does the same.
+     - high
+     - The activation header carries a start-of-sweep bit. A pass opened
+       with it is pass 0 of a new sweep, and a sweep left unfinished sets
+       ``sweep_short``.
+     - model self-test (sweep bit checks); case sweep_realign, bench run
+       planned
+   * - R17
+     - K = 64, ``COLUMNS`` = 4, passes back to back. Pass B counts only three
+       beats because of a lone ``act_valid`` in its second cycle, and the
+       first beat of pass C closes it short. B's result, loaded then,
+       drains while C's loads three cycles later, so both need the SRAM
+       port in one cycle and C, which had no error, can lose a column or
+       overwrite B's.
+     - high
+     - A pass closed short loads no result, touches neither the SRAMs nor
+       the scale store and sends no block. It only sets ``pass_short`` and
+       counts in its sweep, so result loads stay at least 4 cycles apart.
+       The tile loses its ``ctl_flush`` pin.
+     - model self-test (short pass checks); case short_pass_drain, bench
+       run planned
