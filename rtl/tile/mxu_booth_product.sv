@@ -31,24 +31,14 @@ module mxu_booth_product #(
     assign selected = ((single & {9{one[j]}}) | (double & {9{two[j]}})) ^ {9{negate[j]}};
 
     if (j == 0) begin : g_first
-      always_comb begin
-        row[j] = 20'h00000;
-        row[j][8:0] = {~selected[8], selected[7:0]};
-      end
+      assign row[j] = {11'b00000000000, ~selected[8], selected[7:0]};
     end else begin : g_other
-      always_comb begin
-        row[j] = 20'h00000;
-        row[j][2*j +: 9] = {~selected[8], selected[7:0]};
-        row[j][2*j-2] = negate[j-1];
-      end
+      assign row[j] = 20'({~selected[8], selected[7:0], 1'b0, negate[j-1]}) << (2*j-2);
     end
   end
 
   // Bit 6 of the sign constant is zero, so the last negate bit takes it
-  always_comb begin
-    row[4] = SIGN_CONSTANT;
-    row[4][6] = negate[3];
-  end
+  assign row[4] = {SIGN_CONSTANT[19:7], negate[3], SIGN_CONSTANT[5:0]};
 
   // Product compression, five rows to two
   logic [19:0] upper_sum;

@@ -13,23 +13,26 @@ module mxu_compressor_4to2 #(
   output logic [WIDTH-1:0] carry
 );
 
-  logic [WIDTH-1:0] partial;
+  logic [WIDTH-1:0] pair_low;
+  logic [WIDTH-1:0] pair_high;
+  logic [WIDTH-1:0] quad;
   logic [WIDTH-2:0] transfer;
   logic [WIDTH-1:0] chain;
-  logic [WIDTH-2:0] majority;
 
-  // First full adder, lateral carry to the next bit
-  assign partial  = in0 ^ in1 ^ in2;
-  assign transfer = (in0[WIDTH-2:0] & in1[WIDTH-2:0])
-                  | (in0[WIDTH-2:0] & in2[WIDTH-2:0])
-                  | (in1[WIDTH-2:0] & in2[WIDTH-2:0]);
-  assign chain    = {transfer, 1'b0};
+  // Balanced XOR tree, three levels to the sum
+  assign pair_low  = in0 ^ in1;
+  assign pair_high = in2 ^ in3;
+  assign quad      = pair_low ^ pair_high;
 
-  // Second full adder
-  assign sum      = partial ^ in3 ^ chain;
-  assign majority = (partial[WIDTH-2:0] & in3[WIDTH-2:0])
-                  | (partial[WIDTH-2:0] & chain[WIDTH-2:0])
-                  | (in3[WIDTH-2:0] & chain[WIDTH-2:0]);
-  assign carry    = {majority, 1'b0};
+  // Lateral carry to the next bit, independent of the incoming one
+  assign transfer  = (in0[WIDTH-2:0] & in1[WIDTH-2:0])
+                   | (in0[WIDTH-2:0] & in2[WIDTH-2:0])
+                   | (in1[WIDTH-2:0] & in2[WIDTH-2:0]);
+  assign chain     = {transfer, 1'b0};
+
+  assign sum       = quad ^ chain;
+
+  // Majority of (in0 ^ in1 ^ in2, in3, chain) as a select on quad
+  assign carry     = {(quad[WIDTH-2:0] & chain[WIDTH-2:0]) | (~quad[WIDTH-2:0] & in3[WIDTH-2:0]), 1'b0};
 
 endmodule

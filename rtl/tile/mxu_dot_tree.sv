@@ -34,6 +34,10 @@ module mxu_dot_tree (
   );
 
   // Carry-propagate add, modulo 2^20 since |P| <= 2^18
-  assign dot = level4_sum + level4_carry;
+  mxu_prefix_adder #(.WIDTH(20)) u_adder (
+    .in0 (level4_sum),
+    .in1 (level4_carry),
+    .sum (dot)
+  );
 
 endmodule
