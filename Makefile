@@ -1,0 +1,93 @@
+# ============================================================================
+# Makefile     Serow-MXU implementation flow
+# ============================================================================
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := tile
+
+include flow/common/kit.mk
+
+# ============================================================================
+# Tile (mxu_tile)
+# ============================================================================
+
+TILE     := build/mxu_tile
+TILE_LOG := $(TILE)/logs
+TILE_RUN := $(TILE)/reports/run_times.txt
+
+TILE_RTL    := $(sort $(wildcard rtl/tile/*.sv)) rtl/mxu_clock_gate.sv
+TILE_SDC    := $(sort $(wildcard constraints/mxu_tile/*.sdc))
+TILE_COMMON := flow/common/kit.tcl flow/common/kit.mk flow/tile/report.tcl
+
+TILE_VIEWS := $(TILE)/views/mxu_tile.lef $(TILE)/views/mxu_tile_ss.lib \
+              $(TILE)/views/mxu_tile_ff.lib $(TILE)/views/mxu_tile.gds
+
+# ----------------------------------------------------------------------------
+# Stage inputs
+# ----------------------------------------------------------------------------
+
+$(eval $(call content_stamp,$(TILE)/stamps/synth,$(TILE_RTL) flow/tile/synth.tcl flow/common/kit.tcl))
+$(eval $(call content_stamp,$(TILE)/stamps/floorplan,flow/tile/floorplan.tcl $(TILE_COMMON)))
+$(eval $(call content_stamp,$(TILE)/stamps/pdn,flow/tile/pdn.tcl $(TILE_COMMON)))
+$(eval $(call content_stamp,$(TILE)/stamps/gpl,flow/tile/gpl.tcl flow/tile/scan.tcl $(TILE_SDC) $(TILE_COMMON)))
+$(eval $(call content_stamp,$(TILE)/stamps/place,flow/tile/place.tcl flow/tile/scan.tcl $(TILE_SDC) $(TILE_COMMON)))
+$(eval $(call content_stamp,$(TILE)/stamps/cts,flow/tile/cts.tcl $(TILE_SDC) $(TILE_COMMON)))
+$(eval $(call content_stamp,$(TILE)/stamps/route,flow/tile/route.tcl $(TILE_SDC) $(TILE_COMMON)))
+$(eval $(call content_stamp,$(TILE)/stamps/views,flow/tile/views.tcl flow/tile/stream.py $(TILE_SDC) $(TILE_COMMON)))
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+
+$(TILE)/synth.v: $(TILE)/stamps/synth | kit
+	@mkdir -p $(TILE)/reports
+	$(call run_stage,$(YOSYS_RUN) flow/tile/synth.tcl,$(TILE_LOG)/1_synth.log,$(TILE_RUN))
+
+$(TILE)/2_floorplan.odb: $(TILE)/synth.v $(TILE)/stamps/floorplan
+	$(call run_stage,$(OPENROAD_RUN) flow/tile/floorplan.tcl,$(TILE_LOG)/2_floorplan.log,$(TILE_RUN))
+
+$(TILE)/3_pdn.odb: $(TILE)/2_floorplan.odb $(TILE)/stamps/pdn
+	$(call run_stage,$(OPENROAD_RUN) flow/tile/pdn.tcl,$(TILE_LOG)/3_pdn.log,$(TILE_RUN))
+
+$(TILE)/4_1_gpl.odb: $(TILE)/3_pdn.odb $(TILE)/stamps/gpl
+	$(call run_stage,$(OPENROAD_RUN) flow/tile/gpl.tcl,$(TILE_LOG)/4_1_gpl.log,$(TILE_RUN))
+
+$(TILE)/4_place.odb: $(TILE)/4_1_gpl.odb $(TILE)/stamps/place
+	$(call run_stage,$(OPENROAD_RUN) flow/tile/place.tcl,$(TILE_LOG)/4_place.log,$(TILE_RUN))
+
+$(TILE)/5_cts.odb: $(TILE)/4_place.odb $(TILE)/stamps/cts
+	$(call run_stage,$(OPENROAD_RUN) flow/tile/cts.tcl,$(TILE_LOG)/5_cts.log,$(TILE_RUN))
+
+$(TILE)/final.odb: $(TILE)/5_cts.odb $(TILE)/stamps/route
+	$(call run_stage,$(OPENROAD_RUN) flow/tile/route.tcl,$(TILE_LOG)/6_route.log,$(TILE_RUN))
+
+$(TILE_VIEWS) &: $(TILE)/final.odb $(TILE)/stamps/views
+	@mkdir -p $(TILE)/views
+	$(call run_stage,env VIEW_CORNER=ss $(OPENROAD_RUN) flow/tile/views.tcl,$(TILE_LOG)/7_views_ss.log,$(TILE_RUN))
+	$(call run_stage,env VIEW_CORNER=ff $(OPENROAD_RUN) flow/tile/views.tcl,$(TILE_LOG)/7_views_ff.log,$(TILE_RUN))
+	$(call run_stage,$(KLAYOUT) -zz -r flow/tile/stream.py,$(TILE_LOG)/7_stream.log,$(TILE_RUN))
+
+# ----------------------------------------------------------------------------
+# Targets
+# ----------------------------------------------------------------------------
+
+.PHONY: tile tile-synth tile-floorplan tile-pdn tile-gpl tile-place tile-cts tile-route tile-views tile-clean
+
+tile-synth:     $(TILE)/synth.v
+tile-floorplan: $(TILE)/2_floorplan.odb
+tile-pdn:       $(TILE)/3_pdn.odb
+tile-gpl:       $(TILE)/4_1_gpl.odb
+tile-place:     $(TILE)/4_place.odb
+tile-cts:       $(TILE)/5_cts.odb
+tile-route:     $(TILE)/final.odb
+tile-views:     $(TILE_VIEWS)
+tile:           tile-views
+
+tile-clean:
+	rm -rf $(TILE)
+
+# ============================================================================
+# Top (serow_mxu)
+# ============================================================================
+
+-include flow/top/top.mk

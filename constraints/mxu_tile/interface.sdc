@@ -1,0 +1,47 @@
+# ============================================================================
+# interface.sdc     Tile drivers, loads, derates and port budgets
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# On-chip variation
+# ----------------------------------------------------------------------------
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# ----------------------------------------------------------------------------
+# Drivers and loads
+# ----------------------------------------------------------------------------
+
+set data_inputs [get_ports {act_* wgt_* ctl_* scan_en scan_in*}]
+set outputs     [get_ports {res_* scan_out*}]
+
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $data_inputs
+set_load 5 $outputs
+
+# ----------------------------------------------------------------------------
+# Port budgets, against the mean clock arrival at the tile's registers
+# ----------------------------------------------------------------------------
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# Activation, west edge, from the input register clones beside the tile
+set_input_delay  {*}$outside -max 250 [get_ports {act_*}]
+set_input_delay  {*}$outside -min 50  [get_ports {act_*}]
+
+# Weight and control, north edge, from the clones and the sequencer
+set_input_delay  {*}$outside -max 250 [get_ports {wgt_* ctl_*}]
+set_input_delay  {*}$outside -min 50  [get_ports {wgt_* ctl_*}]
+
+# Results, south edge, into the drain mux of the top
+set_output_delay {*}$outside -max 350 [get_ports {res_*}]
+set_output_delay {*}$outside -min 0   [get_ports {res_*}]
+
+# Scan, north in and south out, chained through the tiles of a column
+set_input_delay  {*}$outside -max 250 [get_ports {scan_en scan_in*}]
+set_input_delay  {*}$outside -min 50  [get_ports {scan_en scan_in*}]
+set_output_delay {*}$outside -max 350 [get_ports {scan_out*}]
+set_output_delay {*}$outside -min 0   [get_ports {scan_out*}]

@@ -1,0 +1,61 @@
+# ============================================================================
+# place.tcl     Repair, detailed placement and scan stitching
+# ============================================================================
+
+source flow/common/kit.tcl
+source flow/tile/scan.tcl
+source flow/tile/report.tcl
+set_thread_count $kit_threads
+set out build/mxu_tile
+
+kit_read_corners {L R SL}
+read_db $out/4_1_gpl.odb
+read_sdc constraints/mxu_tile/implement.sdc
+kit_set_rc
+set_dont_use $kit_dont_use
+set_routing_layers -signal M2-M5 -clock M4-M5
+
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Electrical repair
+# ----------------------------------------------------------------------------
+
+# Each data input drives one buffer, so the engine's BUFx2 sees a single load
+buffer_ports -inputs
+
+# SLVT is held back for setup repair, where slack needs it
+set_dont_use {*_ASAP7_75t_SL}
+repair_design
+detailed_placement
+
+# ----------------------------------------------------------------------------
+# Setup repair
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+unset_dont_use {*_ASAP7_75t_SL}
+set_dont_use $kit_dont_use
+repair_timing -setup -setup_margin 10
+detailed_placement
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+
+set lengths [scan_stitch 4.0]
+puts "scan chain lengths: $lengths"
+detailed_placement
+check_placement
+
+# ----------------------------------------------------------------------------
+# Checkpoint and report
+# ----------------------------------------------------------------------------
+
+write_db $out/4_place.odb
+
+estimate_parasitics -placement
+tile_report $out/reports/4_place.txt "placement, repaired, chains stitched: $lengths"
+report_checks -path_delay max -corner ss -group_path_count 5 -format full_clock_expanded \
+  -fields {fanout cap slew} -digits 1 > $out/reports/4_place_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/reports/4_place_electrical.txt
