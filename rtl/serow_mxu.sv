@@ -127,7 +127,6 @@ module serow_mxu #(
   logic                  ctl_beat;
   logic                  ctl_first;
   logic                  ctl_last;
-  logic                  ctl_flush;
   logic [7:0]            ctl_exp_a;
   logic [7:0]            ctl_exp_w;
 
@@ -169,7 +168,6 @@ module serow_mxu #(
     .ctl_beat          (ctl_beat),
     .ctl_first         (ctl_first),
     .ctl_last          (ctl_last),
-    .ctl_flush         (ctl_flush),
     .ctl_exp_a         (ctl_exp_a),
     .ctl_exp_w         (ctl_exp_w),
     .result_load       (result_load),
@@ -212,7 +210,6 @@ module serow_mxu #(
         .ctl_beat  (ctl_beat),
         .ctl_first (ctl_first),
         .ctl_last  (ctl_last),
-        .ctl_flush (ctl_flush),
         .ctl_exp_a (ctl_exp_a),
         .ctl_exp_w (ctl_exp_w),
         .scan_en   (scan_en),

@@ -12,7 +12,6 @@ module mxu_tile (
   input  logic         ctl_beat,
   input  logic         ctl_first,
   input  logic         ctl_last,
-  input  logic         ctl_flush,
   input  logic [7:0]   ctl_exp_a,
   input  logic [7:0]   ctl_exp_w,
   input  logic         scan_en,
@@ -32,7 +31,6 @@ module mxu_tile (
   logic beat_q;
   logic first_q;
   logic last_q;
-  logic flush_q;
 
   always_ff @(posedge clk) begin
     reset_q <= ctl_reset;
@@ -43,12 +41,10 @@ module mxu_tile (
       beat_q  <= 1'b0;
       first_q <= 1'b0;
       last_q  <= 1'b0;
-      flush_q <= 1'b0;
     end else begin
       beat_q  <= ctl_beat;
       first_q <= ctl_first;
       last_q  <= ctl_last;
-      flush_q <= ctl_flush;
     end
   end
 
@@ -194,13 +190,11 @@ module mxu_tile (
   end
 
   // Result register
-  // A flush copies the accumulator before this slot's beat and wins over a
-  // last beat in the same slot.
   logic             result_enable;
   logic             result_clk;
   logic [1:0][31:0] result_q;
 
-  assign result_enable = flush_q | (beat_q & last_q);
+  assign result_enable = beat_q & last_q;
 
   mxu_clock_gate u_result_gate (
     .clk         (clk),
@@ -210,7 +204,7 @@ module mxu_tile (
   );
 
   always_ff @(posedge result_clk) begin
-    result_q <= flush_q ? accumulator_q : accumulator_next;
+    result_q <= accumulator_next;
   end
 
   assign res_data = result_q;

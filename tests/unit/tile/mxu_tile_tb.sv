@@ -18,7 +18,6 @@ module mxu_tile_tb;
   logic         ctl_beat;
   logic         ctl_first;
   logic         ctl_last;
-  logic         ctl_flush;
   logic [7:0]   ctl_exp_a;
   logic [7:0]   ctl_exp_w;
   logic [63:0]  res_data;
@@ -36,7 +35,6 @@ module mxu_tile_tb;
     .ctl_beat  (ctl_beat),
     .ctl_first (ctl_first),
     .ctl_last  (ctl_last),
-    .ctl_flush (ctl_flush),
     .ctl_exp_a (ctl_exp_a),
     .ctl_exp_w (ctl_exp_w),
     .scan_en   (1'b0),
@@ -56,7 +54,6 @@ module mxu_tile_tb;
   bit           slot_beat   [SLOTS];
   bit           slot_first  [SLOTS];
   bit           slot_last   [SLOTS];
-  bit           slot_flush  [SLOTS];
   bit           slot_reset  [SLOTS];
   logic [7:0]   slot_exp_a  [SLOTS];
   logic [7:0]   slot_exp_w  [SLOTS];
@@ -133,11 +130,9 @@ module mxu_tile_tb;
       slot_beat[s]  = slot_act_valid[s] && slot_wgt_valid[s] && ($urandom_range(19) != 0);
       slot_first[s] = 1'b0;
       slot_last[s]  = 1'b0;
-      slot_flush[s] = 1'b0;
 
       if (slot_beat[s]) begin
         if (!pass_open || $urandom_range(39) == 0) begin
-          slot_flush[s] = pass_open;
           slot_first[s] = 1'b1;
           pass_open     = 1'b1;
           remaining     = int'($urandom_range(10, 1));
@@ -149,12 +144,9 @@ module mxu_tile_tb;
           slot_last[s] = 1'b1;
           pass_open    = 1'b0;
         end
-      end else if ($urandom_range(49) == 0) begin
-        slot_flush[s] = 1'b1;
       end
 
       // Rare flag combinations the sequencer never makes
-      if ($urandom_range(199) == 0) slot_flush[s] = 1'b1;
       if (slot_beat[s] && $urandom_range(199) == 0) slot_last[s] = 1'b1;
 
       mode = int'($urandom_range(9));
@@ -204,11 +196,7 @@ module mxu_tile_tb;
       shift = distance(slot_exp_a[s], slot_act[s][136*k+128 +: 8], slot_exp_w[s], slot_wgt[s][135:128]);
       term  = (dot * 64) >>> shift;
       next  = slot_first[s] ? term : golden_acc[k] + term;
-      if (slot_flush[s]) begin
-        golden_res[k] = golden_acc[k];
-        res_known[k]  = acc_known[k];
-        updates++;
-      end else if (slot_beat[s] && slot_last[s]) begin
+      if (slot_beat[s] && slot_last[s]) begin
         golden_res[k] = next;
         res_known[k]  = acc_known[k] || slot_first[s];
         updates++;
@@ -270,14 +258,12 @@ module mxu_tile_tb;
         ctl_beat  = slot_beat[n-1];
         ctl_first = slot_first[n-1];
         ctl_last  = slot_last[n-1];
-        ctl_flush = slot_flush[n-1];
         ctl_exp_a = slot_exp_a[n-1];
         ctl_exp_w = slot_exp_w[n-1];
       end else begin
         ctl_beat  = 1'b0;
         ctl_first = 1'b0;
         ctl_last  = 1'b0;
-        ctl_flush = 1'b0;
         ctl_exp_a = 8'd0;
         ctl_exp_w = 8'd0;
       end
