@@ -149,10 +149,10 @@ run that covers it. Where that test or run does not exist yet, it says so.
    * - R17
      - K = 64, ``COLUMNS`` = 4, passes back to back. Pass B counts only three
        beats because of a lone ``act_valid`` in its second cycle, and the
-       first beat of pass C closes it short. B's result, loaded then,
-       drains while C's loads three cycles later, so both need the SRAM
-       port in one cycle and C, which had no error, can lose a column or
-       overwrite B's.
+       first beat of pass C closes it short. B's result, loaded then, is
+       still draining when C's result loads three cycles later. C overwrites
+       B's last column in the result registers, both passes need the SRAM
+       port in one cycle, and C, which had no error, can lose its column 0.
      - high
      - A pass closed short loads no result, touches neither the SRAMs nor
        the scale store and sends no block. It only sets ``pass_short`` and

@@ -7,7 +7,7 @@
 # memory of 136-bit words. Every word is 34 hex digits on its own line.
 # Lines starting with // are comments.
 #
-#   word 0         format number, 1
+#   word 0         format number, 2
 #   word 1         COLUMNS
 #   word 2         pass_blocks field as written to the ring
 #   word 3         sweep_groups field as written to the ring
@@ -16,16 +16,24 @@
 #   word 21        number of passes P
 #   word 22        number of output blocks N
 #   word 23        expected status field (bits 11..0) after the last block
-#   then P passes  EA, EW, beat count B, then B beats of 8 activation
-#                  blocks (block 0 first) and COLUMNS weight blocks
+#   then P passes  activation header word, weight header word, cycle word,
+#                  then C cycles of 8 activation blocks (block 0 first) and
+#                  COLUMNS weight blocks
 #   then N words   expected output blocks in the order they leave
+#
+# Header word: bits 7..0 the exponent (EA or EW), bit 8 act_hdr_sweep
+# (activation word only), bit 9 set when that header is not sent at all.
+# Cycle word: bits 15..0 the cycle count C, and bit 16 + i set when cycle i
+# (counted from 0, i < 64) presents act_valid alone, with wgt_valid low.
 #
 # The testbench resets the engine and the ring, writes the configuration
 # with a status field of 0 and one update, and waits for the copy. It then
-# presents the headers of pass 0 in a cycle without a beat, sends the beats
-# back to back and presents the headers of pass p + 1 in the cycle of the
-# last beat of pass p. The consumer grants 15 credits when out_active rises
-# and returns one for every block it takes, so no block is dropped.
+# presents the headers of pass 0 in a cycle without a beat, sends the cycles
+# back to back and presents the headers of pass p + 1 in the last cycle of
+# pass p. The consumer grants 15 credits when out_active rises and returns
+# one for every block it takes, so no block is dropped. A pass with a lone
+# valid is closed short by the next one, and the beats of a pass whose
+# headers are not sent are discarded, as the expected blocks show.
 
 import os
 import random
@@ -36,8 +44,12 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import serow_model as model
 
 CASES_DIR = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
-FORMAT = 1
+FORMAT = 2
+HEADER_SWEEP = 1 << 8
+HEADER_LOST = 1 << 9
 HEADER_WORDS = 24
+SWEEP_REALIGN_SEED = 16
+SHORT_PASS_SEED = 17
 
 
 # ----------------------------------------------------------------------------
@@ -108,29 +120,66 @@ def grid(value=0):
 # Model run
 # ----------------------------------------------------------------------------
 
+def pass_options(record):
+    options = {"sweep": 0, "lost": False, "lone": ()}
+    if len(record) > 3:
+        options.update(record[3])
+    return options
+
+
 def run_case(config, passes):
     engine = model.Engine(model.COLUMNS)
     shadow = model.chain_pack(config["pass_blocks"], config["sweep_groups"],
                               config["round_mode"], config["seeds"])
     engine.copy(shadow)
 
-    for index, (header_act, header_wgt, beats) in enumerate(passes):
-        if index == 0:
-            engine.step(act_header=header_act, wgt_header=header_wgt)
+    def headers(index):
+        if index >= len(passes) or pass_options(passes[index])["lost"]:
+            return {}
+        return {"act_header": passes[index][0], "wgt_header": passes[index][1],
+                "act_sweep": pass_options(passes[index])["sweep"]}
+
+    engine.step(**headers(0))
+    for index, record in enumerate(passes):
+        beats = record[2]
+        options = pass_options(record)
         for number, (act_blocks, wgt_blocks) in enumerate(beats):
             last = number == len(beats) - 1
-            following = passes[index + 1] if last and index + 1 < len(passes) else None
+            lone = number in options["lone"]
             engine.step(act_valid=1, act_data=model.pack_blocks(act_blocks),
-                        act_header=following[0] if following else None,
-                        wgt_valid=1, wgt_data=model.pack_blocks(wgt_blocks),
-                        wgt_header=following[1] if following else None)
-            if last:
+                        wgt_valid=int(not lone), wgt_data=model.pack_blocks(wgt_blocks),
+                        **(headers(index + 1) if last else {}))
+            if last and not options["lone"] and not options["lost"]:
                 assert engine.open_pass is None, "beat count differs from pass_blocks"
 
     outputs = engine.output_words()
     undefined = [o for o in engine.outputs if isinstance(o, model.Output) and not o.defined]
     assert not undefined, "case reads SRAM words that no pass of its sweep wrote"
     return outputs, engine.status
+
+
+def pass_words(record):
+    header_act, header_wgt, beats = record[:3]
+    options = pass_options(record)
+    lost = HEADER_LOST if options["lost"] else 0
+    lone = 0
+    for number in options["lone"]:
+        assert number < 64
+        lone |= 1 << (16 + number)
+    return [header_act | HEADER_SWEEP * options["sweep"] | lost, header_wgt | lost,
+            len(beats) | lone]
+
+
+def pass_comment(index, record):
+    options = pass_options(record)
+    notes = []
+    if options["sweep"]:
+        notes.append("sweep bit")
+    if options["lost"]:
+        notes.append("headers not sent")
+    for number in options["lone"]:
+        notes.append("cycle %d act_valid alone" % number)
+    return "// pass %d%s" % (index, ": " + ", ".join(notes) if notes else "")
 
 
 def write_case(name, description, config, passes):
@@ -145,10 +194,10 @@ def write_case(name, description, config, passes):
              "// generated by model/gen_cases.py, do not edit",
              "// expected status: %s" % (", ".join(model.status_names(status)) or "none")]
     lines += ["%034x" % w for w in words]
-    for index, (header_act, header_wgt, beats) in enumerate(passes):
-        lines.append("// pass %d" % index)
-        lines += ["%034x" % header_act, "%034x" % header_wgt, "%034x" % len(beats)]
-        for act_blocks, wgt_blocks in beats:
+    for index, record in enumerate(passes):
+        lines.append(pass_comment(index, record))
+        lines += ["%034x" % w for w in pass_words(record)]
+        for act_blocks, wgt_blocks in record[2]:
             lines += ["%034x" % w for w in act_blocks + wgt_blocks]
     lines.append("// output blocks")
     lines += ["%034x" % w for w in outputs]
@@ -171,8 +220,9 @@ def config(pass_blocks=4, sweep_groups=1, round_mode=0, seeds=None):
 # ----------------------------------------------------------------------------
 
 def r8_passes(rng, sweeps):
-    # Half scales 233 and 232 are output exponents 100 and 99 before the
-    # column shift, so the column stays in range and the rounding shows.
+    # The half scales are S = 233 and 232 so that E = S - 133 gives the
+    # exponents 100 and 99 of the example, whereas S = 100 and 99 would
+    # fall out of range low and the extra shift would hide the rounding.
     passes = []
     for _ in range(sweeps):
         upper = grid()
@@ -270,6 +320,23 @@ def random_passes(rng, groups, blocks, sweeps, spread):
     return passes
 
 
+def sweep_realign_passes(rng, sweep_bits=True):
+    # L0 U0 L1 U1 L2 U2 at sweep_groups 1, with both headers of L1 lost
+    passes = random_passes(rng, 1, 4, 3, 3)
+    for index in (0, 2, 4):
+        passes[index] += ({"sweep": int(sweep_bits), "lost": index == 2},)
+    return passes
+
+
+def short_pass_passes(rng, lone=True):
+    # L0 L1 B C at sweep_groups 2, B = U0 with act_valid alone in its second cycle
+    passes = random_passes(rng, 2, 4, 1, 3)
+    passes[0] += ({"sweep": 1},)
+    if lone:
+        passes[2] += ({"lone": (1,)},)
+    return passes
+
+
 def main():
     os.makedirs(CASES_DIR, exist_ok=True)
     rng = random.Random(20260)
@@ -302,6 +369,10 @@ def main():
          random_passes(rng, 3, 5, 2, 3)),
         ("config_clamp", "pass_blocks 100 and sweep_groups 0 clamp to 64 and 1",
          config(pass_blocks=100, sweep_groups=0), random_passes(rng, 1, 64, 1, 4)),
+        ("sweep_realign", "L1 headers lost, U1 taken as a first half, L2 sweep bit realigns",
+         config(), sweep_realign_passes(random.Random(SWEEP_REALIGN_SEED))),
+        ("short_pass_drain", "pass B closed short by C's first beat, only C's blocks leave",
+         config(sweep_groups=2), short_pass_passes(random.Random(SHORT_PASS_SEED))),
     ]
 
     names = []

@@ -475,12 +475,38 @@ def test_case_files():
         columns = words[1]
         position = gen_cases.HEADER_WORDS
         for _ in range(words[21]):
-            count = words[position + 2]
+            count = words[position + 2] & 0xFFFF
             position += 3 + count * (model.HALF_ROWS + columns)
         outputs = words[position:]
         exponents_ok = all(w >> 128 != 255 for w in outputs)
         check("case %s layout" % name,
               len(outputs) == words[22] and words[0] == gen_cases.FORMAT and exponents_ok)
+
+
+def test_directed_cases():
+    settings = gen_cases.config()
+    realigned, status = gen_cases.run_case(
+        settings, gen_cases.sweep_realign_passes(random.Random(gen_cases.SWEEP_REALIGN_SEED)))
+    passes = gen_cases.sweep_realign_passes(random.Random(gen_cases.SWEEP_REALIGN_SEED))
+    complete, _ = gen_cases.run_case(settings, passes[:2])
+    third, _ = gen_cases.run_case(settings, passes[4:])
+    check("case sweep_realign: sweeps 0 and 2 exact, U1 sends nothing",
+          realigned == complete + third)
+    check("case sweep_realign: status",
+          set(model.status_names(status)) == {"no_pass", "sweep_short"})
+    unmarked = gen_cases.sweep_realign_passes(random.Random(gen_cases.SWEEP_REALIGN_SEED), False)
+    mispaired, status = gen_cases.run_case(settings, unmarked)
+    check("case sweep_realign without the bit mispairs unflagged",
+          mispaired[4:] != third and "sweep_short" not in model.status_names(status))
+
+    settings = gen_cases.config(sweep_groups=2)
+    short, status = gen_cases.run_case(
+        settings, gen_cases.short_pass_passes(random.Random(gen_cases.SHORT_PASS_SEED)))
+    full, _ = gen_cases.run_case(
+        settings, gen_cases.short_pass_passes(random.Random(gen_cases.SHORT_PASS_SEED), False))
+    check("case short_pass_drain: C exact, B sends nothing", len(full) == 8 and short == full[4:])
+    check("case short_pass_drain: status",
+          set(model.status_names(status)) == {"lone_valid", "pass_short"})
 
 
 def main():
@@ -498,6 +524,7 @@ def main():
     test_copy()
     test_ring()
     test_credits()
+    test_directed_cases()
     test_case_files()
     if failures:
         print("%d checks failed" % len(failures))
