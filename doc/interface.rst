@@ -152,9 +152,8 @@ pair correctly again.
 
 ``pass_blocks``, ``sweep_groups`` and ``round_mode`` are taken from the live
 configuration when pass 0 opens, by either rule, and hold for the whole
-sweep. A pass closed
-short counts as a pass of its sweep. A compute reset returns the engine to
-pass 0 with no pass open.
+sweep. A pass closed short counts as a pass of its sweep. A compute reset
+returns the engine to pass 0 with no pass open.
 
 5 Arithmetic
 ============
