@@ -62,7 +62,7 @@ module mxu_config_ring (
   logic                 update_accept;
 
   assign busy          = request || acknowledge_ring;
-  assign update_accept = ring_update && !busy;
+  assign update_accept = ring_update && !busy && !segment_reset[SEGMENTS-1];
 
   always_ff @(posedge ring_clk) begin
     if (segment_reset[SEGMENTS-1]) begin
@@ -101,7 +101,8 @@ module mxu_config_ring (
     localparam int LOW  = s * SEGMENT;
     localparam int HIGH = (LOW + SEGMENT > RING_BITS) ? RING_BITS - 1 : LOW + SEGMENT - 1;
 
-    logic segment_clk;
+    logic              segment_clk;
+    logic [HIGH:LOW]   segment_q;
 
     mxu_clock_gate u_segment_gate (
       .clk         (ring_clk),
@@ -112,18 +113,21 @@ module mxu_config_ring (
 
     always_ff @(posedge segment_clk) begin
       if (segment_reset[s]) begin
-        chain[HIGH:LOW] <= '0;
+        segment_q <= '0;
       end else begin
-        chain[HIGH:LOW] <= chain_next[HIGH:LOW];
+        segment_q <= chain_next[HIGH:LOW];
       end
     end
+
+    assign chain[HIGH:LOW] = segment_q;
   end
 
   assign ring_out = chain[0];
 
   // ---- Shadow --------------------------------------------------------------
 
-  // Held while the request is out, so the compute side reads it directly
+  // Held while the request is out, so the compute side reads it directly.
+  // An update during the ring reset must leave it alone.
   logic shadow_clk;
 
   mxu_clock_gate u_shadow_gate (

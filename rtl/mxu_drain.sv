@@ -39,8 +39,8 @@ module mxu_drain #(
   logic [COLUMN_BITS-1:0] select_column;
   logic                   select_valid;
 
-  // A new result load restarts the drain at column 0 and drops whatever
-  // columns of the earlier pass are left.
+  // Result loads are at least pass_blocks (4 or more) cycles apart, so a
+  // drain always ends before the next one starts.
   assign select_column = result_load ? '0 : drain_column;
   assign select_valid  = result_load || drain_active;
 
@@ -135,7 +135,8 @@ module mxu_drain #(
   assign scale_write = d1_valid && !d1_half && d1_first;
 
   for (genvar e = 0; e < ENTRIES; e++) begin : g_scale
-    logic entry_clk;
+    logic       entry_clk;
+    logic [8:0] entry_q;
 
     mxu_clock_gate u_entry_gate (
       .clk         (clk),
@@ -145,8 +146,10 @@ module mxu_drain #(
     );
 
     always_ff @(posedge entry_clk) begin
-      scale_entry[e] <= d1_scale;
+      entry_q <= d1_scale;
     end
+
+    assign scale_entry[e] = entry_q;
   end
 
   // ---- Second-half delay ---------------------------------------------------

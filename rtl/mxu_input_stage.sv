@@ -41,7 +41,8 @@ module mxu_input_stage #(
 
   // Activation blocks, one clock gate per block
   for (genvar b = 0; b < 8; b++) begin : g_act
-    logic block_clk;
+    logic         block_clk;
+    logic [135:0] block_q;
 
     mxu_clock_gate u_gate (
       .clk         (clk),
@@ -51,13 +52,16 @@ module mxu_input_stage #(
     );
 
     always_ff @(posedge block_clk) begin
-      act_data_q[136*b +: 136] <= act_data[136*b +: 136];
+      block_q <= act_data[136*b +: 136];
     end
+
+    assign act_data_q[136*b +: 136] = block_q;
   end
 
   // Weight blocks, one clock gate per block
   for (genvar c = 0; c < COLUMNS; c++) begin : g_wgt
-    logic block_clk;
+    logic         block_clk;
+    logic [135:0] block_q;
 
     mxu_clock_gate u_gate (
       .clk         (clk),
@@ -67,8 +71,10 @@ module mxu_input_stage #(
     );
 
     always_ff @(posedge block_clk) begin
-      wgt_data_q[136*c +: 136] <= wgt_data[136*c +: 136];
+      block_q <= wgt_data[136*c +: 136];
     end
+
+    assign wgt_data_q[136*c +: 136] = block_q;
   end
 
   // Header exponents

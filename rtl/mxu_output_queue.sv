@@ -25,27 +25,30 @@ module mxu_output_queue (
     out_active <= !output_reset;
   end
 
-  // Credits are registered at the port and ignored while out_active is low
-  logic credit_q;
-
-  always_ff @(posedge clk) begin
-    credit_q <= out_credit && out_active;
-  end
-
   // ---- Queue control -------------------------------------------------------
 
+  // The credit count follows out_valid, so a send is started only when a
+  // credit is left after the block now on the port; a credit arriving in
+  // the same cycle is counted but not yet spent.
+  logic       credit;
   logic [2:0] fill;
   logic [1:0] write_pointer;
   logic [1:0] read_pointer;
   logic [3:0] credit_count;
+  logic       credit_left;
   logic       send;
+  logic       queue_full;
   logic       push_accept;
   logic       credit_accept;
 
-  // A send in the same cycle frees an entry for the arriving column
-  assign send          = (fill != 3'd0) && (credit_count != 4'd0);
-  assign push_accept   = push_valid && ((fill != 3'd4) || send);
-  assign credit_accept = credit_q && ((credit_count != 4'd15) || send);
+  assign credit        = out_credit && out_active;
+  assign credit_left   = out_valid ? (credit_count > 4'd1) : (credit_count != 4'd0);
+  assign send          = (fill != 3'd0) && credit_left;
+  assign credit_accept = credit && ((credit_count != 4'd15) || out_valid);
+
+  // The block on the port still counts as held in its cycle
+  assign queue_full  = (fill == 3'd4) || ((fill == 3'd3) && out_valid);
+  assign push_accept = push_valid && !queue_full;
 
   always_ff @(posedge clk) begin
     if (output_reset) begin
@@ -58,7 +61,7 @@ module mxu_output_queue (
       fill          <= fill + {2'd0, push_accept} - {2'd0, send};
       write_pointer <= write_pointer + {1'b0, push_accept};
       read_pointer  <= read_pointer + {1'b0, send};
-      credit_count  <= credit_count + {3'd0, credit_accept} - {3'd0, send};
+      credit_count  <= credit_count + {3'd0, credit_accept} - {3'd0, out_valid};
       out_valid     <= send;
     end
   end
@@ -68,7 +71,8 @@ module mxu_output_queue (
   logic [135:0] entry [0:3];
 
   for (genvar e = 0; e < 4; e++) begin : g_entry
-    logic entry_clk;
+    logic         entry_clk;
+    logic [135:0] entry_q;
 
     mxu_clock_gate u_entry_gate (
       .clk         (clk),
@@ -78,8 +82,10 @@ module mxu_output_queue (
     );
 
     always_ff @(posedge entry_clk) begin
-      entry[e] <= push_block;
+      entry_q <= push_block;
     end
+
+    assign entry[e] = entry_q;
   end
 
   // ---- Output register -----------------------------------------------------
@@ -98,6 +104,6 @@ module mxu_output_queue (
   end
 
   assign event_out_drop        = push_valid && !push_accept;
-  assign event_credit_overflow = credit_q && !credit_accept;
+  assign event_credit_overflow = credit && !credit_accept;
 
 endmodule

@@ -154,16 +154,16 @@ module mxu_requantizer (
   assign range_low    = exponent_sum < 10'd133;
 
   always_comb begin
-    logic [9:0] unbiased;
+    logic [7:0] unbiased;
     logic [6:0] sum_upper;
     logic [6:0] sum_lower;
-    unbiased = exponent_sum - 10'd133;
+    unbiased = 8'(exponent_sum - 10'd133);
     if (range_high) begin
       exponent_out = 8'd254;
     end else if (range_low) begin
       exponent_out = 8'd0;
     end else begin
-      exponent_out = unbiased[7:0];
+      exponent_out = unbiased;
     end
 
     sum_upper = {1'b0, r1_shift_upper} + {2'd0, output_shift};
@@ -291,7 +291,8 @@ module mxu_requantizer (
   logic [15:0] lfsr [0:15];
 
   for (genvar k = 0; k < 16; k++) begin : g_lfsr
-    logic lfsr_clk;
+    logic        lfsr_clk;
+    logic [15:0] state;
 
     mxu_clock_gate u_lfsr_gate (
       .clk         (clk),
@@ -302,13 +303,15 @@ module mxu_requantizer (
 
     always_ff @(posedge lfsr_clk) begin
       if (lfsr_reset[k]) begin
-        lfsr[k] <= 16'hACE1 ^ (16'h0101 * 16'(k));
+        state <= 16'hACE1 ^ (16'h0101 * 16'(k));
       end else if (seed_load) begin
-        lfsr[k] <= seed_value[16*k +: 16];
+        state <= seed_value[16*k +: 16];
       end else begin
-        lfsr[k] <= (lfsr[k] >> 1) ^ (lfsr[k][0] ? 16'hB400 : 16'h0000);
+        state <= (state >> 1) ^ (state[0] ? 16'hB400 : 16'h0000);
       end
     end
+
+    assign lfsr[k] = state;
   end
 
   // ---- Stage 4: rounding and saturation ------------------------------------
@@ -316,12 +319,10 @@ module mxu_requantizer (
   always_comb begin
     out_block[135:128] = r3_exponent;
     for (int k = 0; k < 16; k++) begin
-      logic [16:0] stochastic_sum;
       logic        round_up;
       logic [7:0]  mantissa;
-      stochastic_sum = {1'b0, r3_fraction[k]} + {1'b0, lfsr[k]};
       if (r3_round_mode) begin
-        round_up = stochastic_sum[16];
+        round_up = ({1'b0, r3_fraction[k]} + {1'b0, lfsr[k]}) > 17'h0FFFF;
       end else begin
         round_up = r3_fraction[k][15] && (r3_sticky[k] || r3_quotient[k][0]);
       end

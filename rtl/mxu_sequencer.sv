@@ -30,7 +30,6 @@ module mxu_sequencer #(
   output logic                  ctl_beat,
   output logic                  ctl_first,
   output logic                  ctl_last,
-  output logic                  ctl_flush,
   output logic [7:0]            ctl_exp_a,
   output logic [7:0]            ctl_exp_w,
 
@@ -159,12 +158,10 @@ module mxu_sequencer #(
       ctl_beat  <= 1'b0;
       ctl_first <= 1'b0;
       ctl_last  <= 1'b0;
-      ctl_flush <= 1'b0;
     end else begin
       ctl_beat  <= accepted;
       ctl_first <= open_pass;
       ctl_last  <= last_beat;
-      ctl_flush <= open_pass && pass_open;
     end
   end
 
@@ -186,66 +183,87 @@ module mxu_sequencer #(
 
   // ---- Pass attributes to the result load ----------------------------------
 
-  // The pass that closes (last beat or closed short) is the one open before
-  // this edge, so its attributes are taken from the registers as they stand.
-  logic                  attr_valid   [1:3];
-  logic                  attr_half    [1:3];
-  logic [GROUP_BITS-1:0] attr_group   [1:3];
-  logic [8:0]            attr_scale   [1:3];
-  logic                  attr_round   [1:3];
-  logic                  attr_clk     [1:3];
-
-  logic close_pass;
-
-  assign close_pass = last_beat || (open_pass && pass_open);
+  // Only a last beat loads a result; a pass closed short is dropped. The
+  // closing pass is the one open before this edge, so its attributes are
+  // taken from the registers as they stand.
+  logic                  attr_valid_1;
+  logic                  attr_valid_2;
+  logic                  attr_valid_3;
+  logic                  attr_half_1;
+  logic                  attr_half_2;
+  logic                  attr_half_3;
+  logic [GROUP_BITS-1:0] attr_group_1;
+  logic [GROUP_BITS-1:0] attr_group_2;
+  logic [GROUP_BITS-1:0] attr_group_3;
+  logic [8:0]            attr_scale_1;
+  logic [8:0]            attr_scale_2;
+  logic [8:0]            attr_scale_3;
+  logic                  attr_round_1;
+  logic                  attr_round_2;
+  logic                  attr_round_3;
+  logic                  attr_clk_1;
+  logic                  attr_clk_2;
+  logic                  attr_clk_3;
 
   always_ff @(posedge clk) begin
     if (control_reset) begin
-      attr_valid[1] <= 1'b0;
-      attr_valid[2] <= 1'b0;
-      attr_valid[3] <= 1'b0;
+      attr_valid_1 <= 1'b0;
+      attr_valid_2 <= 1'b0;
+      attr_valid_3 <= 1'b0;
     end else begin
-      attr_valid[1] <= close_pass;
-      attr_valid[2] <= attr_valid[1];
-      attr_valid[3] <= attr_valid[2];
+      attr_valid_1 <= last_beat;
+      attr_valid_2 <= attr_valid_1;
+      attr_valid_3 <= attr_valid_2;
     end
   end
 
   mxu_clock_gate u_attr_gate_1 (
     .clk         (clk),
-    .enable      (close_pass),
+    .enable      (last_beat),
     .test_enable (scan_en),
-    .gated_clk   (attr_clk[1])
+    .gated_clk   (attr_clk_1)
   );
 
-  always_ff @(posedge attr_clk[1]) begin
-    attr_half[1]  <= pass_half;
-    attr_group[1] <= pass_group;
-    attr_scale[1] <= {1'b0, ctl_exp_a} + {1'b0, ctl_exp_w};
-    attr_round[1] <= sweep_round_mode;
+  mxu_clock_gate u_attr_gate_2 (
+    .clk         (clk),
+    .enable      (attr_valid_1),
+    .test_enable (scan_en),
+    .gated_clk   (attr_clk_2)
+  );
+
+  mxu_clock_gate u_attr_gate_3 (
+    .clk         (clk),
+    .enable      (attr_valid_2),
+    .test_enable (scan_en),
+    .gated_clk   (attr_clk_3)
+  );
+
+  always_ff @(posedge attr_clk_1) begin
+    attr_half_1  <= pass_half;
+    attr_group_1 <= pass_group;
+    attr_scale_1 <= {1'b0, ctl_exp_a} + {1'b0, ctl_exp_w};
+    attr_round_1 <= sweep_round_mode;
   end
 
-  for (genvar s = 2; s <= 3; s++) begin : g_attr
-    mxu_clock_gate u_attr_gate (
-      .clk         (clk),
-      .enable      (attr_valid[s-1]),
-      .test_enable (scan_en),
-      .gated_clk   (attr_clk[s])
-    );
-
-    always_ff @(posedge attr_clk[s]) begin
-      attr_half[s]  <= attr_half[s-1];
-      attr_group[s] <= attr_group[s-1];
-      attr_scale[s] <= attr_scale[s-1];
-      attr_round[s] <= attr_round[s-1];
-    end
+  always_ff @(posedge attr_clk_2) begin
+    attr_half_2  <= attr_half_1;
+    attr_group_2 <= attr_group_1;
+    attr_scale_2 <= attr_scale_1;
+    attr_round_2 <= attr_round_1;
   end
 
-  assign result_load       = attr_valid[3];
-  assign result_half       = attr_half[3];
-  assign result_group      = attr_group[3];
-  assign result_scale      = attr_scale[3];
-  assign result_round_mode = attr_round[3];
+  always_ff @(posedge attr_clk_3) begin
+    attr_half_3  <= attr_half_2;
+    attr_group_3 <= attr_group_2;
+    attr_scale_3 <= attr_scale_2;
+    attr_round_3 <= attr_round_2;
+  end
+
+  assign result_load       = attr_valid_3;
+  assign result_half       = attr_half_3;
+  assign result_group      = attr_group_3;
+  assign result_scale      = attr_scale_3;
+  assign result_round_mode = attr_round_3;
 
   // ---- Status events -------------------------------------------------------
 
