@@ -22,13 +22,14 @@ module mxu_config_ring (
 );
 
   localparam int RING_BITS = 284;
-  localparam int SEGMENTS  = 12;
-  localparam int SEGMENT   = 24;
+  localparam int SEGMENTS  = 13;
+  localparam int SEGMENT   = 22;
 
   // ---- Reset leaves --------------------------------------------------------
 
-  // One level below the synchronizer, 24 loads each; request and update_lost
-  // share the last, shorter segment.
+  // One level below the synchronizer. A segment of 22 chain bits and its
+  // clock gate stays within 24 loads, and the last, shorter segment also
+  // resets request and update_lost.
   logic [SEGMENTS-1:0] segment_reset;
 
   always_ff @(posedge ring_clk) begin
