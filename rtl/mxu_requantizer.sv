@@ -1,6 +1,6 @@
-// ----------------------------------------------------------------------------
+// ============================================================================
 // mxu_requantizer.sv    Column requantizer, one column per cycle
-// ----------------------------------------------------------------------------
+// ============================================================================
 
 module mxu_requantizer (
   input  logic          clk,
@@ -41,7 +41,7 @@ module mxu_requantizer (
   assign half_shift        = (scale_distance > 9'd32) ? 6'd32 : scale_distance[5:0];
 
   logic        r0_valid;
-  logic [31:0] r0_value [0:15];
+  logic [15:0][31:0] r0_value;
   logic [8:0]  r0_scale;
   logic [5:0]  r0_shift_upper;
   logic [5:0]  r0_shift_lower;
@@ -100,7 +100,7 @@ module mxu_requantizer (
   end
 
   logic        r1_valid;
-  logic [31:0] r1_value [0:15];
+  logic [15:0][31:0] r1_value;
   logic [25:0] r1_magnitude_or;
   logic [8:0]  r1_scale;
   logic [5:0]  r1_shift_upper;
@@ -178,7 +178,7 @@ module mxu_requantizer (
   end
 
   logic        r2_valid;
-  logic [31:0] r2_value [0:15];
+  logic [15:0][31:0] r2_value;
   logic [5:0]  r2_total_upper;
   logic [5:0]  r2_total_lower;
   logic [7:0]  r2_exponent;
@@ -215,11 +215,11 @@ module mxu_requantizer (
   assign below_mask_upper = (r2_total_upper > 6'd16) ? 16'((17'd1 << (r2_total_upper - 6'd16)) - 17'd1) : 16'd0;
   assign below_mask_lower = (r2_total_lower > 6'd16) ? 16'((17'd1 << (r2_total_lower - 6'd16)) - 17'd1) : 16'd0;
 
-  logic [7:0]  quotient     [0:15];
-  logic [15:0] fraction     [0:15];
-  logic        sticky       [0:15];
-  logic        saturate_pos [0:15];
-  logic        saturate_neg [0:15];
+  logic [15:0][7:0]  quotient;
+  logic [15:0][15:0] fraction;
+  logic [15:0]       sticky;
+  logic [15:0]       saturate_pos;
+  logic [15:0]       saturate_neg;
 
   for (genvar k = 0; k < 16; k++) begin : g_shift
     logic [47:0] shifted;
@@ -240,11 +240,11 @@ module mxu_requantizer (
   end
 
   logic        r3_valid;
-  logic [7:0]  r3_quotient     [0:15];
-  logic [15:0] r3_fraction     [0:15];
-  logic        r3_sticky       [0:15];
-  logic        r3_saturate_pos [0:15];
-  logic        r3_saturate_neg [0:15];
+  logic [15:0][7:0]  r3_quotient;
+  logic [15:0][15:0] r3_fraction;
+  logic [15:0]       r3_sticky;
+  logic [15:0]       r3_saturate_pos;
+  logic [15:0]       r3_saturate_neg;
   logic [7:0]  r3_exponent;
   logic        r3_range_high;
   logic        r3_out_range;
@@ -288,7 +288,7 @@ module mxu_requantizer (
 
   // ---- Lane LFSRs ----------------------------------------------------------
 
-  logic [15:0] lfsr [0:15];
+  logic [15:0][15:0] lfsr;
 
   for (genvar k = 0; k < 16; k++) begin : g_lfsr
     logic        lfsr_clk;
@@ -316,33 +316,44 @@ module mxu_requantizer (
 
   // ---- Stage 4: rounding and saturation ------------------------------------
 
-  always_comb begin
-    out_block[135:128] = r3_exponent;
-    for (int k = 0; k < 16; k++) begin
-      logic        round_up;
-      logic [7:0]  mantissa;
-      if (r3_round_mode) begin
-        round_up = ({1'b0, r3_fraction[k]} + {1'b0, lfsr[k]}) > 17'h0FFFF;
-      end else begin
-        round_up = r3_fraction[k][15] && (r3_sticky[k] || r3_quotient[k][0]);
-      end
+  for (genvar k = 0; k < 16; k++) begin : g_round
+    logic [15:0] fraction_k;
+    logic [7:0]  quotient_k;
+    logic        round_nearest;
+    logic        round_stochastic;
+    logic        round_up;
+    logic [7:0]  rounded;
+    logic [7:0]  mantissa;
 
+    assign fraction_k       = r3_fraction[k];
+    assign quotient_k       = r3_quotient[k];
+    assign round_nearest    = fraction_k[15] && (r3_sticky[k] || quotient_k[0]);
+    assign round_stochastic = ({1'b0, fraction_k} + {1'b0, lfsr[k]}) > 17'h0FFFF;
+    assign round_up         = r3_round_mode ? round_stochastic : round_nearest;
+
+    always_comb begin
       if (r3_saturate_pos[k]) begin
-        mantissa = 8'sd127;
+        rounded = 8'sd127;
       end else if (r3_saturate_neg[k]) begin
-        mantissa = -8'sd127;
+        rounded = -8'sd127;
       end else begin
-        mantissa = r3_quotient[k] + {7'd0, round_up};
+        rounded = quotient_k + {7'd0, round_up};
       end
-
-      // Above range every nonzero mantissa goes to full scale with its sign
-      if (r3_range_high && (mantissa != 8'd0)) begin
-        mantissa = mantissa[7] ? -8'sd127 : 8'sd127;
-      end
-
-      out_block[8*k +: 8] = mantissa;
     end
+
+    // Above range every nonzero mantissa goes to full scale with its sign
+    always_comb begin
+      if (r3_range_high && (rounded != 8'd0)) begin
+        mantissa = rounded[7] ? -8'sd127 : 8'sd127;
+      end else begin
+        mantissa = rounded;
+      end
+    end
+
+    assign out_block[8*k +: 8] = mantissa;
   end
+
+  assign out_block[135:128] = r3_exponent;
 
   assign out_valid       = r3_valid;
   assign event_out_range = r3_valid && r3_out_range;
