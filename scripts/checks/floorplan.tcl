@@ -265,11 +265,11 @@ proc nearest_index {values value} {
   return $best
 }
 
-# Distinct values, merged within 1 um
-proc clusters {values} {
+# Distinct values, merged within a distance
+proc clusters {values distance} {
   set result {}
   foreach value [lsort -real $values] {
-    if {![llength $result] || $value - [lindex $result end] > 1.0} {
+    if {![llength $result] || $value - [lindex $result end] > $distance} {
       lappend result $value
     }
   }
@@ -299,6 +299,7 @@ if {$level eq "tile"} {
   }
 
   # Tiles: R0, one per cell of a 4 x 4 grid, channels at most 12 um
+  # between neighbours in a row or column
   set xs {}
   set ys {}
   foreach inst $tiles {
@@ -309,32 +310,35 @@ if {$level eq "tile"} {
       check_fail "tile [$inst getName] is [$inst getOrient], not R0"
     }
   }
-  set columns [clusters $xs]
-  set rows    [clusters $ys]
+  set columns [clusters $xs 20.0]
+  set rows    [clusters $ys 20.0]
   check_line "tile grid" "[llength $columns] x [llength $rows]" "target 4 x 4"
   if {[llength $columns] != 4 || [llength $rows] != 4} {
     check_fail "tiles do not stand in a 4 x 4 grid"
   }
   set occupied [dict create]
-  foreach x $xs y $ys {
-    dict incr occupied "[nearest_index $columns $x] [nearest_index $rows $y]"
+  set lines [dict create]
+  foreach inst $tiles x $xs y $ys {
+    set column [nearest_index $columns $x]
+    set row    [nearest_index $rows $y]
+    dict incr occupied "$column $row"
+    dict lappend lines "row $row"    [list {*}[lrange [box_um [$inst getBBox]] 0 0] {*}[lrange [box_um [$inst getBBox]] 2 2]]
+    dict lappend lines "column $column" [list {*}[lrange [box_um [$inst getBBox]] 1 1] {*}[lrange [box_um [$inst getBBox]] 3 3]]
   }
   if {[dict size $occupied] != 16} {
     check_fail "tiles fill [dict size $occupied] grid cells of 16"
   }
-  if {[llength $tiles]} {
-    set master [[lindex $tiles 0] getMaster]
-    set tile_width  [um [$master getWidth]]
-    set tile_height [um [$master getHeight]]
-    set widest 0.0
-    set narrowest 1e9
-    foreach axis {x y} starts [list $columns $rows] size [list $tile_width $tile_height] {
-      for {set k 1} {$k < [llength $starts]} {incr k} {
-        set gap [expr {[lindex $starts $k] - [lindex $starts [expr {$k - 1}]] - $size}]
-        set widest    [expr {max($widest, $gap)}]
-        set narrowest [expr {min($narrowest, $gap)}]
-      }
+  set widest 0.0
+  set narrowest 1e9
+  dict for {line spans} $lines {
+    set spans [lsort -real -index 0 $spans]
+    for {set k 1} {$k < [llength $spans]} {incr k} {
+      set gap [expr {[lindex $spans $k 0] - [lindex $spans [expr {$k - 1}] 1]}]
+      set widest    [expr {max($widest, $gap)}]
+      set narrowest [expr {min($narrowest, $gap)}]
     }
+  }
+  if {[llength $tiles] > 1} {
     check_line "tile channels (um)" [format "%.3f to %.3f" $narrowest $widest] "target at most 12"
     if {$widest > 12.0} {
       check_fail [format "tile channel of %.3f um, above 12 um" $widest]

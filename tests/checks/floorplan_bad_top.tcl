@@ -9,11 +9,11 @@ set block [ord::get_db_block]
 
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[string match *g_sram?0?.u_sram.u_macro $name]} {
+  if {[regexp {g_sram\\?\[0\\?\]\.u_sram} $name]} {
     $inst setPlacementStatus PLACED
     $inst setOrient R90
   }
-  if {[string match *g_row?0?.g_column?3?.u_tile $name]} {
+  if {[regexp {g_row\\?\[0\\?\]\.g_column\\?\[3\\?\]} $name]} {
     $inst setPlacementStatus PLACED
     lassign [$inst getLocation] x y
     $inst setLocation [expr {$x + 3000}] $y

@@ -1,0 +1,70 @@
+#!/bin/sh
+# ============================================================================
+# run.sh     Each project check seen to fail on damaged input
+# ============================================================================
+
+OPENROAD=${OPENROAD:-openroad -no_init -no_splash -exit -threads 2}
+TILE_DB=${TILE_DB:-build/mxu_tile/4_place.odb}
+TOP_DB=${TOP_DB:-build/serow_mxu/2_2_pdn.odb}
+BAD=build/checks/bad
+mkdir -p $BAD
+status=0
+
+# expect NAME TEXT COMMAND...: the command must exit non-zero and print TEXT
+expect() {
+  name=$1
+  text=$2
+  shift 2
+  log=$BAD/$name.log
+  env "$@" > $log 2>&1
+  code=$?
+  if [ $code -ne 0 ] && grep -q "^FAIL .*$text" $log; then
+    echo "fails as expected  $name: $(grep -m1 "^FAIL .*$text" $log)"
+  else
+    echo "FAIL  $name: exit $code without 'FAIL ... $text' (see $log)"
+    status=1
+  fi
+}
+
+# Damaged copies
+TILE_DB=$TILE_DB $OPENROAD tests/checks/floorplan_bad.tcl > $BAD/floorplan_bad.log 2>&1 || status=1
+TOP_DB=$TOP_DB $OPENROAD tests/checks/floorplan_bad_top.tcl > $BAD/floorplan_bad_top.log 2>&1 || status=1
+TILE_DB=$TILE_DB $OPENROAD tests/checks/vt_loads_bad.tcl > $BAD/vt_loads_bad.log 2>&1 || status=1
+sed 's/-period 1000/-period 600/' constraints/mxu_tile/func.sdc > $BAD/tight.sdc
+cat > $BAD/clones.txt <<LIST
+original                clone                            row  col  d_before  q_before   d_after   q_after
+act_data_q[0]_reg       act_data_q[0]_reg_tile_0_0         0    0     120.0      80.0     150.0     140.0
+act_data_q[1]_reg       act_data_q[1]_reg_tile_0_0         0    0     slack
+LIST
+
+# Floorplan: a west pin moved north, a flop cut from its chain, M7 routing
+expect floorplan_pin "pin(s) off their side or layer" \
+  CHECK_DB=$BAD/tile.odb CHECK_FLOW_DIR=$BAD/flow $OPENROAD scripts/checks/floorplan.tcl
+expect floorplan_chain "scan flop(s) on no chain" \
+  CHECK_DB=$BAD/tile.odb CHECK_FLOW_DIR=$BAD/flow $OPENROAD scripts/checks/floorplan.tcl
+expect floorplan_layer "route.tcl sets signal M7, above M5" \
+  CHECK_DB=$BAD/tile.odb CHECK_FLOW_DIR=$BAD/flow $OPENROAD scripts/checks/floorplan.tcl
+expect floorplan_missing "database build/checks/bad/none.odb is missing" \
+  CHECK_DB=$BAD/none.odb $OPENROAD scripts/checks/floorplan.tcl
+
+# Floorplan of the top: an SRAM turned R90, a tile channel widened
+expect floorplan_sram "is R90, not R0 or MY" \
+  CHECK_DB=$BAD/top.odb $OPENROAD scripts/checks/floorplan.tcl
+expect floorplan_channel "above 12 um" \
+  CHECK_DB=$BAD/top.odb $OPENROAD scripts/checks/floorplan.tcl
+
+# Vt mix: half the tile's cells on SLVT
+expect vt_share "SLVT share" \
+  CHECK_TILE_DB=$BAD/tile_vt.odb CHECK_TOP_DB=$TOP_DB $OPENROAD scripts/checks/vt_mix.tcl
+
+# Loads: 30 extra loads on exp_wgt_q[0]; a clone list with an unparsed line
+expect loads_fanout "exp_wgt_q.*drives 3[0-9] loads" \
+  CHECK_TILE_DB=$BAD/tile_loads.odb CHECK_TOP_DB=$BAD/none.odb $OPENROAD scripts/checks/loads.tcl
+expect loads_clones "unparsed clone list line" \
+  CHECK_TILE_DB=$TILE_DB CHECK_TOP_DB=$TOP_DB CHECK_CLONES=$BAD/clones.txt $OPENROAD scripts/checks/loads.tcl
+
+# Stages: the tile timed at 600 ps
+expect stages_tight "stage mul misses" \
+  CHECK_DB=$TILE_DB CHECK_SDC=$BAD/tight.sdc $OPENROAD scripts/checks/stages.tcl
+
+exit $status
