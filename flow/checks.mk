@@ -5,39 +5,42 @@
 CHECK_RUN := $(OPENROAD) -no_init -no_splash -exit -threads 2
 CHECK_OUT := build/checks
 
-# Databases read: the newest built one of each level; order-only, so that a
-# check never rebuilds a database that exists
+# Databases read: the newest built one of each level. A check depends on
+# a database only while it is missing, because make would otherwise bring
+# an existing one up to date through its stage stamps.
+check_needs = $(foreach file,$(1),$(if $(wildcard $(file)),,$(file)))
+
 CHECK_TILE_GPL    := build/mxu_tile/4_1_gpl.odb
 CHECK_TILE_PLACED := $(firstword $(wildcard build/mxu_tile/final.odb build/mxu_tile/5_cts.odb) build/mxu_tile/4_place.odb)
 CHECK_TOP_PLACED  := $(firstword $(wildcard build/serow_mxu/3_place.odb) build/serow_mxu/3_1_gpl.odb)
 
 .PHONY: check-floorplan-tile check-floorplan-top check-vt check-loads check-stages-tile checks checks-test
 
-check-floorplan-tile: | $(CHECK_TILE_GPL)
+check-floorplan-tile: $(call check_needs,$(CHECK_TILE_GPL))
 	@mkdir -p $(CHECK_OUT)
 	CHECK_DB=$(CHECK_TILE_GPL) $(CHECK_RUN) scripts/checks/floorplan.tcl 2>&1 | tee $(CHECK_OUT)/floorplan_tile.txt; exit $${PIPESTATUS[0]}
 
-check-floorplan-top: | $(CHECK_TOP_PLACED)
+check-floorplan-top: $(call check_needs,$(CHECK_TOP_PLACED))
 	@mkdir -p $(CHECK_OUT)
 	CHECK_DB=$(CHECK_TOP_PLACED) $(CHECK_RUN) scripts/checks/floorplan.tcl 2>&1 | tee $(CHECK_OUT)/floorplan_top.txt; exit $${PIPESTATUS[0]}
 
-check-vt: | $(CHECK_TILE_PLACED) $(CHECK_TOP_PLACED)
+check-vt: $(call check_needs,$(CHECK_TILE_PLACED) $(CHECK_TOP_PLACED))
 	@mkdir -p $(CHECK_OUT)
 	CHECK_TILE_DB=$(CHECK_TILE_PLACED) CHECK_TOP_DB=$(CHECK_TOP_PLACED) \
 	  $(CHECK_RUN) scripts/checks/vt_mix.tcl 2>&1 | tee $(CHECK_OUT)/vt_mix.txt; exit $${PIPESTATUS[0]}
 
 # The top is read once its placement exists
-check-loads: | $(CHECK_TILE_PLACED)
+check-loads: $(call check_needs,$(CHECK_TILE_PLACED))
 	@mkdir -p $(CHECK_OUT)
 	CHECK_TILE_DB=$(CHECK_TILE_PLACED) CHECK_TOP_DB=build/serow_mxu/3_place.odb \
 	  $(CHECK_RUN) scripts/checks/loads.tcl 2>&1 | tee $(CHECK_OUT)/loads.txt; exit $${PIPESTATUS[0]}
 
-check-stages-tile: | $(CHECK_TILE_PLACED) kit
+check-stages-tile: $(call check_needs,$(CHECK_TILE_PLACED)) | kit
 	@mkdir -p $(CHECK_OUT)
 	CHECK_DB=$(CHECK_TILE_PLACED) $(CHECK_RUN) scripts/checks/stages.tcl 2>&1 | tee $(CHECK_OUT)/stages_tile.txt; exit $${PIPESTATUS[0]}
 
 checks: check-floorplan-tile check-floorplan-top check-vt check-loads check-stages-tile
 
 # Each check seen to fail on a damaged copy
-checks-test: | $(CHECK_TILE_GPL) $(CHECK_TILE_PLACED) kit
+checks-test: $(call check_needs,$(CHECK_TILE_PLACED)) | kit
 	OPENROAD="$(CHECK_RUN)" TILE_DB=$(CHECK_TILE_PLACED) sh tests/checks/run.sh
