@@ -1,0 +1,67 @@
+# ============================================================================
+# pdn.tcl     serow_mxu power grid and supply bumps
+# ============================================================================
+
+source flow/top/session.tcl
+top_open 2_1_floorplan
+
+# ----------------------------------------------------------------------------
+# Supplies
+# ----------------------------------------------------------------------------
+
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+set_voltage_domain -name CORE -power VDD -ground VSS
+global_connect
+
+# ----------------------------------------------------------------------------
+# Top grid
+# ----------------------------------------------------------------------------
+
+# Rails and M5 straps serve the top's own rows. The M8 and M9 mesh covers
+# the whole engine and is the engine's supply pin layer.
+define_pdn_grid -name top -voltage_domains CORE -pins M9
+
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12  -spacing 0.072 -pitch 2.16  -offset 1.50
+add_pdn_stripe -grid top -layer M8 -width 1.6   -spacing 1.6   -pitch 10.8  -offset 2.0
+add_pdn_stripe -grid top -layer M9 -width 1.6   -spacing 1.6   -pitch 10.8  -offset 2.0
+
+# Cut pitches keep the stacked vias within the kit's via spacing rules
+# (V6 at 45 nm, M8 to M9 cuts at 114 nm), which the default arrays break.
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# ----------------------------------------------------------------------------
+# Tiles
+# ----------------------------------------------------------------------------
+
+# Via stacks from the mesh down to the tiles' M5 supply straps
+define_pdn_grid -name tiles -macro -cells mxu_tile -voltage_domains CORE \
+  -halo {0.5 0.5 0.5 0.5}
+add_pdn_connect -grid tiles -layers {M5 M8} -cut_pitch {0.078 0.078}
+
+# ----------------------------------------------------------------------------
+# SRAMs
+# ----------------------------------------------------------------------------
+
+# M5 straps across each SRAM's M4 supply rails, joined to the mesh above
+define_pdn_grid -name srams -macro -cells fakeram_256x64 -voltage_domains CORE \
+  -halo {1.0 1.0 1.0 1.0}
+add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.0
+add_pdn_connect -grid srams -layers {M4 M5}
+add_pdn_connect -grid srams -layers {M5 M8} -cut_pitch {0.078 0.078}
+
+pdngen
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+write_db $top_out/2_2_pdn.odb

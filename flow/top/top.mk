@@ -1,0 +1,80 @@
+# ============================================================================
+# top.mk     serow_mxu flow stages
+# ============================================================================
+
+ifndef KIT_LIB_DIR
+include flow/common/kit.mk
+endif
+
+TOP_OUT    := build/serow_mxu
+TOP_LOGS   := $(TOP_OUT)/logs
+TOP_STAMPS := $(TOP_OUT)/stamps
+TOP_TIMES  := $(TOP_OUT)/reports/run_times.txt
+
+TOP_COMMON := flow/common/kit.tcl flow/top/session.tcl
+TOP_SDC    := constraints/serow_mxu/func.sdc constraints/serow_mxu/shift.sdc
+
+# The tile's views, once its flow has written them
+TOP_TILE_VIEWS := $(wildcard build/mxu_tile/views/mxu_tile.lef build/mxu_tile/views/mxu_tile_ss.lib \
+                    build/mxu_tile/views/mxu_tile_ff.lib)
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+
+$(eval $(call content_stamp,$(TOP_STAMPS)/synth,$(sort $(wildcard rtl/*.sv rtl/tile/*.sv)) \
+  flow/top/synth.tcl flow/common/kit.tcl))
+$(eval $(call content_stamp,$(TOP_STAMPS)/floorplan,flow/top/floorplan.tcl $(TOP_COMMON) $(TOP_TILE_VIEWS)))
+$(eval $(call content_stamp,$(TOP_STAMPS)/pdn,flow/top/pdn.tcl $(TOP_COMMON)))
+$(eval $(call content_stamp,$(TOP_STAMPS)/gpl,flow/top/gpl.tcl flow/tile/scan.tcl $(TOP_COMMON) $(TOP_SDC)))
+$(eval $(call content_stamp,$(TOP_STAMPS)/place,flow/top/place.tcl flow/top/clone.tcl flow/top/chains.tcl \
+  flow/tile/scan.tcl $(TOP_COMMON) $(TOP_SDC)))
+$(eval $(call content_stamp,$(TOP_STAMPS)/cts,flow/top/cts.tcl flow/top/htree.tcl $(TOP_COMMON) $(TOP_SDC)))
+$(eval $(call content_stamp,$(TOP_STAMPS)/route,flow/top/route.tcl $(TOP_COMMON) $(TOP_SDC)))
+$(eval $(call content_stamp,$(TOP_STAMPS)/views,flow/top/views.tcl $(TOP_COMMON) $(TOP_SDC)))
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+
+$(TOP_OUT)/synth.v: $(TOP_STAMPS)/synth | kit
+	@mkdir -p $(TOP_OUT)/reports
+	$(call run_stage,$(YOSYS) -m slang -c flow/top/synth.tcl,$(TOP_LOGS)/1_synth.log,$(TOP_TIMES))
+
+$(TOP_OUT)/2_1_floorplan.odb: $(TOP_OUT)/synth.v $(TOP_STAMPS)/floorplan
+	$(call run_stage,$(OPENROAD_RUN) flow/top/floorplan.tcl,$(TOP_LOGS)/2_1_floorplan.log,$(TOP_TIMES))
+
+$(TOP_OUT)/2_2_pdn.odb: $(TOP_OUT)/2_1_floorplan.odb $(TOP_STAMPS)/pdn
+	$(call run_stage,$(OPENROAD_RUN) flow/top/pdn.tcl,$(TOP_LOGS)/2_2_pdn.log,$(TOP_TIMES))
+
+$(TOP_OUT)/3_1_gpl.odb: $(TOP_OUT)/2_2_pdn.odb $(TOP_STAMPS)/gpl
+	$(call run_stage,$(OPENROAD_RUN) flow/top/gpl.tcl,$(TOP_LOGS)/3_1_gpl.log,$(TOP_TIMES))
+
+$(TOP_OUT)/3_place.odb: $(TOP_OUT)/3_1_gpl.odb $(TOP_STAMPS)/place
+	$(call run_stage,$(OPENROAD_RUN) flow/top/place.tcl,$(TOP_LOGS)/3_place.log,$(TOP_TIMES))
+
+$(TOP_OUT)/4_cts.odb: $(TOP_OUT)/3_place.odb $(TOP_STAMPS)/cts
+	$(call run_stage,$(OPENROAD_RUN) flow/top/cts.tcl,$(TOP_LOGS)/4_cts.log,$(TOP_TIMES))
+
+$(TOP_OUT)/5_route.odb: $(TOP_OUT)/4_cts.odb $(TOP_STAMPS)/route
+	$(call run_stage,$(OPENROAD_RUN) flow/top/route.tcl,$(TOP_LOGS)/5_route.log,$(TOP_TIMES))
+
+$(TOP_OUT)/views/serow_mxu.lef: $(TOP_OUT)/5_route.odb $(TOP_STAMPS)/views
+	$(call run_stage,$(OPENROAD_RUN) flow/top/views.tcl,$(TOP_LOGS)/6_views.log,$(TOP_TIMES))
+
+# ----------------------------------------------------------------------------
+# Targets
+# ----------------------------------------------------------------------------
+
+.PHONY: top top-synth top-floorplan top-place top-cts top-route top-views top-clean
+
+top-synth:     $(TOP_OUT)/synth.v
+top-floorplan: $(TOP_OUT)/2_2_pdn.odb
+top-place:     $(TOP_OUT)/3_place.odb
+top-cts:       $(TOP_OUT)/4_cts.odb
+top-route:     $(TOP_OUT)/5_route.odb
+top-views:     $(TOP_OUT)/views/serow_mxu.lef
+top:           top-views
+
+top-clean:
+	rm -rf $(TOP_OUT)/*.odb $(TOP_OUT)/synth.v $(TOP_STAMPS) $(TOP_LOGS) $(TOP_OUT)/reports
