@@ -70,17 +70,51 @@ module mxu_requantizer (
 
   // Only the bit length of the largest magnitude is needed, and that is the
   // bit length of the OR of all magnitudes, so no comparator tree is built.
-  logic [32:0] magnitude_or;
+  // A negative lane is shifted in one's complement, which needs no adder:
+  // |a| = ((~v) >> delta) + 1, and the +1 only lengthens the magnitude when
+  // the shifted bits are all ones below their top bit.
+  logic [15:0][32:0] lane_length;
+  logic [32:0]       magnitude_or;
+
+  for (genvar k = 0; k < 16; k++) begin : g_length
+    logic        negative;
+    logic [31:0] complement;
+    logic [31:0] shifted;
+    logic [30:0] filled;
+    logic        carry_out;
+
+    assign negative   = r0_value[k][31];
+    assign complement = r0_value[k] ^ {32{negative}};
+    assign shifted    = complement >> ((k < 8) ? r0_shift_upper : r0_shift_lower);
+    assign filled     = shifted[30:0] | ~shifted[31:1];
+    assign carry_out  = negative && (&filled);
+
+    assign lane_length[k] = carry_out ? {shifted, 1'b1} : {1'b0, shifted};
+  end
 
   always_comb begin
     magnitude_or = '0;
     for (int k = 0; k < 16; k++) begin
-      logic [31:0] aligned;
-      logic [32:0] magnitude;
-      aligned   = $signed(r0_value[k]) >>> ((k < 8) ? r0_shift_upper : r0_shift_lower);
-      magnitude = aligned[31] ? (33'd0 - {1'b1, aligned}) : {1'b0, aligned};
-      magnitude_or = magnitude_or | magnitude;
+      magnitude_or = magnitude_or | lane_length[k];
     end
+  end
+
+  // Limits of the output shift s for both ranges, and the exponent base,
+  // are found here from S so that stage 2 only compares and adds s.
+  logic [4:0] low_limit;
+  logic       high_always;
+  logic [4:0] high_limit;
+  logic [7:0] exponent_base;
+
+  always_comb begin
+    logic [8:0] below_low;
+    logic [8:0] below_high;
+    below_low     = 9'd133 - r0_scale;
+    below_high    = 9'd387 - r0_scale;
+    low_limit     = (r0_scale >= 9'd133) ? 5'd0 : ((below_low > 9'd27) ? 5'd27 : below_low[4:0]);
+    high_always   = r0_scale > 9'd387;
+    high_limit    = (r0_scale >= 9'd362) ? below_high[4:0] : 5'd31;
+    exponent_base = 8'(r0_scale - 9'd133);
   end
 
   // Shift for an exponent below range, s' = 133 - S, found ahead of time
@@ -102,7 +136,10 @@ module mxu_requantizer (
   logic        r1_valid;
   logic [15:0][31:0] r1_value;
   logic [25:0] r1_magnitude_or;
-  logic [8:0]  r1_scale;
+  logic [4:0]  r1_low_limit;
+  logic        r1_high_always;
+  logic [4:0]  r1_high_limit;
+  logic [7:0]  r1_exponent_base;
   logic [5:0]  r1_shift_upper;
   logic [5:0]  r1_shift_lower;
   logic [5:0]  r1_low_total_upper;
@@ -120,7 +157,10 @@ module mxu_requantizer (
   always_ff @(posedge r1_clk) begin
     r1_value           <= r0_value;
     r1_magnitude_or    <= magnitude_or[32:7];
-    r1_scale           <= r0_scale;
+    r1_low_limit       <= low_limit;
+    r1_high_always     <= high_always;
+    r1_high_limit      <= high_limit;
+    r1_exponent_base   <= exponent_base;
     r1_shift_upper     <= r0_shift_upper;
     r1_shift_lower     <= r0_shift_lower;
     r1_low_total_upper <= low_total_upper;
@@ -142,28 +182,26 @@ module mxu_requantizer (
     end
   end
 
-  logic [9:0] exponent_sum;
   logic       range_high;
   logic       range_low;
   logic [7:0] exponent_out;
   logic [5:0] total_upper;
   logic [5:0] total_lower;
 
-  assign exponent_sum = {1'b0, r1_scale} + {5'd0, output_shift};
-  assign range_high   = exponent_sum > 10'd387;
-  assign range_low    = exponent_sum < 10'd133;
+  // E = S + s - 133 is above range for s > 387 - S and below it for
+  // s < 133 - S.
+  assign range_high = r1_high_always || (output_shift > r1_high_limit);
+  assign range_low  = output_shift < r1_low_limit;
 
   always_comb begin
-    logic [7:0] unbiased;
     logic [6:0] sum_upper;
     logic [6:0] sum_lower;
-    unbiased = 8'(exponent_sum - 10'd133);
     if (range_high) begin
       exponent_out = 8'd254;
     end else if (range_low) begin
       exponent_out = 8'd0;
     end else begin
-      exponent_out = unbiased;
+      exponent_out = r1_exponent_base + {3'd0, output_shift};
     end
 
     sum_upper = {1'b0, r1_shift_upper} + {2'd0, output_shift};
