@@ -577,10 +577,14 @@ if {$stitched == 0} {
 } else {
   set on_chain [dict create]
   set chain_report {}
-  foreach bterm [lsort -dictionary -command {apply {{a b} {string compare -nocase [$a getName] [$b getName]}}} [$block getBTerms]] {
-    if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> chain]} {
-      continue
+  set inputs {}
+  foreach bterm [$block getBTerms] {
+    if {[regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> chain]} {
+      lappend inputs [list $chain $bterm]
     }
+  }
+  foreach item [lsort -integer -index 0 $inputs] {
+    lassign $item chain bterm
     set net     [$bterm getNet]
     set flops   0
     set tiles   0
