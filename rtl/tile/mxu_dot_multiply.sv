@@ -1,5 +1,5 @@
 // ============================================================================
-// mxu_dot_multiply.sv     Products of one output, down to eight rows
+// mxu_dot_multiply.sv     Products of one output, down to eleven rows
 // ============================================================================
 
 module mxu_dot_multiply (
@@ -7,7 +7,7 @@ module mxu_dot_multiply (
   input  logic [63:0]  one,
   input  logic [63:0]  two,
   input  logic [63:0]  negate,
-  output logic [159:0] rows
+  output logic [219:0] rows
 );
 
   // Sign correction of all 16 products, -16 * 85 * 2^8 modulo 2^20
@@ -42,16 +42,17 @@ module mxu_dot_multiply (
     );
   end
 
-  // Second 4:2 level, 16 rows to 8
-  for (genvar g = 0; g < 4; g++) begin : g_level2
-    mxu_compressor_4to2 #(.WIDTH(20)) u_compress (
-      .in0   (level1_row[4*g]),
-      .in1   (level1_row[4*g+1]),
-      .in2   (level1_row[4*g+2]),
-      .in3   (level1_row[4*g+3]),
+  // 3:2 level, 16 rows to 11
+  for (genvar g = 0; g < 5; g++) begin : g_level2
+    mxu_compressor_3to2 #(.WIDTH(20)) u_compress (
+      .in0   (level1_row[3*g]),
+      .in1   (level1_row[3*g+1]),
+      .in2   (level1_row[3*g+2]),
       .sum   (rows[40*g +: 20]),
       .carry (rows[40*g+20 +: 20])
     );
   end
+
+  assign rows[200 +: 20] = level1_row[15];
 
 endmodule
