@@ -1,0 +1,55 @@
+# ============================================================================
+# mxu_tile.toml    Sign-off configuration of the hardened tile
+# ============================================================================
+
+include = "signoff/mxu_tile.limits.toml"
+design  = "designs/mxu_tile.json"
+
+[files]
+synth = "build/mxu_tile/synth.v"
+odb   = "build/mxu_tile/final.odb"
+gds   = "build/mxu_tile/final.gds"
+
+# ---- Modes -----------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/mxu_tile/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/mxu_tile/shift.sdc"]
+
+# ---- Port budgets ----------------------------------------------------------
+# The tile's inputs come from registers in the channel beside it, and its
+# results go to the drain mux in the south band; doc/specification.rst,
+# section on budgets, derives both from the engine's.
+
+[[timing.port]]
+name      = ["act_*", "wgt_*", "ctl_*"]
+input_ns  = [0.05, 0.25]
+against   = "mean"
+driver    = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name      = ["res_data"]
+output_ns = [0.0, 0.35]
+against   = "mean"
+load_ff   = 5.0
+
+[[timing.port]]
+name      = ["clk"]
+driver    = "BUFx8_ASAP7_75t_R"
+
+[[timing.port]]
+name      = ["*"]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5.0
+
+# ---- Scan ------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in", "scan_out"]
+stage  = "layout"
+reason = "the flow swaps flops to scan flops and stitches two chains after placement"
