@@ -108,12 +108,10 @@ module mxu_requantizer (
 
   always_comb begin
     logic [8:0] below_low;
-    logic [8:0] below_high;
     below_low     = 9'd133 - r0_scale;
-    below_high    = 9'd387 - r0_scale;
     low_limit     = (r0_scale >= 9'd133) ? 5'd0 : ((below_low > 9'd27) ? 5'd27 : below_low[4:0]);
     high_always   = r0_scale > 9'd387;
-    high_limit    = (r0_scale >= 9'd362) ? below_high[4:0] : 5'd31;
+    high_limit    = (r0_scale >= 9'd362) ? 5'(9'd387 - r0_scale) : 5'd31;
     exponent_base = 8'(r0_scale - 9'd133);
   end
 
