@@ -17,7 +17,8 @@ TILE_RUN := $(TILE)/reports/run_times.txt
 
 TILE_RTL    := $(sort $(wildcard rtl/tile/*.sv)) rtl/mxu_clock_gate.sv
 TILE_SDC    := $(sort $(wildcard constraints/mxu_tile/*.sdc))
-TILE_COMMON := flow/common/kit.tcl flow/common/kit.mk flow/tile/report.tcl
+TILE_KIT    := flow/common/kit.tcl flow/common/kit.mk
+TILE_COMMON := $(TILE_KIT) flow/tile/report.tcl
 
 TILE_VIEWS := $(TILE)/views/mxu_tile.lef $(TILE)/views/mxu_tile_ss.lib \
               $(TILE)/views/mxu_tile_ff.lib $(TILE)/views/mxu_tile.gds
@@ -27,17 +28,23 @@ TILE_VIEWS := $(TILE)/views/mxu_tile.lef $(TILE)/views/mxu_tile_ss.lib \
 # ----------------------------------------------------------------------------
 
 $(eval $(call content_stamp,$(TILE)/stamps/synth,$(TILE_RTL) flow/tile/synth.tcl flow/common/kit.tcl))
-$(eval $(call content_stamp,$(TILE)/stamps/floorplan,flow/tile/floorplan.tcl $(TILE_COMMON)))
-$(eval $(call content_stamp,$(TILE)/stamps/pdn,flow/tile/pdn.tcl $(TILE_COMMON)))
+$(eval $(call content_stamp,$(TILE)/stamps/floorplan,flow/tile/floorplan.tcl $(TILE_KIT)))
+$(eval $(call content_stamp,$(TILE)/stamps/pdn,flow/tile/pdn.tcl $(TILE_KIT)))
 $(eval $(call content_stamp,$(TILE)/stamps/gpl,flow/tile/gpl.tcl flow/tile/scan.tcl $(TILE_SDC) $(TILE_COMMON)))
-$(eval $(call content_stamp,$(TILE)/stamps/place,flow/tile/place.tcl flow/tile/scan.tcl $(TILE_SDC) $(TILE_COMMON)))
-$(eval $(call content_stamp,$(TILE)/stamps/cts,flow/tile/cts.tcl $(TILE_SDC) $(TILE_COMMON)))
-$(eval $(call content_stamp,$(TILE)/stamps/route,flow/tile/route.tcl $(TILE_SDC) $(TILE_COMMON)))
+$(eval $(call content_stamp,$(TILE)/stamps/place,flow/tile/place.tcl flow/tile/scan.tcl flow/tile/modes.tcl $(TILE_SDC) $(TILE_COMMON)))
+$(eval $(call content_stamp,$(TILE)/stamps/cts,flow/tile/cts.tcl flow/tile/modes.tcl $(TILE_SDC) $(TILE_COMMON)))
+$(eval $(call content_stamp,$(TILE)/stamps/route,flow/tile/route.tcl flow/tile/modes.tcl $(TILE_SDC) $(TILE_COMMON)))
 $(eval $(call content_stamp,$(TILE)/stamps/views,flow/tile/views.tcl flow/tile/stream.py $(TILE_SDC) $(TILE_COMMON)))
 
 # ----------------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------------
+
+# Timing of a checkpoint in each sign-off mode, one session a mode
+define tile_modes
+$(call run_stage,env MODE_STAGE=$(1) MODE=func $(OPENROAD_RUN) flow/tile/modes.tcl,$(TILE_LOG)/$(1)_func.log,$(TILE_RUN))
+$(call run_stage,env MODE_STAGE=$(1) MODE=shift $(OPENROAD_RUN) flow/tile/modes.tcl,$(TILE_LOG)/$(1)_shift.log,$(TILE_RUN))
+endef
 
 $(TILE)/synth.v: $(TILE)/stamps/synth | kit
 	@mkdir -p $(TILE)/reports
@@ -54,12 +61,15 @@ $(TILE)/4_1_gpl.odb: $(TILE)/3_pdn.odb $(TILE)/stamps/gpl
 
 $(TILE)/4_place.odb: $(TILE)/4_1_gpl.odb $(TILE)/stamps/place
 	$(call run_stage,$(OPENROAD_RUN) flow/tile/place.tcl,$(TILE_LOG)/4_place.log,$(TILE_RUN))
+	$(call tile_modes,4_place)
 
 $(TILE)/5_cts.odb: $(TILE)/4_place.odb $(TILE)/stamps/cts
 	$(call run_stage,$(OPENROAD_RUN) flow/tile/cts.tcl,$(TILE_LOG)/5_cts.log,$(TILE_RUN))
+	$(call tile_modes,5_cts)
 
 $(TILE)/final.odb: $(TILE)/5_cts.odb $(TILE)/stamps/route
 	$(call run_stage,$(OPENROAD_RUN) flow/tile/route.tcl,$(TILE_LOG)/6_route.log,$(TILE_RUN))
+	$(call tile_modes,final)
 
 $(TILE_VIEWS) &: $(TILE)/final.odb $(TILE)/stamps/views
 	@mkdir -p $(TILE)/views
@@ -91,3 +101,5 @@ tile-clean:
 # ============================================================================
 
 -include flow/top/top.mk
+-include flow/checks.mk
+-include flow/sim.mk

@@ -81,7 +81,36 @@ proc tile_report {file title} {
   puts $report "Worst setup slack per stage at ss (ps)"
   dict for {stage patterns} $tile_stages {
     set slack [tile_group_slack $patterns ss]
-    puts $report [format "  %-8s %10s" $stage [format %.1f $slack]]
+    if {$slack eq ""} {
+      set slack untimed
+    } else {
+      set slack [format %.1f $slack]
+    }
+    puts $report [format "  %-8s %10s" $stage $slack]
+  }
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    puts $report ""
+    puts $report "Clock arrival at the registers (ps)"
+    puts $report [tile_clock_spread]
   }
   close $report
+}
+
+# Clock arrival at the registers by corner: mean, earliest and latest, in ps.
+# Uses the arrival measure of the port budgets, so clock gates are left out.
+proc tile_clock_spread {} {
+  lassign [::clock_arrival::measure clk] name pins means
+  set lines {}
+  dict for {corner mean} $means {
+    set low ""
+    set high ""
+    dict for {pin corners} $pins {
+      set time [dict get $corners $corner]
+      if {$low eq "" || $time < $low} { set low $time }
+      if {$high eq "" || $time > $high} { set high $time }
+    }
+    lappend lines [format "  %-8s mean %7.1f   min %7.1f   max %7.1f" $corner \
+      [sta::time_sta_ui $mean] [sta::time_sta_ui $low] [sta::time_sta_ui $high]]
+  }
+  return [join $lines \n]
 }
