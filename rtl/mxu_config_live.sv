@@ -11,7 +11,7 @@ module mxu_config_live #(
 
   // From the ring domain; shadow holds while request is high
   input  logic                  request,
-  input  logic [282:0]          shadow,
+  input  logic [283:0]          shadow,
   output logic                  acknowledge,
 
   output logic [5:0]            live_blocks_m1,
@@ -20,7 +20,7 @@ module mxu_config_live #(
 
   output logic                  copy,
   output logic [255:0]          seed_value,
-  output logic [9:0]            status_clear,
+  output logic [10:0]           status_clear,
   output logic                  event_cfg_range
 );
 
@@ -108,7 +108,7 @@ module mxu_config_live #(
     assign seed_value[16*k +: 16] = (seed == 16'd0) ? 16'h0001 : seed;
   end
 
-  assign status_clear    = copy ? shadow[282:273] : 10'd0;
+  assign status_clear    = copy ? shadow[283:273] : 11'd0;
   assign event_cfg_range = copy && (blocks_clamped || groups_clamped);
 
 endmodule

@@ -14,20 +14,20 @@ module mxu_config_ring (
   output logic          ring_out,
 
   // From the compute domain, asynchronous
-  input  logic [9:0]    status_compute,
+  input  logic [10:0]   status_compute,
   input  logic          acknowledge,
 
-  output logic [282:0]  shadow,
+  output logic [283:0]  shadow,
   output logic          request
 );
 
-  localparam int RING_BITS = 284;
-  localparam int SEGMENTS  = 13;
-  localparam int SEGMENT   = 22;
+  localparam int RING_BITS = 285;
+  localparam int SEGMENTS  = 14;
+  localparam int SEGMENT   = 21;
 
   // ---- Reset leaves --------------------------------------------------------
 
-  // One level below the synchronizer. A segment of 22 chain bits and its
+  // One level below the synchronizer. A segment of 21 chain bits and its
   // clock gate stays within 24 loads, and the last, shorter segment also
   // resets request and update_lost.
   logic [SEGMENTS-1:0] segment_reset;
@@ -38,10 +38,10 @@ module mxu_config_ring (
 
   // ---- Synchronizers -------------------------------------------------------
 
-  logic [9:0] status_ring;
+  logic [10:0] status_ring;
   logic       acknowledge_ring;
 
-  for (genvar i = 0; i < 10; i++) begin : g_status_sync
+  for (genvar i = 0; i < 11; i++) begin : g_status_sync
     mxu_sync u_sync (
       .clk      (ring_clk),
       .data_in  (status_compute[i]),
@@ -139,7 +139,7 @@ module mxu_config_ring (
   );
 
   always_ff @(posedge shadow_clk) begin
-    shadow <= chain[282:0];
+    shadow <= chain[283:0];
   end
 
 endmodule

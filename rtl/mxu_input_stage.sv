@@ -13,6 +13,7 @@ module mxu_input_stage #(
   input  logic [1087:0]          act_data,
   input  logic                   act_hdr_valid,
   input  logic [7:0]             act_hdr_exp,
+  input  logic                   act_hdr_sweep,
   input  logic                   wgt_valid,
   input  logic [136*COLUMNS-1:0] wgt_data,
   input  logic                   wgt_hdr_valid,
@@ -22,6 +23,7 @@ module mxu_input_stage #(
   output logic [1087:0]          act_data_q,
   output logic                   act_hdr_valid_q,
   output logic [7:0]             act_hdr_exp_q,
+  output logic                   act_hdr_sweep_q,
   output logic                   wgt_valid_q,
   output logic [136*COLUMNS-1:0] wgt_data_q,
   output logic                   wgt_hdr_valid_q,
@@ -77,7 +79,7 @@ module mxu_input_stage #(
     assign wgt_data_q[136*c +: 136] = block_q;
   end
 
-  // Header exponents
+  // Header exponents and the start-of-sweep bit
   logic act_hdr_clk;
   logic wgt_hdr_clk;
 
@@ -96,7 +98,8 @@ module mxu_input_stage #(
   );
 
   always_ff @(posedge act_hdr_clk) begin
-    act_hdr_exp_q <= act_hdr_exp;
+    act_hdr_exp_q   <= act_hdr_exp;
+    act_hdr_sweep_q <= act_hdr_sweep;
   end
 
   always_ff @(posedge wgt_hdr_clk) begin

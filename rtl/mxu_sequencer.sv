@@ -16,6 +16,7 @@ module mxu_sequencer #(
   input  logic                  wgt_valid_q,
   input  logic                  act_hdr_valid_q,
   input  logic [7:0]            act_hdr_exp_q,
+  input  logic                  act_hdr_sweep_q,
   input  logic                  wgt_hdr_valid_q,
   input  logic [7:0]            wgt_hdr_exp_q,
   input  logic [8*8-1:0]        act_block_exp,
@@ -46,7 +47,8 @@ module mxu_sequencer #(
   output logic                  event_hdr_overrun,
   output logic                  event_pass_short,
   output logic                  event_no_pass,
-  output logic                  event_exp_above
+  output logic                  event_exp_above,
+  output logic                  event_sweep_short
 );
 
   // ---- Beat classification -------------------------------------------------
@@ -54,6 +56,7 @@ module mxu_sequencer #(
   logic                  pending_a;
   logic                  pending_w;
   logic [7:0]            pending_exp_a;
+  logic                  pending_sweep;
   logic [7:0]            pending_exp_w;
   logic                  pass_open;
   logic [5:0]            beat_count;
@@ -70,6 +73,7 @@ module mxu_sequencer #(
   logic pass_beat;
   logic accepted;
   logic last_beat;
+  logic pass_count_zero;
   logic first_of_sweep;
 
   assign beat      = act_valid_q && wgt_valid_q;
@@ -78,7 +82,9 @@ module mxu_sequencer #(
   assign accepted  = open_pass || pass_beat;
   assign last_beat = pass_beat && (beat_count == pass_blocks_m1);
 
-  assign first_of_sweep = !next_half && (next_group == '0);
+  // A sweep bit in the activation slot makes the new pass pass 0
+  assign pass_count_zero = !next_half && (next_group == '0);
+  assign first_of_sweep  = pending_sweep || pass_count_zero;
 
   // ---- Headers -------------------------------------------------------------
 
@@ -95,6 +101,7 @@ module mxu_sequencer #(
   always_ff @(posedge clk) begin
     if (act_hdr_valid_q) begin
       pending_exp_a <= act_hdr_exp_q;
+      pending_sweep <= act_hdr_sweep_q;
     end
     if (wgt_hdr_valid_q) begin
       pending_exp_w <= wgt_hdr_exp_q;
@@ -104,6 +111,11 @@ module mxu_sequencer #(
   // ---- Pass and sweep counters ---------------------------------------------
 
   logic [GROUP_BITS-1:0] groups_m1_in_use;
+  logic                  open_half;
+  logic [GROUP_BITS-1:0] open_group;
+
+  assign open_half  = pending_sweep ? 1'b0 : next_half;
+  assign open_group = pending_sweep ? '0 : next_group;
 
   // Pass 0 compares against the live value it samples in the same cycle
   assign groups_m1_in_use = first_of_sweep ? live_groups_m1 : sweep_groups_m1;
@@ -121,11 +133,12 @@ module mxu_sequencer #(
       end
 
       if (open_pass) begin
-        if (next_group == groups_m1_in_use) begin
-          next_half  <= !next_half;
+        if (open_group == groups_m1_in_use) begin
+          next_half  <= !open_half;
           next_group <= '0;
         end else begin
-          next_group <= next_group + 1'b1;
+          next_half  <= open_half;
+          next_group <= open_group + 1'b1;
         end
       end
     end
@@ -141,8 +154,8 @@ module mxu_sequencer #(
 
   always_ff @(posedge clk) begin
     if (open_pass) begin
-      pass_half  <= next_half;
-      pass_group <= next_group;
+      pass_half  <= open_half;
+      pass_group <= open_group;
     end
     if (open_pass && first_of_sweep) begin
       pass_blocks_m1   <= live_blocks_m1;
@@ -302,5 +315,6 @@ module mxu_sequencer #(
   assign event_hdr_overrun = (act_hdr_valid_q && pending_a && !open_pass)
                           || (wgt_hdr_valid_q && pending_w && !open_pass);
   assign event_exp_above   = exp_above_hit;
+  assign event_sweep_short = open_pass && pending_sweep && !pass_count_zero;
 
 endmodule

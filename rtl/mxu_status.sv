@@ -5,9 +5,9 @@
 module mxu_status (
   input  logic       clk,
   input  logic       status_reset,
-  input  logic [9:0] event_set,
-  input  logic [9:0] clear,
-  output logic [9:0] status
+  input  logic [10:0] event_set,
+  input  logic [10:0] clear,
+  output logic [10:0] status
 );
 
   // Set wins over a clear in the same cycle

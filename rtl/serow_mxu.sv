@@ -12,6 +12,7 @@ module serow_mxu #(
   input  logic [1087:0]          act_data,
   input  logic                   act_hdr_valid,
   input  logic [7:0]             act_hdr_exp,
+  input  logic                   act_hdr_sweep,
   input  logic                   wgt_valid,
   input  logic [136*COLUMNS-1:0] wgt_data,
   input  logic                   wgt_hdr_valid,
@@ -87,6 +88,7 @@ module serow_mxu #(
   logic [1087:0]          act_data_q;
   logic                   act_hdr_valid_q;
   logic [7:0]             act_hdr_exp_q;
+  logic                   act_hdr_sweep_q;
   logic                   wgt_valid_q;
   logic [136*COLUMNS-1:0] wgt_data_q;
   logic                   wgt_hdr_valid_q;
@@ -102,6 +104,7 @@ module serow_mxu #(
     .act_data        (act_data),
     .act_hdr_valid   (act_hdr_valid),
     .act_hdr_exp     (act_hdr_exp),
+    .act_hdr_sweep   (act_hdr_sweep),
     .wgt_valid       (wgt_valid),
     .wgt_data        (wgt_data),
     .wgt_hdr_valid   (wgt_hdr_valid),
@@ -110,6 +113,7 @@ module serow_mxu #(
     .act_data_q      (act_data_q),
     .act_hdr_valid_q (act_hdr_valid_q),
     .act_hdr_exp_q   (act_hdr_exp_q),
+    .act_hdr_sweep_q (act_hdr_sweep_q),
     .wgt_valid_q     (wgt_valid_q),
     .wgt_data_q      (wgt_data_q),
     .wgt_hdr_valid_q (wgt_hdr_valid_q),
@@ -136,7 +140,7 @@ module serow_mxu #(
   logic [8:0]            result_scale;
   logic                  result_round_mode;
 
-  logic [9:0]            status_event;
+  logic [10:0]           status_event;
 
   for (genvar b = 0; b < 8; b++) begin : g_act_exp
     assign act_block_exp[8*b +: 8] = act_data_q[136*b + 128 +: 8];
@@ -158,6 +162,7 @@ module serow_mxu #(
     .wgt_valid_q       (wgt_valid_q),
     .act_hdr_valid_q   (act_hdr_valid_q),
     .act_hdr_exp_q     (act_hdr_exp_q),
+    .act_hdr_sweep_q   (act_hdr_sweep_q),
     .wgt_hdr_valid_q   (wgt_hdr_valid_q),
     .wgt_hdr_exp_q     (wgt_hdr_exp_q),
     .act_block_exp     (act_block_exp),
@@ -180,7 +185,8 @@ module serow_mxu #(
     .event_hdr_overrun (status_event[2]),
     .event_pass_short  (status_event[3]),
     .event_no_pass     (status_event[4]),
-    .event_exp_above   (status_event[5])
+    .event_exp_above   (status_event[5]),
+    .event_sweep_short (status_event[10])
   );
 
   // ---- Tile grid -----------------------------------------------------------
@@ -295,9 +301,9 @@ module serow_mxu #(
 
   logic         request;
   logic         acknowledge;
-  logic [282:0] shadow;
-  logic [9:0]   status_clear;
-  logic [9:0]   status;
+  logic [283:0] shadow;
+  logic [10:0]  status_clear;
+  logic [10:0]  status;
 
   mxu_config_ring u_config_ring (
     .ring_clk       (ring_clk),
