@@ -6,7 +6,7 @@ SIM_LOG := build/sim
 
 .PHONY: scan-shift-tile scan-shift-top four-state
 
-# Each runs on the level's latest database: routed, else placed
+# Each runs on the latest database of its level (see scan_shift.sh)
 scan-shift-tile:
 	@mkdir -p $(SIM_LOG)
 	@set -o pipefail; scripts/sim/scan_shift.sh tile 2>&1 | tee $(SIM_LOG)/scan_shift_tile.log

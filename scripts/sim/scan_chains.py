@@ -373,6 +373,7 @@ def main():
     parser.add_argument("--models", required=True)
     parser.add_argument("--netlist", action="append", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--macro", action="append", default=[])
     parser.add_argument("--margin", type=int, default=256)
     args = parser.parse_args()
 
@@ -385,7 +386,8 @@ def main():
     unknown = set()
     for module in modules.values():
         for master, name, pins in module.instances:
-            if master not in modules and design.kit_cell(master) not in cells:
+            known = master in modules or master in args.macro
+            if not known and design.kit_cell(master) not in cells:
                 unknown.add(master)
 
     chains = design.trace(args.top)

@@ -15,14 +15,15 @@ IVERILOG=${IVERILOG:-iverilog}
 VVP=${VVP:-vvp}
 models=$FLOW_HOME/platforms/asap7/verilog/stdcell
 
-# The latest database of a level: routed, else placed
+# The latest database of a level with its chains stitched: routed, else
+# the last numbered stage from placement on
 latest_db() {
   local dir=$1
   if [[ -f $dir/final.odb ]]; then
     echo "$dir/final.odb"
     return
   fi
-  ls "$dir"/*place*.odb 2>/dev/null | grep -v gpl | sort | tail -n 1
+  ls "$dir"/[0-9]*.odb 2>/dev/null | grep -Ev "floorplan|pdn|gpl" | sort | tail -n 1
 }
 
 fail() {
@@ -82,7 +83,7 @@ if [[ $level == top ]]; then
   [[ -n $tile_database && -f $tile_database ]] || fail "no tile database"
   echo "tile database $tile_database"
   write_netlist "$tile_database" "$work/mxu_tile.v" "$work/write_tile_netlist.log"
-  netlists+=(--netlist "$work/mxu_tile.v")
+  netlists+=(--netlist "$work/mxu_tile.v" --macro fakeram_256x64)
   extra=(-DSCAN_TOP tb/models/fakeram_256x64.sv)
 fi
 
