@@ -21,6 +21,7 @@ module four_state_tb;
   reg  [1087:0] act_data;
   reg           act_hdr_valid;
   reg  [7:0]    act_hdr_exp;
+  reg           act_hdr_sweep;
   reg           wgt_valid;
   reg  [543:0]  wgt_data;
   reg           wgt_hdr_valid;
@@ -47,6 +48,7 @@ module four_state_tb;
     .act_data      (act_data),
     .act_hdr_valid (act_hdr_valid),
     .act_hdr_exp   (act_hdr_exp),
+    .act_hdr_sweep (act_hdr_sweep),
     .wgt_valid     (wgt_valid),
     .wgt_data      (wgt_data),
     .wgt_hdr_valid (wgt_hdr_valid),
@@ -143,6 +145,7 @@ module four_state_tb;
     act_data      = 1088'd0;
     act_hdr_valid = 1'b0;
     act_hdr_exp   = 8'd0;
+    act_hdr_sweep = 1'b0;
     wgt_valid     = 1'b0;
     wgt_data      = 544'd0;
     wgt_hdr_valid = 1'b0;
