@@ -48,7 +48,9 @@ estimate_parasitics -placement
 # Timing repair, slow and fast corner together
 # ----------------------------------------------------------------------------
 
-repair_timing -setup -setup_margin 10
+# The setup margin lifts the mul and tree stages towards the acc stage, so
+# that the stage slacks stay within 120 ps of each other
+repair_timing -setup -setup_margin 40
 repair_timing -hold -hold_margin 15
 detailed_placement
 check_placement

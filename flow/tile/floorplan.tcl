@@ -33,10 +33,10 @@ foreach inst [$block getInsts] {
 
 # Core for 60% utilization once scan and repair have grown the netlist:
 #   scan     each DFFHQNx1 becomes an SDFHx1, 0.3645 - 0.2916 = 0.0729 um2
-#   repair   buffers, resizing, hold cells and the clock tree, 15% of cells
-#   core     (cells + scan) x 1.15 / 0.60, square, on the site grid
+#   repair   buffers, resizing, hold cells and the clock tree, 6% as routed
+#   core     (cells + scan) x 1.06 / 0.60, square, on the site grid
 set scan_area   [expr {$flops * 0.0729}]
-set repair      1.15
+set repair      1.06
 set utilization 0.60
 set core_side   [expr {sqrt(($cell_area + $scan_area) * $repair / $utilization)}]
 set core_side   [expr {ceil($core_side / 0.54) * 0.54}]
