@@ -63,7 +63,10 @@ module mxu_config_ring (
   logic                 update_accept;
 
   assign busy          = request || acknowledge_ring;
-  assign update_accept = ring_update && !busy && !segment_reset[SEGMENTS-1];
+  // The synchronizer output also blocks the update, because it asserts at
+  // once while the segment resets follow one edge later; a request raised in
+  // that edge would reach the compute side as a copy.
+  assign update_accept = ring_update && !busy && !ring_reset && !segment_reset[SEGMENTS-1];
 
   always_ff @(posedge ring_clk) begin
     if (segment_reset[SEGMENTS-1]) begin
@@ -128,7 +131,7 @@ module mxu_config_ring (
   // ---- Shadow --------------------------------------------------------------
 
   // Held while the request is out, so the compute side reads it directly.
-  // An update during the ring reset must leave it alone.
+  // An update during the ring reset leaves it alone.
   logic shadow_clk;
 
   mxu_clock_gate u_shadow_gate (
