@@ -2,8 +2,9 @@
 # clone.tcl     Per-tile clones of the operand input registers
 # ============================================================================
 
-# Tile pins fed by the input registers
-set clone_tile_pins {^(act_data|act_valid|wgt_data|wgt_valid)(\[[0-9]+\])?$}
+# Tile pins fed by the input registers and the sequencer's control
+# registers. Each tile's reset register is its own already.
+set clone_tile_pins {^(act_data|act_valid|wgt_data|wgt_valid|ctl_(beat|first|last|flush|exp_a|exp_w))(\[[0-9]+\])?$}
 
 proc clone_is_repeater {inst} {
   return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
@@ -88,6 +89,15 @@ proc clone_remove_if_dead {inst} {
     odb::dbNet_destroy $net
   }
   return 1
+}
+
+# Worst setup slack through a pin, in ps
+proc clone_slack {name} {
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    return "-"
+  }
+  return [format %.1f [get_property $pin slack_max]]
 }
 
 # ----------------------------------------------------------------------------

@@ -193,10 +193,22 @@ for {set b 0} {$b < 8} {incr b} {
   }
 }
 
+# Ports by pattern, excluding the wide data buses, in bit order
+proc ports_like {pattern {exclude ""}} {
+  set names {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set name [$bterm getName]
+    if {![regexp $pattern $name]} continue
+    if {$exclude ne "" && [regexp $exclude $name]} continue
+    lappend names $name
+  }
+  return [lsort -dictionary $names]
+}
+
 # Activation valid and header on the west edge at the middle channel, the
 # shortest reach to all sixteen tiles and to the sequencer
 set y [expr {$core_y + $south_band + 2 * $pitch_y - $channel_y / 2.0 + 2.5}]
-foreach name [concat act_valid act_hdr_valid [lmap i {0 1 2 3 4 5 6 7} {set _ "act_hdr_exp\[$i\]"}]] {
+foreach name [ports_like {^act_} {^act_data}] {
   pin_at $name M6 0.0 [expr {[snap $y 0.064] + 0.016}]
   set y [expr {$y - 0.512}]
 }
@@ -212,7 +224,7 @@ for {set c 0} {$c < 4} {incr c} {
 
 # Weight valid and header on the north edge at the middle channel
 set x [expr {$core_x + $west_strip + 2 * $pitch_x - $channel_x / 2.0 - 2.5}]
-foreach name [concat wgt_valid wgt_hdr_valid [lmap i {0 1 2 3 4 5 6 7} {set _ "wgt_hdr_exp\[$i\]"}]] {
+foreach name [ports_like {^wgt_} {^wgt_data}] {
   pin_at $name M7 [expr {[snap $x 0.064] + 0.016}] $die_height
   set x [expr {$x + 0.512}]
 }
@@ -223,7 +235,7 @@ set clock_x [expr {$core_x + $west_strip + 2 * $pitch_x - $channel_x / 2.0}]
 set clock_x [expr {[snap [expr {$clock_x - 0.016}] 0.064] + 0.016}]
 pin_at clk M7 $clock_x 0.0
 
-set outputs [concat out_valid out_active out_credit [lmap i [lsearch -all [lrepeat 136 x] x] {set _ "out_data\[$i\]"}]]
+set outputs [ports_like {^out_}]
 set half [expr {[llength $outputs] / 2}]
 set step 0.256
 for {set k 0} {$k < [llength $outputs]} {incr k} {
@@ -235,12 +247,11 @@ for {set k 0} {$k < [llength $outputs]} {incr k} {
   pin_at [lindex $outputs $k] M7 [expr {[snap [expr {$x - 0.016}] 0.064] + 0.016}] 0.0
 }
 
-set west_south [concat rst_n scan_en test_mode \
-  [lmap i {0 1 2 3 4 5 6 7 8 9} {set _ "scan_in\[$i\]"}] \
-  [lmap i {0 1 2 3 4 5 6 7 8 9} {set _ "scan_out\[$i\]"}]]
-set east_south [concat ring_clk ring_rst_n ring_in ring_shift ring_capture ring_update ring_out \
-  [lmap i {10 11 12 13 14 15 16 17 18 19} {set _ "scan_in\[$i\]"}] \
-  [lmap i {10 11 12 13 14 15 16 17 18 19} {set _ "scan_out\[$i\]"}]]
+# Ring, reset, mode and scan pins at the two ends of the south edge: the
+# compute side to the west, the ring side to the east
+set others [ports_like {.} {^(act_|wgt_|out_|clk$)}]
+set east_south [lsearch -all -inline -regexp $others {^ring_|^scan_(in|out)\[(1[0-9])\]$}]
+set west_south [lsearch -all -inline -not -regexp $others {^ring_|^scan_(in|out)\[(1[0-9])\]$}]
 set x 4.0
 foreach name $west_south {
   pin_at $name M7 [expr {[snap $x 0.064] + 0.016}] 0.0
@@ -250,6 +261,12 @@ set x [expr {$die_width - 4.0}]
 foreach name $east_south {
   pin_at $name M7 [expr {[snap $x 0.064] + 0.016}] 0.0
   set x [expr {$x - 0.512}]
+}
+
+foreach bterm [$block getBTerms] {
+  if {[$bterm getFirstPinPlacementStatus] eq "NONE"} {
+    error "port [$bterm getName] has no pin"
+  }
 }
 
 # ----------------------------------------------------------------------------

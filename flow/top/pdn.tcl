@@ -65,3 +65,49 @@ check_power_grid -net VDD
 check_power_grid -net VSS
 
 write_db $top_out/2_2_pdn.odb
+
+# ----------------------------------------------------------------------------
+# Supply bumps
+# ----------------------------------------------------------------------------
+
+# The die's bumps stand 50 um apart for each rail, VDD and VSS staggered by
+# 25 um in both directions, with the die's grid taken as aligned to the
+# engine's origin. A bump is a 16 um pad, so each one feeds the M9 straps
+# of its net that cross the pad, at three points along each. The list is
+# written in the form of the sign-off configuration's power sources.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set die_width  [expr {[$die xMax] / double($dbu)}]
+set die_height [expr {[$die yMax] / double($dbu)}]
+
+proc strap_centres {net_name} {
+  global block dbu
+  set centres {}
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} continue
+      lappend centres [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    }
+  }
+  return [lsort -real -unique $centres]
+}
+
+set file [open $top_out/reports/bumps.toml w]
+foreach net {VDD VSS} start {25.0 50.0} {
+  set centres [strap_centres $net]
+  set points {}
+  for {set bump_y $start} {$bump_y <= $die_height - 8.0} {set bump_y [expr {$bump_y + 50.0}]} {
+    for {set bump_x $start} {$bump_x <= $die_width - 8.0} {set bump_x [expr {$bump_x + 50.0}]} {
+      foreach x $centres {
+        if {abs($x - $bump_x) > 8.0} continue
+        foreach dy {-5.0 0.0 5.0} {
+          lappend points [format {["M9", %.3f, %.3f]} $x [expr {$bump_y + $dy}]]
+        }
+      }
+    }
+  }
+  puts $file "sources.$net = \[[join $points {, }]\]"
+  puts "$net: [llength $points] feed points"
+}
+close $file

@@ -13,41 +13,19 @@ top_dont_use
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 set block [ord::get_db_block]
-
-# Tiles by row and column, from the names of their generate blocks
-set tile_at {}
+set tile_at [top_tiles]
 set tile_position {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "mxu_tile"} continue
-  regexp {g_row\\?\[(\d+)\\?\]\.g_column\\?\[(\d+)\\?\]} [$inst getName] -> r c
-  dict set tile_at $r,$c $inst
-  dict set tile_position [$inst getName] [list $r $c]
-}
-set tiles [dict values $tile_at]
-
-# Worst setup slack through a pin, in ps
-proc pin_slack {name} {
-  set pin [get_pins -quiet $name]
-  if {$pin eq ""} {
-    return "-"
-  }
-  return [format %.1f [get_property $pin slack_max]]
+dict for {key inst} $tile_at {
+  dict set tile_position [$inst getName] [split $key ,]
 }
 
 # ----------------------------------------------------------------------------
 # Register clones
 # ----------------------------------------------------------------------------
 
-estimate_parasitics -placement
-set before {}
-foreach item [clone_find $tiles] {
-  set name [[lindex $item 0] getName]
-  if {![dict exists $before $name]} {
-    dict set before $name [list [pin_slack $name/D] [pin_slack $name/QN]]
-  }
-}
-
-set clones [clone_registers $tiles $tile_position]
+set clone_before {}
+source $top_out/reports/clones_before.tcl
+set clones [clone_registers [dict values $tile_at] $tile_position]
 clone_place $clones 3.0
 
 # ----------------------------------------------------------------------------
@@ -60,17 +38,51 @@ set ring_lengths    [chains_stitch [chains_order ring_clk 10.0] 19 1]
 puts "scan chains 8-18: $compute_lengths, chain 19: $ring_lengths"
 
 # ----------------------------------------------------------------------------
-# Electrical repair
+# Port buffers
 # ----------------------------------------------------------------------------
 
 # Each data port drives one buffer beside its pin, which then drives the
-# broadcast
+# broadcast. buffer_ports leaves out ports that reach only macro pins (the
+# tile column chains), so those get theirs here.
 buffer_ports -inputs -outputs
+
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+  set cells [lmap iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} continue
+    set iterm
+  }]
+  if {[llength $cells] > 0 || [llength [$net getITerms]] == 0} continue
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R] port_buffer_[$bterm getId]]
+  set inner [odb::dbNet_create $block port_buffer_[$bterm getId]_net]
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  if {[$bterm getIoType] eq "INPUT"} {
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $inner
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+  } else {
+    $bterm disconnect
+    $bterm connect $inner
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Electrical repair
+# ----------------------------------------------------------------------------
+
 estimate_parasitics -placement
 
 # SLVT is held back for setup repair, where slack needs it
 set_dont_use {*_ASAP7_75t_SL}
-repair_design
+repair_design -max_wire_length 120
 detailed_placement
 
 # ----------------------------------------------------------------------------
@@ -92,16 +104,17 @@ write_db $top_out/3_place.odb
 estimate_parasitics -placement
 top_report 3_place
 
-# Clone list: each original with its slack at D and QN before cloning, and
-# each clone with its slack after placement and repair
+# Clone list: each original with its slack at D and QN before cloning (at
+# global placement), and each clone with its slack after placement and
+# repair
 set file [open $top_out/reports/clones.txt w]
 puts $file [format "%-44s %-58s %4s %4s %9s %9s %9s %9s" original clone row col \
   d_before q_before d_after q_after]
 foreach clone $clones {
   lassign $clone original copy r c
-  lassign [dict get $before $original] d_before q_before
+  lassign [dict get $clone_before $original] d_before q_before
   puts $file [format "%-44s %-58s %4d %4d %9s %9s %9s %9s" $original $copy $r $c \
-    $d_before $q_before [pin_slack $copy/D] [pin_slack $copy/QN]]
+    $d_before $q_before [clone_slack $copy/D] [clone_slack $copy/QN]]
 }
 close $file
 

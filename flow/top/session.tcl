@@ -41,7 +41,7 @@ proc top_sram_liberty {corner} {
   return $copy
 }
 
-proc top_read_views {} {
+proc top_read_views {{corners {ss ff}}} {
   global kit_tech_lef kit_dir top_tile_views top_vts
   read_lef $kit_tech_lef
   foreach lef [kit_cell_lefs $top_vts] {
@@ -52,8 +52,8 @@ proc top_read_views {} {
 
   # The SRAM has a typical view only, read once for each corner under a
   # name of its own, since a library name can be loaded only once.
-  define_corners ss ff
-  foreach corner {ss ff} {
+  define_corners {*}$corners
+  foreach corner $corners {
     foreach lib [kit_liberty [string toupper $corner] $top_vts] {
       read_liberty -corner $corner $lib
     }
@@ -74,6 +74,19 @@ proc top_dont_use {} {
   set_dont_use [concat $kit_dont_use {ICG* SDF* DFFL* DHL* DLL*}]
 }
 
+# Tiles by row and column, read from the names of their generate blocks
+proc top_tiles {} {
+  set tile_at {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne "mxu_tile"} continue
+    if {![regexp {g_row\\?\[(\d+)\\?\]\.g_column\\?\[(\d+)\\?\]} [$inst getName] -> r c]} {
+      error "tile [$inst getName] has no row and column in its name"
+    }
+    dict set tile_at $r,$c $inst
+  }
+  return $tile_at
+}
+
 # ----------------------------------------------------------------------------
 # Constraints
 # ----------------------------------------------------------------------------
@@ -85,6 +98,41 @@ proc top_read_sdc {mode} {
 # ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
+
+# Clock insertion from the clk pin to every flop, the tiles' included: a
+# tile flop's is the arrival at the tile's clock pin plus the tile's own
+# tree, which its Liberty gives as max_clock_tree_path
+proc top_clock_report {file} {
+  global top_tile_views
+  set channel [open $file w]
+  set latencies [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk]
+  foreach corner {ss ff} {
+    set lib [open $top_tile_views/mxu_tile_$corner.lib]
+    set text [read $lib]
+    close $lib
+    regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"} $text -> tile_tree
+    set top_times {}
+    dict for {pin corners} $latencies {
+      if {[dict exists $corners $corner]} {
+        lappend top_times [sta::time_sta_ui [dict get $corners $corner]]
+      }
+    }
+    set tile_times {}
+    foreach pin [get_pins -of_objects [get_cells -filter "ref_name == mxu_tile" *]] {
+      if {[get_property $pin lib_pin_name] ne "clk"} continue
+      set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+      if {[dict exists $arrival clk $corner]} {
+        lappend tile_times [expr {[sta::time_sta_ui [dict get $arrival clk $corner]] + $tile_tree}]
+      }
+    }
+    set all [concat $top_times $tile_times]
+    puts $channel [format "%-3s top flops %5d  %6.1f .. %6.1f ps   tile flops %3d  %6.1f .. %6.1f ps (tile tree %.1f)   insertion %6.1f  skew %6.1f" \
+      $corner [llength $top_times] [tcl::mathfunc::min {*}$top_times] [tcl::mathfunc::max {*}$top_times] \
+      [llength $tile_times] [tcl::mathfunc::min {*}$tile_times] [tcl::mathfunc::max {*}$tile_times] $tile_tree \
+      [tcl::mathfunc::max {*}$all] [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}]]
+  }
+  close $channel
+}
 
 proc top_report {stage} {
   global top_out

@@ -60,7 +60,9 @@ $(TOP_OUT)/5_route.odb: $(TOP_OUT)/4_cts.odb $(TOP_STAMPS)/route
 	$(call run_stage,$(OPENROAD_RUN) flow/top/route.tcl,$(TOP_LOGS)/5_route.log,$(TOP_TIMES))
 
 $(TOP_OUT)/views/serow_mxu.lef: $(TOP_OUT)/5_route.odb $(TOP_STAMPS)/views
-	$(call run_stage,$(OPENROAD_RUN) flow/top/views.tcl,$(TOP_LOGS)/6_views.log,$(TOP_TIMES))
+	@mkdir -p $(TOP_OUT)/views
+	$(call run_stage,env VIEW_CORNER=ss $(OPENROAD_RUN) flow/top/views.tcl,$(TOP_LOGS)/6_views_ss.log,$(TOP_TIMES))
+	$(call run_stage,env VIEW_CORNER=ff $(OPENROAD_RUN) flow/top/views.tcl,$(TOP_LOGS)/6_views_ff.log,$(TOP_TIMES))
 
 # ----------------------------------------------------------------------------
 # Targets

@@ -1,0 +1,32 @@
+# ============================================================================
+# views.tcl     serow_mxu Liberty model and LEF abstract
+# ============================================================================
+
+source flow/top/session.tcl
+
+# One corner a session: with both loaded, the fast model would get the slow
+# clock-to-output and hide hold misses above the engine
+set corner $::env(VIEW_CORNER)
+top_read_views [list $corner]
+read_db $top_out/final.odb
+read_spef $top_out/final.spef
+
+# The model is written from the functional constraints without the port
+# drivers, which write_timing_model would count into every arc.
+set source [open constraints/serow_mxu/func.sdc]
+set text [read $source]
+close $source
+set target [open $top_out/views/views.sdc w]
+puts $target [join [lsearch -all -inline -not -regexp [split $text \n] {^set_driving_cell}] \n]
+close $target
+
+set ::clock_tree_built 1
+source $top_out/views/views.sdc
+set_propagated_clock [all_clocks]
+
+write_timing_model -library_name serow_mxu_$corner -cell_name serow_mxu $top_out/views/serow_mxu_$corner.lib
+
+if {$corner eq "ss"} {
+  write_abstract_lef -bloat_occupied_layers $top_out/views/serow_mxu.lef
+  write_verilog $top_out/views/serow_mxu.v
+}
