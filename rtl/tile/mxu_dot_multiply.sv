@@ -1,5 +1,5 @@
 // ============================================================================
-// mxu_dot_multiply.sv     Products of one output, down to eleven rows
+// mxu_dot_multiply.sv     Products of one output, down to sixteen rows
 // ============================================================================
 
 module mxu_dot_multiply (
@@ -7,14 +7,13 @@ module mxu_dot_multiply (
   input  logic [63:0]  one,
   input  logic [63:0]  two,
   input  logic [63:0]  negate,
-  output logic [219:0] rows
+  output logic [319:0] rows
 );
 
   // Sign correction of all 16 products, -16 * 85 * 2^8 modulo 2^20
   localparam logic [19:0] SIGN_CONSTANT = 20'hAB000;
 
   logic [19:0] product_row [32];
-  logic [19:0] level1_row  [16];
 
   // Products
   for (genvar i = 0; i < 16; i++) begin : g_product
@@ -30,29 +29,16 @@ module mxu_dot_multiply (
     );
   end
 
-  // First 4:2 level, 32 rows to 16
+  // 4:2 level, 32 rows to 16
   for (genvar g = 0; g < 8; g++) begin : g_level1
     mxu_compressor_4to2 #(.WIDTH(20)) u_compress (
       .in0   (product_row[4*g]),
       .in1   (product_row[4*g+1]),
       .in2   (product_row[4*g+2]),
       .in3   (product_row[4*g+3]),
-      .sum   (level1_row[2*g]),
-      .carry (level1_row[2*g+1])
-    );
-  end
-
-  // 3:2 level, 16 rows to 11
-  for (genvar g = 0; g < 5; g++) begin : g_level2
-    mxu_compressor_3to2 #(.WIDTH(20)) u_compress (
-      .in0   (level1_row[3*g]),
-      .in1   (level1_row[3*g+1]),
-      .in2   (level1_row[3*g+2]),
       .sum   (rows[40*g +: 20]),
       .carry (rows[40*g+20 +: 20])
     );
   end
-
-  assign rows[200 +: 20] = level1_row[15];
 
 endmodule

@@ -1,30 +1,44 @@
 // ============================================================================
-// mxu_dot_tree.sv     Eleven carry-save rows to the dot product
+// mxu_dot_tree.sv     Sixteen carry-save rows to the dot product
 // ============================================================================
 
 module mxu_dot_tree (
-  input  logic [219:0] rows,
+  input  logic [319:0] rows,
   output logic [19:0]  dot
 );
 
+  logic [19:0] level2_row [11];
   logic [19:0] level3_row [8];
   logic [19:0] level4_row [4];
   logic [19:0] level5_sum;
   logic [19:0] level5_carry;
 
-  // 3:2 level, 11 rows to 8
-  for (genvar g = 0; g < 3; g++) begin : g_level3
+  // First 3:2 level, 16 rows to 11
+  for (genvar g = 0; g < 5; g++) begin : g_level2
     mxu_compressor_3to2 #(.WIDTH(20)) u_compress (
       .in0   (rows[60*g      +: 20]),
       .in1   (rows[60*g + 20 +: 20]),
       .in2   (rows[60*g + 40 +: 20]),
+      .sum   (level2_row[2*g]),
+      .carry (level2_row[2*g+1])
+    );
+  end
+
+  assign level2_row[10] = rows[300 +: 20];
+
+  // Second 3:2 level, 11 rows to 8
+  for (genvar g = 0; g < 3; g++) begin : g_level3
+    mxu_compressor_3to2 #(.WIDTH(20)) u_compress (
+      .in0   (level2_row[3*g]),
+      .in1   (level2_row[3*g+1]),
+      .in2   (level2_row[3*g+2]),
       .sum   (level3_row[2*g]),
       .carry (level3_row[2*g+1])
     );
   end
 
-  assign level3_row[6] = rows[180 +: 20];
-  assign level3_row[7] = rows[200 +: 20];
+  assign level3_row[6] = level2_row[9];
+  assign level3_row[7] = level2_row[10];
 
   // First 4:2 level, 8 rows to 4
   for (genvar g = 0; g < 2; g++) begin : g_level4
