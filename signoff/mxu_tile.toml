@@ -37,6 +37,19 @@ output_ns = [0.0, 0.35]
 against   = "mean"
 load_ff   = 5.0
 
+# Scan ports link to the neighbouring tiles of the column through the top
+[[timing.port]]
+name      = ["scan_in"]
+input_ns  = [0.05, 0.25]
+against   = "mean"
+driver    = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name      = ["scan_out"]
+output_ns = [0.0, 0.35]
+against   = "mean"
+load_ff   = 5.0
+
 [[timing.port]]
 name      = ["clk"]
 driver    = "BUFx8_ASAP7_75t_R"
@@ -45,6 +58,13 @@ driver    = "BUFx8_ASAP7_75t_R"
 name      = ["*"]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 5.0
+
+# ---- Macros ----------------------------------------------------------------
+# The bench runs the whole engine, whose SRAMs need the project's model.
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
 
 # ---- Scan ------------------------------------------------------------------
 
