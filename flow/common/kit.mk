@@ -48,12 +48,15 @@ FORCE:
 # Stage runs
 # ----------------------------------------------------------------------------
 
-# $(call run_stage,COMMAND,LOG,TIMES): run with its log, keep the run time
+# $(call run_stage,COMMAND,LOG,TIMES): run with its log, keep the run time.
+# Stages of one level take turns on a lock in its log folder, because two
+# make runs in the same build folder would otherwise overwrite each other's
+# checkpoints halfway.
 define run_stage
 @mkdir -p $(dir $(2)) $(dir $(3))
 @echo "run   $(2)"
 @start=$$(date +%s); \
-  if ! $(1) > $(2) 2>&1; then tail -n 30 $(2); exit 1; fi; \
+  if ! flock $(dir $(2)).lock $(1) > $(2) 2>&1; then tail -n 30 $(2); exit 1; fi; \
   echo "$(notdir $(basename $(2)))  $$(( $$(date +%s) - start )) s" >> $(3)
 endef
 

@@ -50,7 +50,7 @@ estimate_parasitics -placement
 
 # The setup margin lifts the mul and tree stages towards the acc stage, so
 # that the stage slacks stay within 120 ps of each other
-repair_timing -setup -setup_margin 40
+repair_timing -setup -setup_margin 55
 repair_timing -hold -hold_margin 15
 detailed_placement
 check_placement

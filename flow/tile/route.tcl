@@ -37,7 +37,7 @@ tile_report $out/reports/6_1_grt.txt "global route, before repair"
 
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 40
+repair_timing -setup -setup_margin 55
 repair_timing -hold -hold_margin 15
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/reports/6_congestion_incremental.rpt
