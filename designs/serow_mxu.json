@@ -51,7 +51,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 20,
     "plusargs": [
       "+test=workload",
       "+test=sweeps",
@@ -60,6 +60,7 @@
       "+test=credits",
       "+test=resets",
       "+test=random",
+      "+test=random +seed=2",
       "+test=cases"
     ]
   },
