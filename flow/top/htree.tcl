@@ -3,7 +3,7 @@
 # ============================================================================
 
 set htree_buffer BUFx16f_ASAP7_75t_L
-set htree_leaf   BUFx12f_ASAP7_75t_L
+set htree_leaf   BUFx10_ASAP7_75t_L
 
 proc htree_um {value} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
@@ -26,7 +26,6 @@ proc htree_buffer {name master input x y} {
   [$inst findITerm Y] connect $output
   $inst setLocation [htree_um $x] [htree_um $y]
   $inst setPlacementStatus PLACED
-  $inst setSourceType TIMING
   return $output
 }
 

@@ -80,10 +80,16 @@ foreach bterm [$block getBTerms] {
 
 estimate_parasitics -placement
 
+# The scan enable and test mode nets reach every flop. Both are constant
+# under case analysis in each mode, which hides them from repair, so the
+# case analysis is lifted while their trees are built.
+unset_case_analysis [get_ports {scan_en test_mode}]
+
 # SLVT is held back for setup repair, where slack needs it
 set_dont_use {*_ASAP7_75t_SL}
-repair_design -max_wire_length 120
-detailed_placement
+repair_design -max_wire_length 180
+top_read_sdc func
+detailed_placement -max_displacement {200 100}
 
 # ----------------------------------------------------------------------------
 # Setup repair
@@ -92,7 +98,7 @@ detailed_placement
 estimate_parasitics -placement
 top_dont_use
 repair_timing -setup -setup_margin 10
-detailed_placement
+detailed_placement -max_displacement {200 100}
 check_placement
 
 write_db $top_out/3_place.odb
