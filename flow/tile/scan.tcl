@@ -88,6 +88,18 @@ proc scan_stitch {band} {
   return $lengths
 }
 
+# Scan ports get a buffer each, so that no port meets a flop directly
+proc scan_port_buffer {block bterm input output} {
+  set name "[string map {\\ {} [ _ ] {}} [$bterm getName]]_buffer"
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] $name]
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $output
+  set box [$bterm getBBox]
+  $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  $buffer setPlacementStatus PLACED
+}
+
+# The net that a chain's first flop reads, behind the port's buffer
 proc scan_port_net {block name} {
   set bterm [$block findBTerm $name]
   set net [$bterm getNet]
@@ -95,10 +107,13 @@ proc scan_port_net {block name} {
     set net [odb::dbNet_create $block $name]
     $bterm connect $net
   }
-  return $net
+  set buffered [odb::dbNet_create $block "${name}_buffered"]
+  scan_port_buffer $block $bterm $net $buffered
+  return $buffered
 }
 
-# The output port leaves its tie cell and joins the last flop's QN net
+# The output port leaves its tie cell and is driven from the last flop's QN
+# net through a buffer
 proc scan_drive_output {block name net} {
   set bterm [$block findBTerm $name]
   set old [$bterm getNet]
@@ -106,7 +121,12 @@ proc scan_drive_output {block name net} {
     $bterm disconnect
     scan_remove_dead $old
   }
-  $bterm connect $net
+  set port_net [$block findNet $name]
+  if {$port_net eq "NULL"} {
+    set port_net [odb::dbNet_create $block $name]
+  }
+  $bterm connect $port_net
+  scan_port_buffer $block $bterm $net $port_net
 }
 
 # Remove a net that nothing reads, with the cells that only drive it
