@@ -39,9 +39,17 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 20,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=sweeps",
+      "+test=errors",
+      "+test=config",
+      "+test=credits",
+      "+test=resets",
+      "+test=random",
+      "+test=random +seed=2",
+      "+test=cases"
     ],
     "instance": "dut.g_row[0].g_column[0].u_tile"
   },
