@@ -32,7 +32,8 @@ set_dont_touch [lmap inst $htree_insts {$inst getName}]
 # ----------------------------------------------------------------------------
 
 # The trees are built only below the taps, below every clock gate and on
-# the ring clock, so that the H-tree is not buffered again.
+# the ring clock, so that the H-tree is not buffered again. Level balancing
+# evens out the branches behind clock gates against the free ones.
 set gated [lmap inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} continue
   set net [[$inst findITerm GCLK] getNet]
@@ -44,7 +45,7 @@ set leaf_nets [concat [lmap net $taps {$net getName}] [[[$block findBTerm ring_c
 clock_tree_synthesis -clk_nets [join $leaf_nets " "] \
   -root_buf BUFx12f_ASAP7_75t_L \
   -buf_list {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L} \
-  -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40
+  -balance_levels
 
 set_propagated_clock [all_clocks]
 detailed_placement
@@ -61,7 +62,7 @@ estimate_parasitics -placement
 top_report 4_cts_tree
 top_clock_report $top_out/reports/4_cts_tree_clock.txt
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 15
+repair_timing -hold -hold_margin 15 -max_buffer_percent 40
 detailed_placement
 check_placement
 
