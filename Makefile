@@ -21,7 +21,8 @@ TILE_KIT    := flow/common/kit.tcl flow/common/kit.mk
 TILE_COMMON := $(TILE_KIT) flow/tile/report.tcl
 
 TILE_VIEWS := $(TILE)/views/mxu_tile.lef $(TILE)/views/mxu_tile_ss.lib \
-              $(TILE)/views/mxu_tile_ff.lib $(TILE)/views/mxu_tile.gds
+              $(TILE)/views/mxu_tile_tt.lib $(TILE)/views/mxu_tile_ff.lib \
+              $(TILE)/views/mxu_tile.gds
 
 # ----------------------------------------------------------------------------
 # Stage inputs
@@ -71,9 +72,14 @@ $(TILE)/final.odb: $(TILE)/5_cts.odb $(TILE)/stamps/route
 	$(call run_stage,$(OPENROAD_RUN) flow/tile/route.tcl,$(TILE_LOG)/6_route.log,$(TILE_RUN))
 	$(call tile_modes,final)
 
-$(TILE_VIEWS) &: $(TILE)/final.odb $(TILE)/stamps/views
+# The typical view serves the engine's power and typical-corner timing
+KIT_TT_LIBS := $(patsubst $(PLATFORM_DIR)/lib/NLDM/%.gz,$(KIT_LIB_DIR)/%,\
+                 $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_*VT_TT_nldm_*.lib.gz))
+
+$(TILE_VIEWS) &: $(TILE)/final.odb $(TILE)/stamps/views | $(KIT_TT_LIBS)
 	@mkdir -p $(TILE)/views
 	$(call run_stage,env VIEW_CORNER=ss $(OPENROAD_RUN) flow/tile/views.tcl,$(TILE_LOG)/7_views_ss.log,$(TILE_RUN))
+	$(call run_stage,env VIEW_CORNER=tt $(OPENROAD_RUN) flow/tile/views.tcl,$(TILE_LOG)/7_views_tt.log,$(TILE_RUN))
 	$(call run_stage,env VIEW_CORNER=ff $(OPENROAD_RUN) flow/tile/views.tcl,$(TILE_LOG)/7_views_ff.log,$(TILE_RUN))
 	$(call run_stage,$(KLAYOUT) -zz -r flow/tile/stream.py,$(TILE_LOG)/7_stream.log,$(TILE_RUN))
 

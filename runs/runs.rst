@@ -1,0 +1,38 @@
+=============
+Run table
+=============
+
+Every run that decided something is listed below, failed ones too. Slack
+is in ps at SS (setup) and FF (hold) with 5% OCV and the mode's
+uncertainty, cell area in um^2 without taps or fill. "Stage" is the last
+checkpoint reached. Records of the runs that changed the design or the
+flow are in the files named in the last column.
+
+Tile (``mxu_tile``)
+===================
+
+The tile runs are listed in the order they were made.
+
+====  =======  ========  ==========================================  ======  =====  =======  ========  ===  =========  =====================
+Run   RTL      Stage     Change                                      WNS     TNS    Hold FF  Overflow  DRC  Cell area  Record
+====  =======  ========  ==========================================  ======  =====  =======  ========  ===  =========  =====================
+t0    17f33ed  placed    first placement, repair margin 10 ps        +10.0   0      +14.0    --        --   2258       tile_stage_split.rst
+t1    552fa1f  routed    full flow, 15% growth allowance             +26.0   0      +9.9     0         0    2151       tile_stage_split.rst
+t2    552fa1f  routed    6% growth allowance, post-tree margin 40    +49.7   0      +11.4    0         0    2172       tile_stage_split.rst
+t3    552fa1f  routed    post-tree margin 55 ps                      +65.9   0      +10.3    0         0    2178       tile_stage_split.rst
+t4    c1650d4  routed    mul stage ends after the first 4:2 level    +65.9   0      +12.4    0         0    1879       tile_stage_split.rst
+t5    e2cb977  routed    buffers on the scan ports                   +62.1   0      +12.5    0         0    1879       tile_signoff.rst
+====  =======  ========  ==========================================  ======  =====  =======  ========  ===  =========  =====================
+
+Engine (``serow_mxu``)
+======================
+
+The engine runs are listed in the order they were made.
+
+====  =======  ========  ==========================================  ======  ========  =======  ========  ===  =========  =====================
+Run   RTL      Stage     Change                                      WNS     TNS       Hold FF  Overflow  DRC  Cell area  Record
+====  =======  ========  ==========================================  ======  ========  =======  ========  ===  =========  =====================
+e0    b5faaef  placed    first placement on the provisional tile     -0.0    -0.0      -0.0     --        --   90878      top_place.rst
+e1    2ea4cbe  placed    clones per tile, buffered port nets         -9.7    -9.7      -8.7     --        --   65076      top_place.rst
+e2    cd452a8  cts       scripted H-tree, tree builder below taps    -195.2  -14222.8  -322.1   --        --   67297      top_clock.rst
+====  =======  ========  ==========================================  ======  ========  =======  ========  ===  =========  =====================
