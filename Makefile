@@ -109,3 +109,21 @@ tile-clean:
 -include flow/top/top.mk
 -include flow/checks.mk
 -include flow/sim.mk
+
+# ============================================================================
+# Sign-off of every level, then the project's own checks
+# ============================================================================
+
+.PHONY: signoff signoff-tile signoff-top own-checks
+
+signoff-tile: tile
+	signoff run signoff/mxu_tile.toml -j 8 --out build/signoff/mxu_tile
+
+signoff-top: top signoff-tile
+	signoff run signoff/serow_mxu.toml -j 8 --out build/signoff/serow_mxu
+
+own-checks: tile top
+	$(MAKE) -k checks check-stages-tile scan-shift-tile scan-shift-top four-state
+
+signoff: signoff-tile signoff-top
+	$(MAKE) -k own-checks

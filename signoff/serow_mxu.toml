@@ -40,6 +40,21 @@ name      = ["out_active"]
 output_ns = [0.0, 0.40]
 load_ff   = 5.0
 
+# The consumer's credit returns with the output interface's timing
+[[timing.port]]
+name      = ["out_credit"]
+input_ns  = [0.0, 0.50]
+
+# Scan: chain 19 shifts on ring_clk and has the ring's 5 ns budgets
+[[timing.port]]
+name      = ["scan_in"]
+input_ns  = [0.0, 0.50]
+
+[[timing.port]]
+name      = ["scan_out"]
+output_ns = [0.0, 0.40]
+load_ff   = 5.0
+
 # ---- Scan ------------------------------------------------------------------
 
 [[inserted]]
