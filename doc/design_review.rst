@@ -7,8 +7,11 @@ Serow-MXU design review
 
 The plan was reviewed against the requirements by working concrete cases
 through it. Each finding below was shown with a failing case and led to a
-fix in the plan or the specification. The last column names the test or
-run that covers it. Where that test or run does not exist yet, it says so.
+fix in the plan or the specification. The last column names the tests and
+checks that cover it, as they stand in the repository: the bench runs of
+tb/serow_mxu_tb.sv (by their ``+test=`` name), the cases in tests/cases,
+the unit test in tests/unit/tile and the scripts in scripts/. Where a part
+of a finding has no test or check yet, it says so.
 
 .. list-table::
    :header-rows: 1
@@ -27,14 +30,20 @@ run that covers it. Where that test or run does not exist yet, it says so.
      - The first beat with both headers pending always opens a pass. An open
        pass is then closed short and flagged, and a beat with no pass is
        discarded and flagged.
-     - model self-test (sequencer checks); bench run planned
+     - model self-test (sequencer checks); bench runs errors (lone valids in
+       mid-pass, early and missing headers, beats with no pass), random
+       (lone valids and stray headers) and resets (compute reset in
+       mid-traffic); case short_pass_drain
    * - R2
      - A toggle synchronizer made a reset of either domain alone look like a
        configuration update, depending on the parity of past updates.
      - high
      - Four-phase request and acknowledge with a copy only on a rising
        request while armed. A ring reset clears the chain and request only.
-     - bench run planned (each reset alone in every handshake state)
+     - bench run resets: a compute reset at each of 64 clk cycles after an
+       update, a ring reset at 16 points after an update with the copy told
+       by a status bit and the rounding lanes, an update at the first edge of
+       a ring reset, and each reset alone in mid-traffic
    * - R3
      - ``pass_blocks`` = 2 overlaps drains on the single SRAM port,
        ``sweep_groups`` = 65 wraps the address, and a zero seed locks its
@@ -42,27 +51,35 @@ run that covers it. Where that test or run does not exist yet, it says so.
      - medium
      - Legal reset values. Both fields are clamped and flagged at the copy,
        and a zero seed is loaded as 1.
-     - model self-test (copy checks); case config_clamp; bench run planned
+     - model self-test (copy checks); case config_clamp; bench run config
+       (``pass_blocks`` 0, 2, 3, 65, 127, ``sweep_groups`` 0, 65, 511, zero
+       seeds); bench run sweeps (zero and mixed seeds)
    * - R4
      - A compute reset alone restored 8 credits while the consumer was full,
        so 4 blocks went into a full consumer.
      - medium
      - The count is 0 after reset, the consumer grants its free entries, and
        a credit beyond 15 is ignored and flagged.
-     - model self-test (credit checks); bench run planned
+     - model self-test (credit checks); bench run credits (engine reset
+       alone with the consumer full, a credit beyond 15 with the engine
+       then sending exactly 15 blocks)
    * - R5
      - A goal of 384 MAC per cycle let 16 tiles pass at 410 with one lost
        cycle per pass.
      - medium
      - A second goal holds the shortfall against 128 per tile column at 0.
-     - bench workload run planned
+     - bench run workload prints the MAC per cycle and the number of tile
+       columns, over passes sent back to back at K = 64 and K = 1,024. The
+       goals are judged on those figures, not by the bench itself.
    * - R6
      - The kit's SRAM model ORs each write into the old word and starts
        unknown, so an overwrite reads wrong data.
      - high
      - The project's own model of the macro, in which a write replaces the
        word and a read returns the old word.
-     - bench run planned (directed overwrite)
+     - tb/models/fakeram_256x64.sv in every bench run. Every sweep after the
+       first rewrites the SRAM words of the sweep before and reads them
+       back (bench runs workload, sweeps). No directed overwrite test.
    * - R7
      - At K = 64 and one group, the second half's first read and the first
        half's last write needed the SRAM port in the same cycle, and the
@@ -72,7 +89,8 @@ run that covers it. Where that test or run does not exist yet, it says so.
        the tile half is delayed to meet the read, and the scale entry moves
        with column 0.
      - cases r8_nearest and random_nearest (K = 64 and 128, back to back,
-       halves with different headers); bench run planned at 1 and 64 groups
+       halves with different headers); bench run sweeps (1 group and 64
+       groups back to back at K = 64); bench run workload (K = 64, 4 groups)
    * - R8
      - Scales 100 and 99, column shift 1, row 8 = 3: truncating the half
        shift first and rounding after gives 0 in nearest-even where 1 is
@@ -80,47 +98,57 @@ run that covers it. Where that test or run does not exist yet, it says so.
      - medium
      - Each mantissa is shifted once by its half's distance plus the column
        shift, with every dropped bit in the rounding.
-     - model self-test (R8 checks); cases r8_nearest and r8_stochastic
+     - model self-test (R8 checks); cases r8_nearest and r8_stochastic;
+       bench run sweeps (the R8 case in both modes)
    * - R9
      - The stage plan missed the 120 ps spread, and the accumulate stage as
        planned took about 860 ps in RVT.
      - high
      - Re-split to 620, 610 and 600 ps with 245 ps of flop overhead, LVT for
        the longest stage, a fourth stage as fallback.
-     - flow run planned (stage table from placed timing)
+     - scripts/checks/stages.tcl (stage table and spread). The split was
+       moved again after this finding (mul stage ends after one 4:2 level),
+       as recorded in runs/tile_stage_split.rst.
    * - R10
      - Clones beside the tiles put the 330 um broadcast wire between the port
        and the clone, outside the mul stage's estimate.
      - medium
      - The wire is held by the port budget, about 220 ps of the 420 ps left.
-     - flow run planned (port paths at SS, clone list)
+     - scripts/checks/loads.tcl (clone list with slack before and after).
+       No check of the port paths at SS yet.
    * - R11
      - The SRAMs did not fit a 32 um south band unrotated, and rotated their
        M4 rails ran parallel to the M5 straps.
      - high
      - Unrotated SRAMs in two facing pairs, a 46 um band and a 332 x 374 um
        outline.
-     - flow run planned (floorplan check, layout picture)
+     - scripts/checks/floorplan.tcl on the engine (SRAM orientation R0 or
+       MY and facing, drain channels, keep-outs, tile channels). No layout
+       picture yet.
    * - R12
      - One synchronizer flop drove about 390 compute and 550 ring reset
        loads, and the kit's reset flops have no scan input.
      - high
      - Asynchronous assertion only in the synchronizer, then a synchronous
        reset tree of equal depth, with the minimum reset length covering it.
-     - flow run planned (load counts, scan shift); bench reset-length runs
-       planned
+     - scripts/checks/loads.tcl (reset registers among the groups, at most
+       24 loads); scripts/checks/floorplan.tcl (reset synchronizer flops
+       the only flops off the chains); scripts/sim/scan_shift.sh; bench run
+       resets (minimum-length resets of each domain and both)
    * - R13
      - 272 activation pins on the tile's west edge on M5 would share one
        vertical track.
      - medium
      - Activation pins on M4 on the west edge, other tile pins on M5.
-     - flow run planned (pin sides and layers)
+     - scripts/checks/floorplan.tcl on the tile (``act_*`` west on M4, other
+       pins north or south on M5)
    * - R14
      - A register cloned after placement shares its original's scan input
        and is never shifted out.
      - medium
      - Cloning after global placement and before chain stitching.
-     - flow run planned (scan shift simulation through every chain)
+     - scripts/checks/floorplan.tcl (scan flops on no chain, chain lengths);
+       scripts/sim/scan_shift.sh (shift through every chain)
    * - R15
      - A consumer of depth 8 is empty, so the engine holds all 8 credits. A
        reset of the engine alone sets the count to 0, and no credit ever
@@ -131,8 +159,9 @@ run that covers it. Where that test or run does not exist yet, it says so.
        rises the consumer forgets its earlier credits, grants its free
        entries and then returns one per freed entry. Credits are ignored
        while ``out_active`` is low.
-     - model self-test (credits ignored while inactive); bench run planned
-       (engine reset alone with the consumer empty and with 3 blocks held)
+     - model self-test (credits ignored while inactive); bench run credits
+       (engine reset alone with the consumer empty and with it full, random
+       credits while ``out_active`` is low). No run with 3 blocks held.
    * - R16
      - With ``sweep_groups`` = 1 the feeder sends L0, U0, L1, U1, L2, U2 and
        both headers of L1 are lost. Its beats are discarded, U1 opens the
@@ -144,8 +173,9 @@ run that covers it. Where that test or run does not exist yet, it says so.
      - The activation header carries a start-of-sweep bit. A pass opened
        with it is pass 0 of a new sweep, and a sweep left unfinished sets
        ``sweep_short``.
-     - model self-test (sweep bit checks); case sweep_realign, bench run
-       planned
+     - model self-test (sweep bit checks); case sweep_realign; bench runs
+       errors (a sweep bit in mid-sweep), random (random sweep bits) and
+       resets (compute reset in mid-sweep, then a sweep bit)
    * - R17
      - K = 64, ``COLUMNS`` = 4, passes back to back. Pass B counts only three
        beats because of a lone ``act_valid`` in its second cycle, and the
@@ -158,5 +188,7 @@ run that covers it. Where that test or run does not exist yet, it says so.
        the scale store and sends no block. It only sets ``pass_short`` and
        counts in its sweep, so result loads stay at least 4 cycles apart.
        The tile loses its ``ctl_flush`` pin.
-     - model self-test (short pass checks); case short_pass_drain, bench
-       run planned
+     - model self-test (short pass checks); case short_pass_drain; bench
+       run errors (a pass closed short after two beats, then a full pass);
+       unit test tests/unit/tile (result register loads only on a beat with
+       ``ctl_last``)

@@ -91,17 +91,21 @@ enables every clock gate and selects the raw resets, and both clocks run at
 7 Hand-off views
 ================
 
-The Makefile builds the views below for the tile and for the engine.
+The tile's flow writes the views below, which the engine's flow reads.
 
-=============  ==================================================
+=============  ==================================================================
 View           Contents
-=============  ==================================================
-GDS            final layout
-LEF            abstract with pins, obstructions and supply pins
-Liberty        timing models at SS and FF
-netlist        final Verilog netlist with the scan chains
-SPEF           extracted parasitics at SS and FF
-SDC            constraints for the func and shift modes
-=============  ==================================================
+=============  ==================================================================
+GDS            final layout (views/mxu_tile.gds)
+LEF            abstract with pins, obstructions and supply pins (views/mxu_tile.lef)
+Liberty        timing models at SS, TT and FF (views/mxu_tile_*.lib)
+netlist        final Verilog netlist with the scan chains (final.v)
+DEF            routed placement and wiring (final.def)
+SPEF           extracted parasitics (final.spef)
+SDC            constraints for the func and shift modes (constraints/mxu_tile)
+=============  ==================================================================
 
-Figures that rest on the typical-only SRAM model are estimates.
+The engine's flow reaches the clock tree in run e2 and writes no views
+yet. Its constraints for the func and shift modes are in
+constraints/serow_mxu. Figures that rest on the typical-only SRAM model are
+estimates.

@@ -284,15 +284,23 @@ load the new seed.
 8.1 Queue
 ---------
 
-Requantized columns enter a queue of 4 blocks. A column that arrives while
-the queue holds 4 blocks is dropped and sets ``out_drop``, even if a block
-leaves in the same cycle. Blocks leave in column order, which is the order
-of the second-half passes and, within a pass, column 0 to ``COLUMNS`` - 1.
-A second-half pass closed short sends no block.
-The latency from a beat to its output block is not part of the interface.
-When ``out_drop`` is clear, the sent blocks are exactly the expected blocks
-in order. When it is set, they are the expected blocks in order with some
+Requantized columns enter a queue of 4 blocks. A block counts as held from
+the cycle after it enters until the end of the cycle in which it is on
+``out_data`` with ``out_valid`` high. A column that arrives while 4 blocks
+are held is dropped and sets ``out_drop``, even if a block is on the port
+or starts to leave in the same cycle. Blocks leave in column order, which is
+the order of the second-half passes and, within a pass, column 0 to
+``COLUMNS`` - 1. A second-half pass closed short sends no block. When
+``out_drop`` is clear, the sent blocks are exactly the expected blocks in
+order. When it is set, they are the expected blocks in order with some
 removed.
+
+The latency from a beat to its output block is not part of the interface,
+and the testbench does not check it. In the built engine, when the last
+beat of a second-half pass is sampled at ``clk`` edge n and the engine
+holds a credit, the pass's column 0 is on the port with ``out_valid`` high
+from edge n + 11. The other columns follow one a cycle while credits
+last.
 
 8.2 Credits
 -----------
@@ -304,8 +312,13 @@ outputs follow the rules below.
 * ``out_credit`` high in a cycle adds one credit at the end of that cycle.
 * ``out_valid`` is high for exactly one cycle per block, and only in a
   cycle that starts with a count of at least 1. Each block sent takes one
-  credit. ``out_data`` carries the block in that cycle and is undefined in
-  every other cycle.
+  credit, at the end of its ``out_valid`` cycle. ``out_data`` carries the
+  block in that cycle and is undefined in every other cycle.
+* A block is started only in a cycle in which a credit is left after the
+  block on the port (the count, less 1 if ``out_valid`` is high), and it is
+  on the port in the next cycle. A credit is counted at the end of the cycle
+  in which it arrives, so it can start a block from the next cycle and
+  release one onto the port two cycles after its own.
 * A credit and a send in the same cycle both take effect, so the count is
   unchanged.
 * A credit that would raise the count above 15 is ignored and sets
@@ -400,10 +413,10 @@ Bit  Name             Domain  Set when
 ===  ===============  ======  ===============================================================
 
 Bits 0 to 10 are cleared by a compute reset and by a copy, and reach the
-chain through a 2-flop synchronizer each, so a capture sees a bit from the
-fourth ``ring_clk`` edge after the ``clk`` edge that set it. Bit 11 is
-cleared by a ring reset and by an accepted ``ring_update`` whose chain bit
-284 is 1. An update that is ignored because the ring side is busy sets
+chain through a 2-flop synchronizer each, so a capture at the 4th
+``ring_clk`` edge after the ``clk`` edge that set a bit, or later, sees it.
+Bit 11 is cleared by a ring reset and by an accepted ``ring_update`` whose
+chain bit 284 is 1. An update that is ignored because the ring side is busy sets
 ``update_lost`` even when its own bit 284 is 1.
 
 9.4 Copy into the compute domain
@@ -470,9 +483,14 @@ items below.
   status bits 0 to 10.
 
 It leaves the ring chain, the shadow, req and ``update_lost`` as they are.
-The SRAM contents and the accumulators are not reset. ``out_active`` falls
-no later than the 8th ``clk`` edge after ``rst_n`` falls, and it rises
-between 2 and 16 ``clk`` edges after ``rst_n`` rises.
+The SRAM contents and the accumulators are not reset.
+
+In the built engine ``out_active`` falls at the 3rd ``clk`` edge after
+``rst_n`` falls and rises at the 5th ``clk`` edge after ``rst_n`` rises
+(one edge later when the release falls within the setup window of an
+edge). The interface holds it only to the bounds that the testbench checks:
+it falls no later than the 8th edge after ``rst_n`` falls and rises between
+the 2nd and the 16th edge after ``rst_n`` rises.
 
 While ``out_active`` is low, no beat, header or credit is accepted. Let
 cycle A be the first cycle in which ``out_active`` is high. A beat, header
@@ -486,10 +504,12 @@ a copy (9.4), so software repeats the update after ``out_active`` rises.
 
 ``ring_rst_n`` is released in the same way in the ``ring_clk`` domain. A
 ring reset alone clears the chain, req and ``update_lost``. It never changes
-the shadow or the live configuration, and it never causes a copy. Counting
-the first rising ``ring_clk`` edge after ``ring_rst_n`` rises as edge 1,
-commands sampled at edges 1 to 3 are ignored and a command at edge 4 or
-later is accepted. ``ring_out`` is 0 while the chain is held in reset.
+the shadow or the live configuration, and it never causes a copy. Commands
+sampled while ``ring_rst_n`` is low are ignored. Counting the first rising
+``ring_clk`` edge after ``ring_rst_n`` rises as edge 1, commands sampled at
+edges 1 to 3 are ignored and a command at edge 4 or later is accepted.
+``ring_out`` is 0 from the 2nd ``ring_clk`` edge after ``ring_rst_n`` falls
+until the first accepted shift or capture.
 
 An update whose request is still in flight when ``ring_rst_n`` falls
 either ends in exactly one copy of the shadow it wrote, or in none. It is

@@ -22,18 +22,19 @@ output block.
 
 The main figures are listed below.
 
-=====================  ==============================================================
+=====================  ================================================================
 Item                   Value
-=====================  ==============================================================
+=====================  ================================================================
 Compute clock clk      1.0 GHz at SS, 0.63 V, 100 C, 5% OCV
 Ring clock ring_clk    100 MHz, asynchronous to clk
 Tiles                  16 (``COLUMNS`` = 4), accepted down to 12 (``COLUMNS`` = 3)
 Throughput             512 MAC per cycle at 16 tiles, 384 at 12
-Cells (estimate)       24,000 per tile, 17,000 in the top's own logic, about 400,000
+Cells                  15,187 per routed tile, 34,680 in the top's own logic after
+                       synthesis, about 278,000 in all (7.1, 7.2)
 Memories               four ``fakeram_256x64`` (256 words x 64 bits, single port)
 Operand latency        input register to accumulator in 3 cycles (limit 9)
-Outline                about 332 x 374 um, tiles about 72 x 72 um
-=====================  ==============================================================
+Outline                273.186 x 316.170 um, tiles 57.24 x 57.24 um (7.2)
+=====================  ================================================================
 
 ``COLUMNS`` is the sizing parameter of ``serow_mxu`` (default 4). It is
 the number of tile columns, and the grid always has four tile rows because
@@ -51,8 +52,8 @@ The figure below shows the data flow of one beat and one output column.
    input registers, one clone per tile  input registers, one clone per tile
         |                                    |
         +------> tile (r, c): rows 2r, 2r+1 x column c <------+
-                   mul    Booth products, compression to 8 rows
-                   tree   compression, 20-bit add
+                   mul    Booth products, compression to 16 rows
+                   tree   compression to 2 rows, 20-bit add
                    acc    shift by d, 32-bit accumulate
                    res    result register at the pass's end
                               |
@@ -152,30 +153,57 @@ the header exponents travel beside it on the ``ctl_*`` pins. The flow
 clones each input register once per tile and places the clone in the
 channel beside its tile, so the broadcast wire (up to 330 um on M6 or M7,
 about 220 ps buffered) lies between the port and the clone and is held by
-the port budget. The stages are given below with their estimated logic at
-SS in RVT. Flop overhead is about 245 ps: clock-to-output 95 to 115 ps,
-setup 25 to 35 ps, 30 ps uncertainty, 5% OCV and up to 40 ps of skew inside
-a tile.
+the port budget. Flop overhead is about 245 ps: clock-to-output 95 to
+115 ps, setup 25 to 35 ps, 30 ps uncertainty, 5% OCV and up to 40 ps of
+skew inside a tile.
 
-=====  ====  ===================================  ============================================  ==========
-Stage  Edge  Ends at                              Logic                                         Estimate
-=====  ====  ===================================  ============================================  ==========
-in     0     input register clones beside tiles   port, broadcast wire                          port budget
-mul    1     tile partial-sum registers (8 rows)  Booth recoding, 5 partial products of 80      620 ps
-                                                  high, product compression, two 4:2 levels
-tree   2     tile dot registers, d                two 4:2 levels, 20-bit carry-propagate add    610 ps
-acc    3     tile accumulators, result register   5-level shift, 32-bit add, first select       600 ps
-=====  ====  ===================================  ============================================  ==========
+The stages are split as given below (rtl/tile/mxu_tile.sv,
+mxu_dot_multiply.sv and mxu_dot_tree.sv).
+
+=====  ====  ==================================  ============================================================
+Stage  Edge  Ends at                             Logic
+=====  ====  ==================================  ============================================================
+in     0     input register clones beside tiles  port, broadcast wire
+mul    1     tile row registers, 16 rows per     radix-4 Booth recoding of the weight (shared by both
+             output, block exponents             outputs), 5 partial products per product, product
+                                                 compression to two rows, one 4:2 level (32 rows to 16)
+tree   2     tile dot registers, d               two 3:2 levels (16 rows to 11 to 8), two 4:2 levels
+                                                 (8 to 4 to 2), 20-bit prefix add
+acc    3     tile accumulators, result register  5-level shift by d, 32-bit add, first select
+=====  ====  ==================================  ============================================================
 
 The sequencer registers the ``ctl_*`` signals of a beat at edge 1, so they
 reach the tile pins during cycle 1 and are used from the tree stage on. The
 result register loads at edge 3 with the sum including the beat, and only
-for a beat with ``ctl_last``. A pass closed short never loads it.
+for a beat with ``ctl_last``. The tile has no flush input, and a pass closed
+short never loads its result register.
 
-The stage table reports the worst SS slack of each stage. Every stage must
-meet, with a spread under 120 ps. The split above is set from placed
-timing, the longest stage may use LVT, and SLVT goes only where slack
-requires it. A fourth stage is the fallback, within the limit of 9 cycles.
+Every stage must meet at SS with a spread of worst slacks under 120 ps. The
+longest stage may use LVT, and SLVT goes only where slack requires it. A
+fourth stage is the fallback, within the limit of 9 cycles. The slacks of
+the routed tile are listed below, from run t5 (RTL of commit c1650d4, flow
+of commit e2cb977). The flow's report (build/mxu_tile/reports/final_func.txt)
+takes every path that ends at a stage's registers, including those from the
+``ctl_*`` pins and the control flops. The stage table
+(scripts/checks/stages.tcl, on build/mxu_tile/final.odb) takes only the
+paths from the stage's own start registers, and it is the one that the
+spread target is judged on.
+
+=====  =====================  ===============
+Stage  Flow report, SS (ps)   Stage table (ps)
+=====  =====================  ===============
+mul    62.1                   62.1
+tree   91.7                   116.7
+acc    146.8                  176.8
+=====  =====================  ===============
+
+The spread in the stage table is 114.7 ps, so the split meets its target.
+The paths from the ``ctl_*`` pins to the tree registers have 92.5 ps of
+slack and are left out of the stage table, since they belong to the
+sequencer. Run t4, with the same RTL, gave 65.9, 114.0 and 175.7 ps in the
+stage table. The earlier splits and their results are recorded in
+runs/tile_stage_split.rst.
+
 A register's load count is the number of cell inputs reached through
 buffers and inverters, and it is at most 24 at sign-off. Cloning runs after
 global placement and before the scan chains are stitched, so every clone is
@@ -246,21 +274,29 @@ compute-domain registers and chain 19 the ring-domain registers.
 
 ``mxu_tile`` is a square hard macro at 60% utilization, routed on M1 to M5
 with its power straps and supply pins on M5. Its side follows from the
-planned cell count and an average cell area of 0.13 um^2, which lies
-between a NAND2xp33 (0.058 um^2) and a full adder FAx1 (0.204 um^2) in the
-0.27 um row, since the compression trees are mostly full adders, XORs and
-small gates, with about 600 flops at 0.29 um^2. The derivation is given
-below.
+synthesized cell area, the growth that scan and repair add, and the
+utilization target. The plan estimated 24,000 cells at an average of
+0.13 um^2. The synthesis of commit c1650d4, used by runs t4 and t5, has
+14,063 cells in 1,711.4 um^2, an average of 0.122 um^2, and 690 flops. The
+side is derived below as flow/tile/floorplan.tcl computes it. The cell area
+and flop count are measured, and the 6% repair allowance, set from the
+growth measured in run t1, and the 60% target are chosen.
 
 .. code-block:: text
 
-   cell area     24,000 x 0.13 um^2         =  3,120 um^2
-   tile area     3,120 um^2 / 0.60          =  5,200 um^2
-   side          sqrt(5,200 um^2)           =  72.1 um
-   rows          72.1 um / 0.27 um          =  267 rows, side 72.09 um
+   cell area     synthesized                                 =  1,711.4 um^2
+   scan          690 flops x (0.3645 - 0.2916) um^2, SDFHx1   =     50.3 um^2
+   repair        6% for buffers, resizing, hold and clock     x     1.06
+   core area     (1,711.4 + 50.3) x 1.06 / 0.60              =  3,112.3 um^2
+   core side     sqrt(3,112.3 um^2), rounded up to 0.54 um   =    56.16 um
+   die side      56.16 um + 2 x 0.54 um pin margin           =    57.24 um
 
-The side is set again from the first synthesis of the tile, and the average
-cell area above is then replaced by the measured one.
+The routed tile of run t5 has 15,187 cells (no taps or fill) in
+1,879.3 um^2, and the flow reports 60.2% utilization. The tile is therefore much
+smaller than planned, about 15,200 cells against 24,000, and the engine
+shrinks with it to about 16 x 15,200 plus the top's own cells. ``COLUMNS``
+is at its maximum of 4, so the smaller tile is not used for more columns,
+and no logic was added to reach the planned size.
 
 7.2 Engine
 ----------
@@ -270,72 +306,92 @@ follows the data flow, as shown below.
 
 .. code-block:: text
 
-    north strip: weight input registers, header, sequencer      10 um
+    north strip: weight input registers, header, sequencer
    +------+--------+--------+--------+--------+
-   | west | T(0,0) | T(0,1) | T(0,2) | T(0,3) |   channels 10 um
-   | act  | T(1,0) | T(1,1) | T(1,2) | T(1,3) |   activations cross the
-   | regs | T(2,0) | T(2,1) | T(2,2) | T(2,3) |   tiles on M6, weights and
-   | 14um | T(3,0) | T(3,1) | T(3,2) | T(3,3) |   results on M7
+   | west | T(0,0) | T(0,1) | T(0,2) | T(0,3) |   activations cross the
+   | act  | T(1,0) | T(1,1) | T(1,2) | T(1,3) |   tiles on M6, weights and
+   | regs | T(2,0) | T(2,1) | T(2,2) | T(2,3) |   results on M7
+   |      | T(3,0) | T(3,1) | T(3,2) | T(3,3) |
    +------+--------+--------+--------+--------+
-    south band: SRAM pairs (MY | R0) facing a drain channel,    46 um
+    south band: SRAM pairs (MY | R0) facing a drain channel,
     drain, scale store, requantizer, output queue, ring,
-    output and ring pins, clock pin at the middle
+    output and ring pins, clock pin between tile columns 1 and 2
 
-The sizes are derived as follows.
+flow/top/floorplan.tcl reads the tile and SRAM sizes from their LEFs and
+rounds every strip and channel up to the site width (0.054 um) or the row
+height (0.27 um). With the tile of run t5 it gives the sizes below. The
+outline was built in run e2 (floorplan of build/serow_mxu, RTL of commit
+cd452a8), which reports 273.186 x 316.170 um with tile pitches of 67.284 x
+67.500 um.
 
 .. code-block:: text
 
-   grid          4 x 72 um + 3 x 10 um                       =  318 um
-   south band    42 um SRAM height + 2 x 2 um halo           =   46 um
-   width         14 um west strip + 318 um grid              =  332 um
-   height        10 um north strip + 318 um + 46 um          =  374 um
-   SRAM pair     2 x 16.72 um + 10 um drain channel          =  43.4 um
-   south band    332 um - 2 x 43.4 um                        =  245 um left for logic and pins
+   channels      10 um, up to the grid                       =  10.044 x 10.260 um
+   tile pitch    57.24 + 10.044, 57.24 + 10.260              =  67.284 x 67.500 um
+   grid          3 x pitch + 57.24 um                        = 259.092 x 259.740 um
+   west strip    11 um, up to the site width                 =  11.016 um
+   east margin   1 um, up to the site width                  =   1.026 um
+   north strip   9 um, up to the row height                  =   9.180 um
+   south band    42 um SRAM height + 3 um, up to a row       =  45.090 um
+   core          11.016 + 259.092 + 1.026                    = 271.134 um wide
+                 45.090 + 259.740 + 9.180                    = 314.010 um high
+   die           core + 2 x 1.026 um, core + 2 x 1.080 um    = 273.186 x 316.170 um
+
+The engine is smaller than the 332 x 374 um of the plan because the tile is.
+After synthesis the top's own logic has 34,680 cells
+(build/serow_mxu/reports/synth_stat.txt, 34,700 instances less 16 tiles
+and 4 SRAMs), about twice the 17,000 planned. With the routed tile the
+engine has about 16 x 15,187 + 34,680 = 277,700 cells before the top's
+clones, repeaters and clock tree are added.
 
 The SRAMs are not rotated, so that M5 straps cross their M4 supply rails and
 their fins run with the cells'. They stand in two pairs, one MY and one R0
-in each, whose pin edges face each other across a drain channel. The clock
-pin is at the middle of the south edge. A scripted H-tree runs north in a
-channel to the grid centre and branches in the channels to the sixteen tile
-clock pins, with delayed taps for the top's register groups.
+in each, whose pin edges face each other across a drain channel of
+24.05 um. SRAMs 0 and 1 stand under tile columns 0 and 1, SRAMs 2 and 3
+under columns 2 and 3. The clock pin is on the south edge under the channel
+between tile columns 1 and 2. A scripted H-tree runs north in that channel
+to the grid centre and branches in the channels to the sixteen tile clock
+pins, with delayed taps for the top's register groups.
 
 7.3 Channels
 ------------
 
-The channels are 10 um wide, within the limit of 12 um. Each channel beside
-a tile holds that tile's clones of the input registers, its ``ctl_*``
-registers, repeaters and the clock branches. The clones of one tile are 273
-activation and 160 weight and control flops, 433 in all, which at
-0.29 um^2 each take 126 um^2. A 10 um channel along a 72 um tile offers
-720 um^2, or 432 um^2 at 60% utilization, so the clones fill about 29% of it
-and leave the rest to repeaters and clock buffers.
+The channels are 10.044 um (between tile columns) and 10.260 um (between
+tile rows) wide, within the limit of 12 um. Each channel beside a tile holds
+that tile's clones of the input registers, its ``ctl_*`` registers,
+repeaters and the clock branches. The plan has 273 activation and 160
+weight and control clones per tile, 433 in all, which as SDFHx1 scan flops
+of 0.3645 um^2 take 158 um^2. A 10.044 um channel along a 57.24 um tile
+offers 575 um^2, or 345 um^2 at 60% utilization, so the clones fill about
+46% of it and leave the rest to repeaters and clock buffers.
 
 7.4 Pins against tracks
 -----------------------
 
-Pins are placed at every second track of their layer. The counts per edge
-are checked against the tracks below.
+Pins are placed at every second track of their layer, so the use below is
+the pin count over half the tracks. The counts per edge are checked against
+the tracks of the built outline, as listed below.
 
-=================  =====  =====  ======  ======  =========  =========
-Edge               Layer  Pitch  Length  Tracks  Pins       Use
-=================  =====  =====  ======  ======  =========  =========
-tile west          M4     48 nm  72 um   1,501   273        36%
-tile north         M5     48 nm  72 um   1,501   160        21%
-tile south         M5     48 nm  72 um   1,501   67         9%
-engine west        M6     64 nm  374 um  5,843   1,099      38%
-engine, one row    M6     64 nm  72 um   1,125   272        48%
-engine north       M7     64 nm  332 um  5,187   554        21%
-engine, one col.   M7     64 nm  72 um   1,125   136        24%
-engine south       M7     64 nm  245 um  3,828   190        10%
-=================  =====  =====  ======  ======  =========  =========
+=================  =====  =====  =========  ======  =====  ====
+Edge               Layer  Pitch  Length     Tracks  Pins   Use
+=================  =====  =====  =========  ======  =====  ====
+tile west          M4     48 nm  57.24 um   1,193   273    46%
+tile north         M5     48 nm  57.24 um   1,193   160    27%
+tile south         M5     48 nm  57.24 um   1,193   67     11%
+engine west        M6     64 nm  316.17 um  4,941   1,099  44%
+engine, one row    M6     64 nm  57.24 um   895     272    61%
+engine north       M7     64 nm  273.19 um  4,269   554    26%
+engine, one col.   M7     64 nm  57.24 um   895     136    30%
+engine south       M7     64 nm  273.19 um  4,269   190    9%
+=================  =====  =====  =========  ======  =====  ====
 
 The tile north count is 136 weight bits, ``wgt_valid``, four control bits,
 16 exponent bits, ``scan_en`` and two scan inputs. The engine south count is
 the 139 output pins (``out_valid``, ``out_data``, ``out_credit``,
-``out_active``), 9 clock, reset and ring pins and 42 scan and mode pins. The
-tile's M5 power straps take some of the north and south tracks. With a
-strap pair every 10 um the tile keeps over 1,200 signal tracks on each of
-those edges.
+``out_active``), 9 clock, reset and ring pins and 42 scan and mode pins.
+The output pins stand in a group on both sides of the clock pin, and the
+ring, reset, mode and scan pins at the two ends of the edge. The tile's M5
+power straps take some of the north and south tracks.
 
 8 Budgets
 =========
@@ -385,8 +441,8 @@ buffer) takes about 60 ps, the clone's clock tap may lead the tile's mean
 arrival by up to 40 ps, and 35 ps is kept as margin, which gives 250 ps. At
 FF the fastest clock-to-output is about 40 ps and the shortest wire about
 10 ps, which gives the 50 ps minimum for hold. With 250 ps spent outside,
-the mul stage keeps 1,000 - 250 - 30 - 35 - 35 = 650 ps for its logic
-against the 620 ps estimate.
+the mul stage keeps 1,000 - 250 - 30 - 35 - 35 = 650 ps for its logic, and
+the routed tile of run t5 meets it with 62.1 ps of slack.
 
 The result register drives ``res_data`` to a drain register in the south
 band. The farthest tile (row 0) sits about 330 um above it, a wire of about
@@ -394,7 +450,11 @@ band. The farthest tile (row 0) sits about 330 um above it, a wire of about
 setup and 35 ps for skew. The output budget is therefore 350 ps, which
 leaves the tile more than 600 ps for its clock-to-output and pin driver.
 The tile's share of the skew is 40 ps, and its insertion is held to 150 ps,
-so the engine's 590 ps limit holds with the top tree at 250 ps.
+so the engine's 590 ps limit holds with the top tree at 250 ps. The routed
+tile of run t5 misses this share slightly: its clock arrives at the
+registers at SS at 158.3 ps on average (152.1 to 174.1 ps). The 8 ps
+over its share come out of the 190 ps margin in 8.1, and the spread of
+22 ps stays within the tile's 40 ps of skew.
 
 9 Sign-off
 ==========
@@ -408,30 +468,113 @@ The sustained workload of the testbench sends back-to-back passes with a
 beat every cycle at K = 64 and K = 1,024 and prints the MAC per cycle and
 the number of tile columns. The goals are at least 384 MAC per cycle and no
 shortfall against 128 per tile column. The project's own scripts measure
-what the sign-off command does not: the stage table, the register clone
-list with load counts and slack before and after, the Vt mix, flat timing
-across the hierarchy, insertion and skew from the engine's clock pin to
-every flop, utilization, a scan shift simulation through every chain, and a
-four-state Icarus simulation after reset.
+what the sign-off command does not, as listed in section 10.
 
-10 Figures from runs
+10 Verification
+===============
+
+The RTL is checked by the top-level testbench, the tile's unit testbench
+and the reference model's cases. The layout is checked by the project's
+own scripts on the databases of the flow. Each of them ends with a PASS or
+FAIL line.
+
+The runs of the testbench (tb/serow_mxu_tb.sv, selected by ``+test=``) are
+listed below. Each run compares every defined output block and every status
+bit it reads against the bench's own model of passes, sweeps, drain and
+requantizer.
+
+=========  ======================================================================
+Run        Coverage
+=========  ======================================================================
+workload   back-to-back sweeps at K = 64 (4 groups) and K = 1,024 (2 groups),
+           prints MAC per cycle and the number of tile columns
+sweeps     one group and 64 groups back to back, stochastic rounding with nonzero,
+           zero and mixed seeds, finding R8 in both modes, saturated products,
+           output exponents out of range high and low
+errors     lone valids, early, missing and repeated headers, beats with no pass,
+           a sweep bit in mid-sweep, exponents above the header, a full queue, a
+           credit beyond 15, a clamped field, a lost update, then every status bit
+           set and cleared one at a time
+config     ``pass_blocks`` and ``sweep_groups`` below, at and above their ranges,
+           zero seeds, a lost update cleared by its own bit
+credits    engine reset alone with the consumer full and with it empty, a consumer
+           of depth 1, depth 15 with one credit too many, a full queue
+resets     compute reset in mid-traffic, ring reset in mid-traffic, an update at the
+           first edge of a ring reset, minimum-length resets of either domain and
+           both, a compute reset with ``ring_clk`` stopped, a compute reset at each
+           of 64 clk cycles of the handshake and a ring reset at 16 points of it
+random     random traffic with lone valids, stray headers, random sweep bits and
+           gaps, at random configurations
+cases      every case in tests/cases/index.txt, blocks and status against the file
+=========  ======================================================================
+
+The cases in tests/cases are written by model/gen_cases.py from the
+reference model: R8 in both rounding modes, output exponents out of range
+high and low, distance saturation, exponents above the header, zero
+columns, saturation in both modes, random sweeps in both modes,
+configuration clamps, sweep realignment after lost headers and a pass
+closed short before a full pass. The unit testbench of the tile
+(tests/unit/tile, ``run.sh``) compares ``res_data`` against a golden model
+of the product, shift and accumulation over random slots with resets, lone
+valids, passes cut short by a new first beat and rare flag combinations. It fails unless at least
+1,000 results load, 100 shifts saturate and 100 blocks lie above their
+header.
+
+The project's scripts measure the items below.
+
+==============================  ==============================================================
+Script                          Coverage
+==============================  ==============================================================
+scripts/checks/floorplan.tcl    outline and utilization, routing layers in every flow script,
+                                pin sides and layers, tile grid and channels, SRAM orientation
+                                and facing, keep-outs, scan flops and chain lengths
+scripts/checks/loads.tcl        register loads through buffers and inverters (at most 24), the
+                                clone list with slack before and after
+scripts/checks/stages.tcl       stage table of the tile and its spread
+scripts/checks/vt_mix.tcl       Vt mix of both levels
+scripts/sim/scan_shift.sh       scan shift simulation through every chain of a placed level
+scripts/sim/four_state.sh       four-state Icarus simulation of the RTL after power-up reset
+tests/checks/run.sh             each check seen to fail on a damaged copy of a database
+==============================  ==============================================================
+
+Insertion and skew from the engine's clock pin to every flop, the tiles'
+included, are reported by the engine's flow after the clock tree
+(build/serow_mxu/reports/4_cts_clock.txt). Flat timing across the
+hierarchy has no script yet.
+
+11 Figures from runs
 ====================
 
-The figures below are filled in from the runs recorded in runs/. A figure
-that rests on the typical SRAM model is marked as an estimate.
+The figures below come from the runs recorded in runs/runs.rst. The tile
+figures are from run t5 and the engine figures from run e2, whose clock tree
+is not yet repaired. A figure that rests on the typical SRAM model is marked
+as an estimate.
 
-==============================================  ==========  ==========================
+==============================================  ==========  ==================================
 Figure                                          Target      Measured
-==============================================  ==========  ==========================
-tile cells after synthesis                      24,000      not yet run
-tile side at 60% utilization                    72 um       not yet run
-engine outline                                  332 x 374   not yet run
-stage slack mul / tree / acc at SS              >= 0        not yet run
-stage spread                                    < 120 ps    not yet run
-clock insertion, engine pin to any flop         <= 590 ps   not yet run
-clock skew                                      <= 100 ps   not yet run
+==============================================  ==========  ==================================
+tile cells after synthesis                      24,000      14,063 (commit c1650d4)
+tile cells routed, no taps or fill              --          15,187 (t5)
+tile side at 60% utilization                    72 um       57.24 um, 60.2% routed (t5)
+tile WNS at SS / hold at FF                     >= 0        +62.1 / +12.5 ps (t5)
+stage slack mul / tree / acc at SS              >= 0        62.1 / 116.7 / 176.8 ps (t5)
+stage spread                                    < 120 ps    114.7 ps (t5)
+tile clock arrival at SS, mean                  150 ps      158.3 ps (t5)
+engine outline                                  332 x 374   273.186 x 316.170 um (e2)
+engine channels                                 <= 12 um    10.044 x 10.260 um (e2)
+top cells after synthesis                       17,000      34,680
+engine WNS at SS after the clock tree           >= 0        -195.2 ps, estimate (e2)
+clock insertion, engine pin to any flop         <= 590 ps   721.4 ps at SS (e2)
+clock skew                                      <= 100 ps   394.8 ps at SS (e2)
 static IR drop, tile / top                      0.4 / 1.6%  not yet run
-SLVT share of cells                             <= 28%      not yet run
-largest register load count                     <= 24       not yet run
-MAC per cycle, sustained workload               >= 384      not yet run
-==============================================  ==========  ==========================
+SLVT share of cells                             <= 28%      tile 4.4% (t5), engine not yet run
+largest register load count                     <= 24       not yet run on t5 or e2
+MAC per cycle, sustained workload               >= 384      not yet recorded in runs/
+==============================================  ==========  ==================================
+
+12 RTL freeze
+=============
+
+The RTL is frozen at the commit that carries this section. A later change of
+rtl/ needs a reason, given in its commit message, from a run report, a
+finding of the design review or a failing test.
