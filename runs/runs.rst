@@ -34,5 +34,5 @@ Run   RTL      Stage     Change                                      WNS     TNS
 ====  =======  ========  ==========================================  ======  ========  =======  ========  ===  =========  =====================
 e0    b5faaef  placed    first placement on the provisional tile     -0.0    -0.0      -0.0     --        --   90878      top_place.rst
 e1    2ea4cbe  placed    clones per tile, buffered port nets         -9.7    -9.7      -8.7     --        --   65076      top_place.rst
-e2    cd452a8  cts       scripted H-tree, tree builder below taps    -195.2  -14222.8  -322.1   --        --   67297      top_clock.rst
+e2    1c1a576  cts       scripted H-tree, tree builder below taps    -195.2  -14222.8  -322.1   --        --   67297      top_clock.rst
 ====  =======  ========  ==========================================  ======  ========  =======  ========  ===  =========  =====================

@@ -1,0 +1,36 @@
+=====================================
+Engine run e2: clock tree
+=====================================
+
+The clock stage builds a scripted H-tree from the clock pin at the middle
+of the south edge, north in a channel to the grid centre and out through
+the channels to the sixteen tile clock pins, with taps for the top's
+register groups, and then runs the tree builder only below the taps.
+
+Result
+======
+
+The arrival report of the stage (``build/serow_mxu/reports/4_cts_clock.txt``)
+read as follows:
+
+::
+
+    ss  top flops 12853   326.6 ..  721.4 ps   tile flops  16   422.0 ..  431.5 ps (tile tree 164.6)   insertion  721.4  skew  394.8
+    ff  top flops 12853   209.8 ..  474.6 ps   tile flops  16   272.4 ..  281.0 ps (tile tree 101.4)   insertion  474.6  skew  264.7
+
+The tiles are balanced to within 10 ps, but the top's flops spread over
+395 ps. The deepest are the input-register clones behind their clock-gate
+copies: a path to one of them runs through the H-tree to its tap (263 ps),
+four levels that the tree builder put below the tap (147 ps), the ICG
+(88 ps) and three more levels below the gate (83 ps). The tree builder does
+not balance those gated branches against the ungated flops of the same tap.
+Hold repair then added 18,401 buffers and still ended at -322 ps, and setup
+fell to -195 ps. The stock tree builder without the H-tree was worse: 908 ps
+of insertion and 407 ps of skew.
+
+Next fix
+========
+
+Feed every clock-gate copy straight from its H-tree tap, build trees only
+below the gate outputs and the ungated groups, and delay the ungated
+groups' taps so that the top's flops arrive near the tiles' 425 ps.
