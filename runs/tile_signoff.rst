@@ -48,3 +48,27 @@ output queue. The bench now judges outputs only after out_active has been
 low with the reset held for more than 8 clk edges, the bound that the
 interface gives. The mutant draw left one control survivor (``reset_q``
 stuck at 0 in the tile), within the bar of 14 of 20.
+
+Signed-off run (t5, bench 0370e9e)
+==================================
+
+The whole run after that bench change gave the verdict below (also written
+to ``runs/signoff.csv`` with ``--record``):
+
+::
+
+    PASS  gatesim      18 of 18 items passed, 1293 s
+    PASS  drc          3 of 3 items passed, 1316 s
+    PASS  mutants      2 of 2 items passed, 1418 s
+            note: survivor 90 (control): rtl/tile/mxu_tile.sv:35: reset_q stuck at 0
+            note: survivor 92 (control): rtl/tile/mxu_tile.sv:82: act_valid stuck at 1 in 'act_valid & wgt_valid', in the logic of mul_enable
+            note: survivor 93 (control): rtl/tile/mxu_tile.sv:197: beat_q stuck at 1 in 'beat_q & last_q', in the logic of result_enable
+    SIGNOFF PASS mxu_tile: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+The three surviving mutants have not yet been answered with better tests.
+Survivor 92 only clocks the mul registers on beats that the tree stage
+then ignores, so it changes power and nothing at the ports. Survivors 90
+and 93 need a tile control input that the top never drives (a flag without
+its beat, or a control pin left unknown at reset), so no test from the
+engine's ports reaches them; the tile unit test in ``tests/unit/tile``
+drives such inputs but is not one of the sign-off benches.

@@ -18,9 +18,9 @@ and the port-level behaviour in [doc/interface.rst](doc/interface.rst).
 
 ## Status
 
-**Not signed off.** The tile passes every sign-off check but gate-level
-simulation, whose failure was a bench fault that is now mended and awaits
-a rerun. The engine is placed with timing near met; its clock tree misses
+**Not signed off.** The tile (`mxu_tile`) is signed off: `signoff run
+signoff/mxu_tile.toml` gave SIGNOFF PASS on run t5 (design e2cb977, bench
+0370e9e). The engine is placed with timing near met; its clock tree misses
 the insertion and skew targets, and it has not been routed or run through
 sign-off. Every open item is listed in [signoff/pending](signoff/pending).
 
@@ -32,6 +32,7 @@ commit of the design it was measured on.
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
 | Throughput, sustained workload | 512 MAC/cycle (384 accepted) | 512 MAC/cycle, 4 tile columns | bench `+test=workload`, 68657d0 | met |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks | t5, e2cb977 (bench 0370e9e) | met |
 | Tile setup at SS, 1.0 GHz, 5% OCV | >= 0 | +63.0 ps | sign-off of t5, e2cb977 | met |
 | Tile hold at FF | >= 0 | +13.5 ps | sign-off of t5, e2cb977 | met |
 | Tile utilization | 60% | 60.2% | t5, e2cb977 | met |
