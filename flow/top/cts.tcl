@@ -3,6 +3,7 @@
 # ============================================================================
 
 source flow/top/session.tcl
+set_thread_count $kit_threads
 source flow/top/htree.tcl
 top_open 3_place
 top_read_sdc func
@@ -16,7 +17,7 @@ set block [ord::get_db_block]
 # H-tree
 # ----------------------------------------------------------------------------
 
-set taps [htree_build [top_tiles]]
+set free_nets [htree_build [top_tiles]]
 detailed_placement
 
 # The scripted tree stays as built
@@ -31,24 +32,60 @@ set_dont_touch [lmap inst $htree_insts {$inst getName}]
 # Leaf trees
 # ----------------------------------------------------------------------------
 
-# The trees are built only below the taps, below every clock gate and on
-# the ring clock, so that the H-tree is not buffered again. Level balancing
-# evens out the branches behind clock gates against the free ones.
+# Trees are built only below the free-sink taps, below every clock gate and
+# on the ring clock. The feed nets of the gates are left out, so that no
+# tree is built above a gate.
 set gated [lmap inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} continue
   set net [[$inst findITerm GCLK] getNet]
   if {$net eq "NULL"} continue
   $net getName
 }]
-set leaf_nets [concat [lmap net $taps {$net getName}] [[[$block findBTerm ring_clk] getNet] getName] $gated]
+set leaf_nets [concat [lmap net $free_nets {$net getName}] [[[$block findBTerm ring_clk] getNet] getName] $gated]
 
 clock_tree_synthesis -clk_nets [join $leaf_nets " "] \
   -root_buf BUFx12f_ASAP7_75t_L \
-  -buf_list {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L} \
-  -balance_levels
+  -buf_list {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+  -sink_clustering_enable \
+  -sink_clustering_size 20 \
+  -sink_clustering_max_diameter 40
 
 set_propagated_clock [all_clocks]
 detailed_placement
+
+# ----------------------------------------------------------------------------
+# Balance
+# ----------------------------------------------------------------------------
+
+# Each group (a clock gate with its tree, a free-sink tree, a tile) gets
+# delay buffers at its root until its latest flop lands near the latest
+# group's. The tile's own tree is read from its Liberty.
+set tile_liberty [open $top_tile_views/mxu_tile_ss.lib]
+regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"} [read $tile_liberty] -> tile_tree
+close $tile_liberty
+
+unset_dont_touch [lmap inst $htree_insts {$inst getName}]
+set clock_target 530.0
+estimate_parasitics -placement
+htree_advance $tile_tree $clock_target
+detailed_placement
+foreach pass {1 2 3} step {28.0 24.0 20.0} {
+  estimate_parasitics -placement
+  htree_balance $tile_tree $clock_target $step $top_out/reports/4_cts_groups_$pass.txt
+  detailed_placement
+}
+foreach pass {1 2} step {24.0 20.0} {
+  estimate_parasitics -placement
+  htree_balance_leaves $clock_target $step $top_out/reports/4_cts_leaves_$pass.txt
+  detailed_placement
+}
+set_dont_touch [lmap inst [$block getInsts] {
+  if {![string match clk_* [$inst getName]]} continue
+  $inst setPlacementStatus FIRM
+  $inst getName
+}]
+estimate_parasitics -placement
+top_clock_report $top_out/reports/4_cts_balanced_clock.txt
 
 # ----------------------------------------------------------------------------
 # Repair against the built tree
@@ -62,8 +99,13 @@ estimate_parasitics -placement
 top_report 4_cts_tree
 top_clock_report $top_out/reports/4_cts_tree_clock.txt
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 15 -max_buffer_percent 40
-detailed_placement
+# Hold buffers are capped at 15% of the cells: at 40% the channel beside
+
+# tile (3, 3) could not be legalized (DPL-0036 after 20,590 buffers). The
+# cap ends the repair with RSZ-0060, which leaves the inserted buffers.
+catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 15} message
+puts $message
+detailed_placement -max_displacement {2000 400}
 check_placement
 
 write_db $top_out/4_cts.odb

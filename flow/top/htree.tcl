@@ -4,6 +4,7 @@
 
 set htree_buffer BUFx16f_ASAP7_75t_L
 set htree_leaf   BUFx10_ASAP7_75t_L
+set htree_feed   BUFx12f_ASAP7_75t_L
 
 proc htree_um {value} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
@@ -14,6 +15,10 @@ proc htree_box_um {box} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   return [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
                [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+}
+
+proc htree_get {dictionary key} {
+  return [expr {[dict exists $dictionary $key] ? [dict get $dictionary $key] : {}}]
 }
 
 # A buffer at (x, y) in um, driven by net input, driving a new net
@@ -42,7 +47,7 @@ proc htree_buffer {name master input x y} {
 # the trees built below it. The tap adds the delay that the tile's own tree
 # adds behind its clock pin.
 proc htree_build {tile_at} {
-  global htree_buffer htree_leaf
+  global htree_buffer htree_leaf htree_feed
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set port_net [[$block findBTerm clk] getNet]
@@ -113,16 +118,252 @@ proc htree_build {tile_at} {
     dict set taps $quadrant [list [htree_buffer clk_tap_$quadrant $htree_leaf $net [expr {$x + 1.5}] $y] $x $y]
   }
 
-  # Every other sink joins the tap of its quadrant
+  # Sinks of each quadrant: clock gates and free sinks (flops, SRAMs)
+  set quadrant_gates {}
+  set quadrant_free {}
   foreach iterm $sinks {
     set inst [$iterm getInst]
     if {[[$inst getMaster] getName] eq "mxu_tile"} continue
     lassign [$inst getLocation] ix iy
     set half [expr {$iy / double($dbu) > $y_middle ? "north" : "south"}]
     set side [expr {$ix / double($dbu) < $x_middle ? "west" : "east"}]
-    $iterm disconnect
-    $iterm connect [lindex [dict get $taps ${half}_$side] 0]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      dict lappend quadrant_gates ${half}_$side $iterm
+    } else {
+      dict lappend quadrant_free ${half}_$side $iterm
+    }
   }
 
-  return [lmap {quadrant tap} $taps {lindex $tap 0}]
+  # Each clock gate takes its clock from a feed buffer beside it, at most
+  # one 45 um cell away from the tap. A gate below a built tree came 70 to
+  # 280 ps late against its neighbours, so the gates get no tree above them.
+  set free_nets {}
+  dict for {quadrant tap} $taps {
+    set tap_net [lindex $tap 0]
+    set cells {}
+    foreach iterm [htree_get $quadrant_gates $quadrant] {
+      lassign [[$iterm getInst] getLocation] ix iy
+      dict lappend cells [expr {$ix / [htree_um 45.0]}],[expr {$iy / [htree_um 45.0]}] $iterm
+    }
+    dict for {cell iterms} $cells {
+      set x_sum 0.0
+      set y_sum 0.0
+      foreach iterm $iterms {
+        lassign [[$iterm getInst] getLocation] ix iy
+        set x_sum [expr {$x_sum + $ix / double($dbu)}]
+        set y_sum [expr {$y_sum + $iy / double($dbu)}]
+      }
+      set count [llength $iterms]
+      set feed [htree_buffer clk_feed_${quadrant}_[string map {, _} $cell] $htree_feed $tap_net \
+        [expr {$x_sum / $count}] [expr {$y_sum / $count}]]
+      foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $feed
+      }
+    }
+
+    # Free sinks get a tree of their own behind a buffer at the tap
+    lassign $tap - x y
+    set free [htree_buffer clk_free_$quadrant $htree_leaf $tap_net [expr {$x + 3.5}] $y]
+    foreach iterm [htree_get $quadrant_free $quadrant] {
+      $iterm disconnect
+      $iterm connect $free
+    }
+    lappend free_nets $free
+  }
+
+  return $free_nets
+}
+
+# ----------------------------------------------------------------------------
+# Balance
+# ----------------------------------------------------------------------------
+
+set htree_pad    BUFx2_ASAP7_75t_R
+
+# Clock pins below a net, through the buffers of its tree
+proc htree_sinks {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        lappend found {*}[htree_sinks $output]
+      }
+    } else {
+      lappend found $iterm
+    }
+  }
+  return $found
+}
+
+# Latest SS arrival in ps behind each group root: every clock gate on a
+# feed buffer, every free-sink buffer and every tile, whose own tree the
+# tile Liberty gives
+proc htree_group_arrivals {tile_tree} {
+  set block [ord::get_db_block]
+  set latency {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+    dict set latency [string map {\\ {}} [get_full_name $pin]] [expr {[dict get $corners ss] * 1e12}]
+  }
+  set groups {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set root [$inst findITerm CLK]
+      if {![string match clk_* [[$root getNet] getName]]} continue
+      set below [[$inst findITerm GCLK] getNet]
+    } elseif {[string match clk_free_* [$inst getName]]} {
+      set root [$inst findITerm A]
+      set below [[$inst findITerm Y] getNet]
+    } else {
+      continue
+    }
+    set times {}
+    foreach iterm [htree_sinks $below] {
+      set name [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      if {[dict exists $latency $name]} {
+        lappend times [dict get $latency $name]
+      }
+    }
+    if {[llength $times]} {
+      lappend groups [list $root [tcl::mathfunc::max {*}$times]]
+    }
+  }
+  set tiles {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "mxu_tile"} {
+      dict set tiles [string map {\\ {}} [$inst getName]] $inst
+    }
+  }
+  foreach pin [get_pins -of_objects [get_cells -filter "ref_name == mxu_tile" *]] {
+    if {[get_property $pin lib_pin_name] ne "clk"} continue
+    set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    set inst [dict get $tiles [string map {\\ {}} [get_full_name [$pin instance]]]]
+    lappend groups [list [$inst findITerm clk] [expr {[dict get $arrival clk ss] * 1e12 + $tile_tree}]]
+  }
+  return $groups
+}
+
+# A group whose latest flop lands after the target takes its clock from the
+# trunk, through a buffer of its own beside the gate. Only the trunk feeds
+# them, since a load there delays every tile and group alike.
+proc htree_advance {tile_tree target} {
+  global htree_feed
+  sta::worst_slack_cmd max
+  set sources {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^clk_(trunk_|centre)} [$inst getName]]} continue
+    set arrival [::clock_arrival::at_vertex [lindex [[get_pins [$inst getName]/Y] vertices] 0] rise]
+    lappend sources [list [[$inst findITerm Y] getNet] [expr {[dict get $arrival clk ss] * 1e12}]]
+  }
+  set sources [lsort -real -index 1 $sources]
+  set moved 0
+  foreach group [htree_group_arrivals $tile_tree] {
+    lassign $group root late
+    if {$late <= $target + 5.0 || [$root getMTerm] eq "NULL" || [[$root getMTerm] getName] ne "CLK"} continue
+    set inst [$root getInst]
+    set arrival [::clock_arrival::at_vertex [lindex [[get_pins [$inst getName]/CLK] vertices] 0] rise]
+    set wanted [expr {[dict get $arrival clk ss] * 1e12 - ($late - $target) - 15.0 - 45.0}]
+    set source [lindex $sources 0 0]
+    foreach candidate $sources {
+      if {[lindex $candidate 1] <= $wanted} {
+        set source [lindex $candidate 0]
+      }
+    }
+    lassign [htree_box_um [$root getBBox]] x y - -
+    $root disconnect
+    $root connect [htree_buffer clk_early_[incr ::htree_early_count] $htree_feed $source $x $y]
+    puts [format "htree_advance: %s at %.1f ps from %s" [$inst getName] $late [$source getName]]
+    incr moved
+  }
+  puts "htree_advance: $moved groups moved to earlier H-tree buffers"
+}
+set htree_early_count 0
+
+# Delay buffers ahead of every group root that lands early, so that its
+# latest flop comes just under the target. The count is rounded down with a
+# long step, so that no group overshoots, and the next pass closes the rest.
+proc htree_balance {tile_tree target step report} {
+  global htree_pad
+  set groups [htree_group_arrivals $tile_tree]
+  set added 0
+  set channel [open $report w]
+  foreach group [lsort -real -index 1 $groups] {
+    lassign $group root late
+    set inst [$root getInst]
+    set count [expr {max(0, int(($target - 5.0 - $late) / $step))}]
+    puts $channel [format "%7.1f ps  %2d  %s" $late $count [$inst getName]]
+    if {$count == 0} continue
+    lassign [htree_box_um [$root getBBox]] x y - -
+    set net [$root getNet]
+    $root disconnect
+    for {set i 0} {$i < $count} {incr i} {
+      set net [htree_buffer clk_pad_[incr ::htree_pad_count] $htree_pad $net $x $y]
+    }
+    $root connect $net
+    incr added $count
+  }
+  close $channel
+  puts [format "htree_balance: target %.1f ps, %d groups, %d delay buffers" $target [llength $groups] $added]
+}
+set htree_pad_count 0
+
+# The same one level down: every leaf buffer of the built trees, so that
+# the flops of a large group land together too
+proc htree_balance_leaves {target step report} {
+  global htree_pad
+  set latency {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+    dict set latency [string map {\\ {}} [get_full_name $pin]] [expr {[dict get $corners ss] * 1e12}]
+  }
+  set leaves {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} continue
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL"} continue
+    set times {}
+    foreach iterm [$output getITerms] {
+      if {![$iterm isInputSignal]} continue
+      # The tree builder's dummy loads drive nothing
+      set load [$iterm getInst]
+      if {[regexp {^(BUF|INV|HB|ICG)} [[$load getMaster] getName]]} {
+        set load_output [[$load getMaster] findMTerm Y]
+        if {$load_output eq "NULL"} {
+          set load_output [[$load getMaster] findMTerm GCLK]
+        }
+        set load_net [[$load getITerm $load_output] getNet]
+        if {$load_net eq "NULL" || [llength [$load_net getITerms]] < 2} continue
+        set times {}
+        break
+      }
+      set name [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      if {[dict exists $latency $name]} {
+        lappend times [dict get $latency $name]
+      }
+    }
+    if {[llength $times]} {
+      lappend leaves [list [$inst findITerm A] [tcl::mathfunc::max {*}$times]]
+    }
+  }
+  set added 0
+  set channel [open $report w]
+  foreach leaf [lsort -real -index 1 $leaves] {
+    lassign $leaf root late
+    set count [expr {max(0, int(($target - 3.0 - $late) / $step))}]
+    puts $channel [format "%7.1f ps  %2d  %s" $late $count [[$root getInst] getName]]
+    if {$count == 0} continue
+    lassign [htree_box_um [$root getBBox]] x y - -
+    set net [$root getNet]
+    $root disconnect
+    for {set i 0} {$i < $count} {incr i} {
+      set net [htree_buffer clk_pad_[incr ::htree_pad_count] $htree_pad $net $x $y]
+    }
+    $root connect $net
+    incr added $count
+  }
+  close $channel
+  puts [format "htree_balance_leaves: target %.1f ps, %d leaves, %d delay buffers" $target [llength $leaves] $added]
 }
