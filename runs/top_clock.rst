@@ -1,5 +1,5 @@
 =====================================
-Engine run e2: clock tree
+Engine runs e2 and e3: clock tree
 =====================================
 
 The clock stage builds a scripted H-tree from the clock pin at the middle
@@ -34,3 +34,29 @@ Next fix
 Feed every clock-gate copy straight from its H-tree tap, build trees only
 below the gate outputs and the ungated groups, and delay the ungated
 groups' taps so that the top's flops arrive near the tiles' 425 ps.
+
+Run e3
+======
+
+Commit 7fbe128 applied that fix: every clock-gate copy is fed from a buffer
+beside it on its tap instead of a built tree, the latest gates moved up to
+the trunk, and the early groups and leaves were padded with delay buffers
+placed by script. The arrival report then read:
+
+::
+
+    ss  top flops 12853   410.4 ..  545.4 ps   tile flops  16   510.3 ..  526.1 ps (tile tree 164.6)   insertion  545.4  skew  135.0
+    ff  top flops 12853   273.4 ..  351.2 ps   tile flops  16   315.9 ..  330.2 ps (tile tree 101.4)   insertion  351.2  skew   77.7
+
+The table compares the two runs at SS.
+
+=====  ==============  ==========  ==========  =========
+Run    Insertion (ps)  Skew (ps)   Setup WNS   Hold WNS
+=====  ==============  ==========  ==========  =========
+e2     721.4           394.8       -195.2      -322.1
+e3     545.4           135.0       -72.7       -64.4
+=====  ==============  ==========  ==========  =========
+
+Insertion now meets its limit of 590 ps. Skew is still 35 ps over the
+100 ps limit at SS: the earliest top flops arrive 100 ps before the tiles'
+flops. Setup and hold still miss after the tree's repair.
