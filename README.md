@@ -24,6 +24,10 @@ signoff/mxu_tile.toml` gave SIGNOFF PASS on run t5 (design e2cb977, bench
 insertion limit but misses skew by 35 ps and setup by 73 ps, and it has not
 been run through sign-off. Every open item is listed in [signoff/pending](signoff/pending).
 
+The RTL is frozen at commit c1650d4: the bench covers at least 90% of its
+lines and branches (signoff coverage at both levels), and a later RTL change
+needs a reason from a report, a review finding or a failing test.
+
 ## Targets and results
 
 Each figure names the run (see [runs/runs.rst](runs/runs.rst)) and the
