@@ -70,7 +70,7 @@ packages among them and fails when another is missing.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: model self-test, tile unit test, sign-off lock, design, bench and mutants at both levels, tile flow through global placement with its floorplan check, early sign-off of both levels |
+| `bash .ci/run` | the test command: model self-test, tile unit test, sign-off lock, design, bench, coverage and mutants at both levels, tile flow through global placement with its floorplan check, early sign-off of both levels |
 | `make tile` | tile from RTL to routed database, GDS, LEF and Liberty at SS, TT and FF |
 | `make top` | engine from RTL to its views, with the tile views |
 | `make -k signoff` | both levels from a clean checkout, `signoff` on each, then the project's own checks |
