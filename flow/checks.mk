@@ -44,3 +44,10 @@ checks: check-floorplan-tile check-floorplan-top check-vt check-loads check-stag
 # Each check seen to fail on a damaged copy
 checks-test: $(call check_needs,$(CHECK_TILE_PLACED)) | kit
 	OPENROAD="$(CHECK_RUN)" TILE_DB=$(CHECK_TILE_PLACED) sh tests/checks/run.sh
+
+# Flat timing of the engine with its tiles, one session a corner
+check-flat-timing: | kit
+	@mkdir -p $(CHECK_OUT)
+	FLAT_CORNER=ss $(OPENROAD) -no_init -no_splash -exit scripts/checks/flat_timing.tcl 2>&1 | tee $(CHECK_OUT)/flat_ss.txt; s1=$${PIPESTATUS[0]}; \
+	FLAT_CORNER=ff $(OPENROAD) -no_init -no_splash -exit scripts/checks/flat_timing.tcl 2>&1 | tee $(CHECK_OUT)/flat_ff.txt; s2=$${PIPESTATUS[0]}; \
+	exit $$(( s1 | s2 ))
