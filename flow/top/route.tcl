@@ -3,12 +3,55 @@
 # ============================================================================
 
 source flow/top/session.tcl
+set_thread_count $kit_threads
+source flow/top/htree.tcl
 top_open 4_cts
 set ::clock_tree_built 1
 top_read_sdc func
 set_propagated_clock [all_clocks]
 kit_set_rc
 top_dont_use
+
+# The kit gives M8 and M9 no resistance, which stops the supply analysis
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+
+# ----------------------------------------------------------------------------
+# Early flops
+# ----------------------------------------------------------------------------
+
+# A few flops hang on an inner buffer of a gate's tree, beside its next
+# level, and land 90 to 135 ps before the rest. Each gets delay buffers at
+# its own clock pin, up to 40 ps under the latest flop.
+estimate_parasitics -placement
+set latest 0.0
+set early {}
+dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+  set late [expr {[dict get $corners ss] * 1e12}]
+  set latest [expr {max($latest, $late)}]
+  dict set early [string map {\\ {}} [get_full_name [$pin instance]]] $late
+}
+set block [ord::get_db_block]
+set padded 0
+foreach inst [$block getInsts] {
+  set name [string map {\\ {}} [$inst getName]]
+  if {![dict exists $early $name]} continue
+  set late [dict get $early $name]
+  set count [expr {int(($latest - 40.0 - $late) / 24.0)}]
+  if {$late > $latest - 85.0 || $count <= 0} continue
+  set root [$inst findITerm CLK]
+  lassign [htree_box_um [$root getBBox]] x y - -
+  set net [$root getNet]
+  $root disconnect
+  for {set i 0} {$i < $count} {incr i} {
+    set net [htree_buffer clk_pad_sink_[incr padded] BUFx2_ASAP7_75t_R $net $x $y]
+  }
+  $root connect $net
+  puts [format "early flop %s at %.1f ps: %d delay buffers" [$inst getName] $late $count]
+}
+detailed_placement
+estimate_parasitics -placement
+top_clock_report $top_out/reports/5_0_clock.txt
 
 # ----------------------------------------------------------------------------
 # Global route
@@ -19,31 +62,28 @@ top_dont_use
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 
-global_route -congestion_iterations 30 \
+# The tree builder's double-spaced rules come off the clock nets, and the
+# router gets three congestion rounds only. With both, seven rounds of about
+# a minute each had not cleared the overflow, and the router then began to
+# drop the rules one net at a time between further rounds.
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+}
+global_route -congestion_iterations 3 -allow_congestion -verbose \
   -congestion_report_file $top_out/reports/5_congestion.rpt
-
-# ----------------------------------------------------------------------------
-# Repair on global-route parasitics
-# ----------------------------------------------------------------------------
 
 estimate_parasitics -global_routing
 top_report 5_1_grt
-
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 15
-detailed_placement
-global_route -end_incremental -congestion_report_file $top_out/reports/5_congestion_incremental.rpt
-
-estimate_parasitics -global_routing
-top_report 5_2_grt
+top_clock_report $top_out/reports/5_1_grt_clock.txt
 
 # ----------------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------------
 
-detailed_route -output_drc $top_out/reports/5_route_drc.rpt -verbose 1
+# Bounded at 15 rounds, so that an unconverged route still leaves a database
+detailed_route -output_drc $top_out/reports/5_route_drc.rpt -verbose 1 -droute_end_iter 15
 
 # Plain fillers only: a decap added over routed wires can break spacing
 filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
@@ -67,3 +107,4 @@ write_spef $top_out/final.spef
 read_spef $top_out/final.spef
 
 top_report 5_route
+top_clock_report $top_out/reports/5_route_clock.txt

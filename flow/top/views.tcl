@@ -3,9 +3,10 @@
 # ============================================================================
 
 source flow/top/session.tcl
+set_thread_count $kit_threads
 
-# One corner a session: with both loaded, the fast model would get the slow
-# clock-to-output and hide hold misses above the engine
+# One corner a session: with several loaded, the fast model would get the
+# slow clock-to-output and hide hold misses above the engine
 set corner $::env(VIEW_CORNER)
 top_read_views [list $corner]
 read_db $top_out/final.odb
@@ -16,17 +17,23 @@ read_spef $top_out/final.spef
 set source [open constraints/serow_mxu/func.sdc]
 set text [read $source]
 close $source
-set target [open $top_out/views/views.sdc w]
+set views_sdc $top_out/views/func_$corner.sdc
+set target [open $views_sdc w]
 puts $target [join [lsearch -all -inline -not -regexp [split $text \n] {^set_driving_cell}] \n]
 close $target
 
 set ::clock_tree_built 1
-source $top_out/views/views.sdc
+source $views_sdc
 set_propagated_clock [all_clocks]
 
 write_timing_model -library_name serow_mxu_$corner -cell_name serow_mxu $top_out/views/serow_mxu_$corner.lib
 
+# Abstract, netlist, parasitics and the constraints as resolved on this
+# layout, once
 if {$corner eq "ss"} {
   write_abstract_lef -bloat_occupied_layers $top_out/views/serow_mxu.lef
   write_verilog $top_out/views/serow_mxu.v
+  file copy -force $top_out/final.spef $top_out/views/serow_mxu.spef
+  write_sdc -no_timestamp $top_out/views/serow_mxu.sdc
 }
+file delete $views_sdc
