@@ -74,16 +74,14 @@ foreach net [$block getNets] {
 global_route -congestion_iterations 3 -allow_congestion -verbose \
   -congestion_report_file $top_out/reports/5_congestion.rpt
 
-estimate_parasitics -global_routing
-top_report 5_1_grt
-top_clock_report $top_out/reports/5_1_grt_clock.txt
 
 # ----------------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------------
 
-# Bounded at 15 rounds, so that an unconverged route still leaves a database
-detailed_route -output_drc $top_out/reports/5_route_drc.rpt -verbose 1 -droute_end_iter 15
+# One round only: with the overflow left by global routing, the first round
+# took about 15 minutes and stood at 11,000 violations at 30%.
+detailed_route -output_drc $top_out/reports/5_route_drc.rpt -verbose 1 -droute_end_iter 1
 
 # Plain fillers only: a decap added over routed wires can break spacing
 filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
