@@ -21,8 +21,10 @@ and the port-level behaviour in [doc/interface.rst](doc/interface.rst).
 **Not signed off.** The tile (`mxu_tile`) is signed off: `signoff run
 signoff/mxu_tile.toml` gave SIGNOFF PASS on run t5 (design e2cb977, bench
 0370e9e). The engine is placed with timing near met; its clock tree meets the
-insertion limit but misses skew by 35 ps and setup by 73 ps, and it has not
-been run through sign-off. Every open item is listed in [signoff/pending](signoff/pending).
+insertion limit but misses skew by 35 ps and setup by 73 ps. Its first
+routing attempt (run e4) ended global routing with an overflow of 9,883,
+mostly on M6 over the tiles, and its detailed routing was not finished, so
+the engine has no routed database and has not been run through sign-off. Every open item is listed in [signoff/pending](signoff/pending).
 
 The RTL is frozen at commit c1650d4: the bench covers at least 90% of its
 lines and branches (signoff coverage at both levels), and a later RTL change
@@ -49,7 +51,8 @@ commit of the design it was measured on.
 | SLVT share over all levels | <= 28% | 3.49% (tile t5 and engine placement e2) | `make check-vt`, e2cb977 | met at placement |
 | Channels between tiles | <= 12 um | 10.04 to 10.28 um | `make check-floorplan-top` on e2 | met |
 | Register loads | <= 24 | tile met; engine `u_config_live.config_reset_reg` 314 | `make check-loads` on t5 and e2 | open |
-| Engine IR drop, routing, DRC, LVS, sign-off | see limits | not run | -- | open |
+| Engine routing | no overflow, no violations | global route overflow 9,883 (M6 7,137, M4 1,994) | e4, 9b2278b | open |
+| Engine IR drop, DRC, LVS, flat timing, sign-off | see limits | not run: no routed engine | -- | open |
 
 The tile has 14,063 cells after synthesis and 15,187 placed (no taps or
 fill), against the plan's estimate of 24,000; the engine is therefore about
