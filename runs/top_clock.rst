@@ -57,6 +57,27 @@ e2     721.4           394.8       -195.2      -322.1
 e3     545.4           135.0       -72.7       -64.4
 =====  ==============  ==========  ==========  =========
 
-Insertion now meets its limit of 590 ps. Skew is still 35 ps over the
-100 ps limit at SS: the earliest top flops arrive 100 ps before the tiles'
-flops. Setup and hold still miss after the tree's repair.
+Insertion now meets its limit of 590 ps. Skew was still 35 ps over the
+100 ps limit at SS, from two flops hung on inner tree buffers; commit
+9b2278b pads them before global routing. The flow's arrival report gave the
+figures below (tile flops include the tile Liberty's 164.6 ps tree).
+
+=======================================  ===========  =======  ===========  =======
+State                                    SS insert.   SS skew  FF insert.   FF skew
+=======================================  ===========  =======  ===========  =======
+e2, before                               721.4        394.8    474.6        264.7
+e3, gates fed beside their taps          545.4        135.0    351.2        77.7
+e4, two stray flops padded (placement)   545.4        77.6     351.9        66.0
+e4, global-route parasitics              589.6        134.3    414.8        121.4
+=======================================  ===========  =======  ===========  =======
+
+Both targets hold on placement parasitics, but the padding was computed from
+placement estimates: on global-route parasitics insertion is 0.4 ps under
+its limit and skew misses by 34 ps, so the padding has to be redone on
+routed parasitics. The worst setup paths after the tree are ``act_valid``
+to the clock-gate enables: the gates now get their clock about 150 ps
+before the mean flop arrival against which the 500 ps input budget is
+counted, a conflict between the port budget and the gates rather than a
+fault of the tree. Hold repair at the tree stage was capped at 15% of the
+cells and stopped at 11,437 buffers (RSZ-0060); at 40% it inserted 20,590
+and legalization then failed beside tile (3,3).

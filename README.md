@@ -21,7 +21,8 @@ and the port-level behaviour in [doc/interface.rst](doc/interface.rst).
 **Not signed off.** The tile (`mxu_tile`) is signed off: `signoff run
 signoff/mxu_tile.toml` gave SIGNOFF PASS on run t5 (design e2cb977, bench
 0370e9e). The engine is placed with timing near met; its clock tree meets the
-insertion limit but misses skew by 35 ps and setup by 73 ps. Its first
+insertion and skew limits on placement parasitics, but skew misses by 34 ps
+on global-route parasitics and setup by 73 ps after the tree. Its first
 routing attempt (run e4) ended global routing with an overflow of 9,883,
 mostly on M6 over the tiles, and its detailed routing was not finished, so
 the engine has no routed database and has not been run through sign-off. Every open item is listed in [signoff/pending](signoff/pending).
@@ -46,8 +47,8 @@ commit of the design it was measured on.
 | Tile static IR drop | 0.4% | 0.07% | sign-off of t5, e2cb977 | met |
 | Tile DRC and LVS | clean | 0 markers beyond the stock ones, LVS clean | sign-off of t5, e2cb977 | met |
 | Engine setup at SS | >= 0 | -10.7 ps at placement, -72.7 ps after the clock tree | e2, e3 (7fbe128) | open |
-| Clock insertion, engine pin to any flop | <= 590 ps | 545.4 ps at SS (flow's arrival report) | e3, 7fbe128 | met at the clock tree stage |
-| Clock skew, tiles included | <= 100 ps | 135.0 ps at SS, 77.7 ps at FF | e3, 7fbe128 | open |
+| Clock insertion, engine pin to any flop | <= 590 ps | 545.4 ps at SS on placement parasitics, 589.6 ps on global-route parasitics (flow's arrival report) | e3, e4 (9b2278b) | met before detailed routing |
+| Clock skew, tiles included | <= 100 ps | 77.6 ps at SS on placement parasitics, 134.3 ps on global-route parasitics | e4, 9b2278b | open |
 | SLVT share over all levels | <= 28% | 3.49% (tile t5 and engine placement e2) | `make check-vt`, e2cb977 | met at placement |
 | Channels between tiles | <= 12 um | 10.04 to 10.28 um | `make check-floorplan-top` on e2 | met |
 | Register loads | <= 24 | tile met; engine `u_config_live.config_reset_reg` 314 | `make check-loads` on t5 and e2 | open |
