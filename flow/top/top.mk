@@ -39,9 +39,10 @@ $(eval $(call content_stamp,$(TOP_STAMPS)/views,flow/top/views.tcl flow/top/stre
 
 $(TOP_OUT)/synth.v: $(TOP_STAMPS)/synth | kit
 	@mkdir -p $(TOP_OUT)/reports
-	$(call run_stage,$(YOSYS) -m slang -c flow/top/synth.tcl,$(TOP_LOGS)/1_synth.log,$(TOP_TIMES))
+	$(call run_stage,$(YOSYS) -c flow/top/synth.tcl,$(TOP_LOGS)/1_synth.log,$(TOP_TIMES))
 
-$(TOP_OUT)/2_1_floorplan.odb: $(TOP_OUT)/synth.v $(TOP_STAMPS)/floorplan
+# The floorplan is built from the tile's LEF: a clean checkout builds the tile first
+$(TOP_OUT)/2_1_floorplan.odb: $(TOP_OUT)/synth.v $(TOP_STAMPS)/floorplan | $(TILE_VIEWS)
 	$(call run_stage,$(OPENROAD_RUN) flow/top/floorplan.tcl,$(TOP_LOGS)/2_1_floorplan.log,$(TOP_TIMES))
 
 $(TOP_OUT)/2_2_pdn.odb: $(TOP_OUT)/2_1_floorplan.odb $(TOP_STAMPS)/pdn
