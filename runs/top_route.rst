@@ -3,8 +3,8 @@ Engine run e4: first routing attempt
 =====================================
 
 Run e4 took the clock-tree database of run e3 (with the flow of commit
-9b2278b) into global and detailed routing on M1 to M7. It was not
-finished in this session.
+9b2278b) into global and detailed routing on M1 to M7. It was
+ended during the first detailed-routing round.
 
 Global route
 ============
@@ -42,7 +42,11 @@ is from a routed database. Its first iteration reported:
     Completing 10% with 0 violations.
     Completing 30% with 11070 violations.
     Completing 60% with 20299 violations.
-        elapsed time = 00:10:10, memory = 25132.67 (MB).
+    Completing 90% with 27458 violations.
+        elapsed time = 00:17:11, memory = 28372.23 (MB).
+
+The violations rose through the round, so routing was not converging, and
+the run was ended there without a routed database.
 
 Diagnosis and next fix
 ======================
