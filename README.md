@@ -38,7 +38,7 @@ commit of the design it was measured on.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Throughput, sustained workload | 512 MAC/cycle (384 accepted) | 512 MAC/cycle, 4 tile columns | bench `+test=workload`, 68657d0 | met |
+| Throughput, sustained workload | 512 MAC/cycle (384 accepted) | 512 MAC/cycle, 4 tile columns | bench `+test=workload` in the sign-off of t5, bench 0370e9e | met |
 | Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks | t5, e2cb977 (bench 0370e9e) | met |
 | Tile setup at SS, 1.0 GHz, 5% OCV | >= 0 | +63.0 ps | sign-off of t5, e2cb977 | met |
 | Tile hold at FF | >= 0 | +13.5 ps | sign-off of t5, e2cb977 | met |
