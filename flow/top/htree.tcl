@@ -283,28 +283,35 @@ proc htree_advance {tile_tree target} {
 }
 set htree_early_count 0
 
+# Delay buffers ahead of one clock input, enough to bring its latest
+# arrival up to the goal; returns how many were added
+proc htree_pad_pin {root late goal step channel} {
+  global htree_pad
+  set count [expr {max(0, int(($goal - $late) / $step))}]
+  puts $channel [format "%7.1f ps  %2d  %s" $late $count [[$root getInst] getName]]
+  if {$count == 0} {
+    return 0
+  }
+  lassign [htree_box_um [$root getBBox]] x y - -
+  set net [$root getNet]
+  $root disconnect
+  for {set i 0} {$i < $count} {incr i} {
+    set net [htree_buffer clk_pad_[incr ::htree_pad_count] $htree_pad $net $x $y]
+  }
+  $root connect $net
+  return $count
+}
+
 # Delay buffers ahead of every group root that lands early, so that its
 # latest flop comes just under the target. The count is rounded down with a
 # long step, so that no group overshoots, and the next pass closes the rest.
 proc htree_balance {tile_tree target step report} {
-  global htree_pad
   set groups [htree_group_arrivals $tile_tree]
   set added 0
   set channel [open $report w]
   foreach group [lsort -real -index 1 $groups] {
     lassign $group root late
-    set inst [$root getInst]
-    set count [expr {max(0, int(($target - 5.0 - $late) / $step))}]
-    puts $channel [format "%7.1f ps  %2d  %s" $late $count [$inst getName]]
-    if {$count == 0} continue
-    lassign [htree_box_um [$root getBBox]] x y - -
-    set net [$root getNet]
-    $root disconnect
-    for {set i 0} {$i < $count} {incr i} {
-      set net [htree_buffer clk_pad_[incr ::htree_pad_count] $htree_pad $net $x $y]
-    }
-    $root connect $net
-    incr added $count
+    incr added [htree_pad_pin $root $late [expr {$target - 5.0}] $step $channel]
   }
   close $channel
   puts [format "htree_balance: target %.1f ps, %d groups, %d delay buffers" $target [llength $groups] $added]
@@ -314,7 +321,6 @@ set htree_pad_count 0
 # The same one level down: every leaf buffer of the built trees, so that
 # the flops of a large group land together too
 proc htree_balance_leaves {target step report} {
-  global htree_pad
   set latency {}
   dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
     dict set latency [string map {\\ {}} [get_full_name $pin]] [expr {[dict get $corners ss] * 1e12}]
@@ -352,17 +358,7 @@ proc htree_balance_leaves {target step report} {
   set channel [open $report w]
   foreach leaf [lsort -real -index 1 $leaves] {
     lassign $leaf root late
-    set count [expr {max(0, int(($target - 3.0 - $late) / $step))}]
-    puts $channel [format "%7.1f ps  %2d  %s" $late $count [[$root getInst] getName]]
-    if {$count == 0} continue
-    lassign [htree_box_um [$root getBBox]] x y - -
-    set net [$root getNet]
-    $root disconnect
-    for {set i 0} {$i < $count} {incr i} {
-      set net [htree_buffer clk_pad_[incr ::htree_pad_count] $htree_pad $net $x $y]
-    }
-    $root connect $net
-    incr added $count
+    incr added [htree_pad_pin $root $late [expr {$target - 3.0}] $step $channel]
   }
   close $channel
   puts [format "htree_balance_leaves: target %.1f ps, %d leaves, %d delay buffers" $target [llength $leaves] $added]
