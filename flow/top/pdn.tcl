@@ -30,9 +30,13 @@ add_pdn_stripe -grid top -layer M9 -width 1.6   -spacing 1.6   -pitch 10.8  -off
 
 # Cut pitches keep the stacked vias within the kit's via spacing rules
 # (V6 at 45 nm, M8 to M9 cuts at 114 nm), which the default arrays break.
+# Each stack from M5 to M8 is held to three rows of cuts. A full array
+# fills the 1.6 um height of the M8 strap on M6, which cut a third of the
+# M6 tracks over the tiles and SRAMs into 4 um pieces and left global
+# routing with 7,137 overflows on M6 (run e4).
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
-add_pdn_connect -grid top -layers {M5 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 3 -max_columns 3
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # ----------------------------------------------------------------------------
@@ -42,7 +46,7 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 # Via stacks from the mesh down to the tiles' M5 supply straps
 define_pdn_grid -name tiles -macro -cells mxu_tile -voltage_domains CORE \
   -halo {0.5 0.5 0.5 0.5}
-add_pdn_connect -grid tiles -layers {M5 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid tiles -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 3 -max_columns 3
 
 # ----------------------------------------------------------------------------
 # SRAMs
@@ -53,7 +57,7 @@ define_pdn_grid -name srams -macro -cells fakeram_256x64 -voltage_domains CORE \
   -halo {1.0 1.0 1.0 1.0}
 add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.0
 add_pdn_connect -grid srams -layers {M4 M5}
-add_pdn_connect -grid srams -layers {M5 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid srams -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 3 -max_columns 3
 
 pdngen
 

@@ -60,31 +60,57 @@ top_clock_report $top_out/reports/5_0_clock.txt
 # Signals on M2 to M7, so that the broadcast crosses the tiles on M6 and M7;
 # M1 carries the cell pins and the rails, M8 and M9 the supply mesh
 set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
 
-# The tree builder's double-spaced rules come off the clock nets, and the
-# router gets three congestion rounds only. With both, seven rounds of about
-# a minute each had not cleared the overflow, and the router then began to
-# drop the rules one net at a time between further rounds.
+# M6 and M7 keep a tenth of their tracks in reserve, not a quarter. They
+# carry no cell pins and cross the tiles and SRAMs, where M6 is the only
+# horizontal layer. With a quarter, ten congestion rounds left 945
+# overflows; with a tenth, 188.
+set_global_routing_layer_adjustment M2-M5 0.25
+set_global_routing_layer_adjustment M6-M7 0.10
+
+# The tree builder's double-spaced rules come off the clock nets. With them,
+# seven rounds of about a minute each had not cleared the overflow.
 foreach net [$block getNets] {
   if {[$net getNonDefaultRule] ne "NULL"} {
     $net setNonDefaultRule NULL
   }
 }
-global_route -congestion_iterations 3 -allow_congestion -verbose \
+global_route -congestion_iterations 10 -allow_congestion -verbose \
   -congestion_report_file $top_out/reports/5_congestion.rpt
 
+# ----------------------------------------------------------------------------
+# Repair on global-route parasitics
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -global_routing
+top_report 5_1_grt
+top_clock_report $top_out/reports/5_1_grt_clock.txt
+
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 10
+catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 5} message
+puts $message
+detailed_placement -max_displacement {2000 400}
+global_route -end_incremental -congestion_report_file $top_out/reports/5_congestion_incremental.rpt
+
+estimate_parasitics -global_routing
+top_report 5_2_grt
 
 # ----------------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------------
 
-# One round only: with the overflow left by global routing, the first round
-# took about 15 minutes and stood at 11,000 violations at 30%.
-detailed_route -output_drc $top_out/reports/5_route_drc.rpt -verbose 1 -droute_end_iter 1
+detailed_route -output_drc $top_out/reports/5_route_drc.rpt -verbose 1 -droute_end_iter 40
 
-# Plain fillers only: a decap added over routed wires can break spacing
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+
+# Plain fillers only, since a decap added over routed wires can break
+# spacing. Each Vt has its own, because a gap takes its neighbours' implant.
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R
+  FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect
 check_placement
 
