@@ -281,3 +281,182 @@ proc clone_place {clones offset} {
     [$block findInst $name] setLocation [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]
   }
 }
+
+# ----------------------------------------------------------------------------
+# Fan-out clones
+# ----------------------------------------------------------------------------
+
+# Loads of a register's output: every cell input and output port reached
+# through repeaters, each with its polarity (1 behind an odd number of
+# inverters). The repeaters passed are appended to the named list.
+proc fanout_sinks {net parity repeaters_var {depth 0}} {
+  upvar 1 $repeaters_var repeaters
+  set sinks {}
+  if {$net eq "NULL" || $depth > 32} {
+    return $sinks
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT"} {
+      lappend sinks [list bterm $bterm $parity]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[clone_is_repeater $inst]} {
+      lappend repeaters $inst
+      set next [expr {[string match INV* [[$inst getMaster] getName]] ? 1 - $parity : $parity}]
+      lappend sinks {*}[fanout_sinks [[clone_output $inst] getNet] $next repeaters [expr {$depth + 1}]]
+    } else {
+      lappend sinks [list iterm $iterm $parity]
+    }
+  }
+  return $sinks
+}
+
+proc fanout_point {sink} {
+  lassign $sink kind object
+  if {$kind eq "bterm"} {
+    set box [[lindex [$object getBPins] 0] getBBox]
+  } else {
+    set box [$object getBBox]
+  }
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Split the loads in two along their wider spread, with each side a whole
+# number of groups, until no group exceeds the limit
+proc fanout_split {sinks limit} {
+  set count [llength $sinks]
+  if {$count <= $limit} {
+    return [list $sinks]
+  }
+  set points [lmap sink $sinks {concat [fanout_point $sink] [list $sink]}]
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  set spread_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set spread_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$spread_x >= $spread_y ? 0 : 1}]
+  set points [lsort -integer -index $axis $points]
+  set groups [expr {($count + $limit - 1) / $limit}]
+  set first [expr {($count * ($groups / 2) + $groups / 2) / $groups}]
+  set sorted [lmap point $points {lindex $point 2}]
+  return [concat [fanout_split [lrange $sorted 0 [expr {$first - 1}]] $limit] \
+                 [fanout_split [lrange $sorted $first end] $limit]]
+}
+
+# A group's register stands at the cell load nearest the group's centre,
+# or at the nearest pin when it feeds only macros and ports
+proc fanout_location {group} {
+  set sum_x 0
+  set sum_y 0
+  foreach sink $group {
+    lassign [fanout_point $sink] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set centre_x [expr {$sum_x / [llength $group]}]
+  set centre_y [expr {$sum_y / [llength $group]}]
+  set best ""
+  set best_cell ""
+  foreach sink $group {
+    lassign [fanout_point $sink] x y
+    set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+    set is_cell [expr {[lindex $sink 0] eq "iterm" && ![[[[lindex $sink 1] getInst] getMaster] isBlock]}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $x $y]
+    }
+    if {$is_cell && ($best_cell eq "" || $distance < [lindex $best_cell 0])} {
+      set best_cell [list $distance $x $y]
+    }
+  }
+  if {$best_cell ne ""} {
+    return [lrange $best_cell 1 2]
+  }
+  return [lrange $best 1 2]
+}
+
+proc fanout_connect {sink net} {
+  lassign $sink kind object
+  $object disconnect
+  $object connect $net
+}
+
+# Every register above the limit is split into copies, one for each group
+# of nearby loads, the original keeping the first group. The repeaters
+# between are removed, and a load behind an odd number of inverters gets
+# one new inverter for its group. Returns {register loads copies} for each.
+# A copy adds a load to the register that drives its input, so the search
+# is repeated until no register is above the limit.
+proc clone_fanout {limit} {
+  set split {}
+  for {set pass 0} {$pass < 4} {incr pass} {
+    set found [clone_fanout_pass $limit]
+    if {![llength $found]} break
+    lappend split {*}$found
+  }
+  puts "fan-out clones: [llength $split] registers above $limit loads split"
+  return $split
+}
+
+proc clone_fanout_pass {limit} {
+  set block [ord::get_db_block]
+  set inverter [[ord::get_db] findMaster INVx2_ASAP7_75t_R]
+  set split {}
+  set flops [lmap inst [$block getInsts] {
+    if {![clone_is_flop $inst]} continue
+    set inst
+  }]
+  foreach flop $flops {
+    set output [clone_output $flop]
+    set repeaters {}
+    set sinks [fanout_sinks [$output getNet] 0 repeaters]
+    if {[llength $sinks] <= $limit} continue
+
+    foreach sink $sinks {
+      [lindex $sink 1] disconnect
+    }
+    foreach repeater [lreverse $repeaters] {
+      clone_remove_if_dead $repeater
+    }
+
+    set name [$flop getName]
+    set groups [fanout_split $sinks $limit]
+    set index 0
+    foreach group $groups {
+      if {$index == 0} {
+        set register $flop
+      } else {
+        set register [clone_copy $flop ${name}_fanout_$index]
+      }
+      lassign [fanout_location $group] x y
+      $register setLocation $x $y
+      $register setPlacementStatus PLACED
+
+      set net [[clone_output $register] getNet]
+      if {$net eq "NULL"} {
+        set net [clone_new_net ${name}_fanout_${index}_q]
+        [clone_output $register] connect $net
+      }
+      set inverted_net ""
+      foreach sink $group {
+        if {[lindex $sink 2] == 0} {
+          fanout_connect $sink $net
+          continue
+        }
+        if {$inverted_net eq ""} {
+          set inverter_inst [odb::dbInst_create $block $inverter ${name}_fanout_${index}_inverter]
+          $inverter_inst setLocation $x $y
+          $inverter_inst setPlacementStatus PLACED
+          [$inverter_inst findITerm A] connect $net
+          set inverted_net [clone_new_net ${name}_fanout_${index}_inverted]
+          [$inverter_inst findITerm Y] connect $inverted_net
+        }
+        fanout_connect $sink $inverted_net
+      }
+      incr index
+    }
+    lappend split [list $name [llength $sinks] [llength $groups]]
+  }
+  return $split
+}

@@ -28,6 +28,10 @@ source $top_out/reports/clones_before.tcl
 set clones [clone_registers [dict values $tile_at] $tile_position]
 clone_place $clones 3.0
 
+# Any register still above 24 loads is split by location. Synthesis leaves
+# wide shift amounts, selects and reset registers with up to 588 loads.
+set fanout_clones [clone_fanout 24]
+
 # ----------------------------------------------------------------------------
 # Scan chains
 # ----------------------------------------------------------------------------
@@ -121,6 +125,13 @@ foreach clone $clones {
   lassign [dict get $clone_before $original] d_before q_before
   puts $file [format "%-44s %-58s %4d %4d %9s %9s %9s %9s" $original $copy $r $c \
     $d_before $q_before [clone_slack $copy/D] [clone_slack $copy/QN]]
+}
+close $file
+
+set file [open $top_out/reports/fanout_clones.txt w]
+puts $file [format "%-56s %6s %7s" register loads copies]
+foreach item $fanout_clones {
+  puts $file [format "%-56s %6d %7d" {*}$item]
 }
 close $file
 

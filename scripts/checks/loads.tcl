@@ -98,6 +98,38 @@ proc level_loads {level block groups} {
       check_fail "$level register $worst_name drives $worst loads, above $limit"
     }
   }
+
+  # Every other register too, whatever its group
+  set over {}
+  foreach inst [$block getInsts] {
+    if {![cell_is_flop [[$inst getMaster] getName]]} {
+      continue
+    }
+    set name [$inst getName]
+    set grouped 0
+    foreach {group pattern} $groups {
+      if {[regexp $pattern $name]} {
+        set grouped 1
+        break
+      }
+    }
+    if {$grouped} {
+      continue
+    }
+    set loads [register_loads $inst]
+    if {$loads > $limit} {
+      lappend over [list $loads $name]
+    }
+  }
+  set over [lsort -integer -decreasing -index 0 $over]
+  puts [format "  %-6s %-8s %9d registers above %d outside the groups" $level other [llength $over] $limit]
+  foreach item [lrange $over 0 9] {
+    lassign $item loads name
+    check_fail "$level register $name drives $loads loads, above $limit"
+  }
+  if {[llength $over] > 10} {
+    check_fail "$level has [expr {[llength $over] - 10}] more registers above $limit"
+  }
 }
 
 puts "Register loads, through buffers and inverters, at most $limit"
