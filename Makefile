@@ -119,11 +119,18 @@ tile-clean:
 signoff-tile: tile
 	signoff run signoff/mxu_tile.toml -j 8 --out build/signoff/mxu_tile
 
-signoff-top: top signoff-tile
+signoff-top: top
 	signoff run signoff/serow_mxu.toml -j 8 --out build/signoff/serow_mxu
 
+# The flat checks read the parasitics that both sign-off runs extract
 own-checks: tile top
-	$(MAKE) -k checks check-stages-tile scan-shift-tile scan-shift-top four-state
+	$(MAKE) -k checks check-stages-tile check-flat-timing check-flat-clock checks-test-flat \
+	  scan-shift-tile scan-shift-top four-state
 
-signoff: signoff-tile signoff-top
-	$(MAKE) -k own-checks
+# Every level and every check runs, whatever an earlier one gave
+signoff: tile top
+	@status=0; \
+	$(MAKE) signoff-tile || status=1; \
+	$(MAKE) signoff-top || status=1; \
+	$(MAKE) -k own-checks || status=1; \
+	exit $$status

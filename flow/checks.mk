@@ -45,9 +45,26 @@ checks: check-floorplan-tile check-floorplan-top check-vt check-loads check-stag
 checks-test: $(call check_needs,$(CHECK_TILE_PLACED)) | kit
 	OPENROAD="$(CHECK_RUN)" TILE_DB=$(CHECK_TILE_PLACED) sh tests/checks/run.sh
 
-# Flat timing of the engine with its tiles, one session a corner
+# Flat timing of the engine with its tiles, one session a corner and mode
+FLAT_RUN := $(OPENROAD) -no_init -no_splash -exit
+
+.PHONY: check-flat-timing check-flat-clock checks-test-flat
+
 check-flat-timing: | kit
 	@mkdir -p $(CHECK_OUT)
-	FLAT_CORNER=ss $(OPENROAD) -no_init -no_splash -exit scripts/checks/flat_timing.tcl 2>&1 | tee $(CHECK_OUT)/flat_ss.txt; s1=$${PIPESTATUS[0]}; \
-	FLAT_CORNER=ff $(OPENROAD) -no_init -no_splash -exit scripts/checks/flat_timing.tcl 2>&1 | tee $(CHECK_OUT)/flat_ff.txt; s2=$${PIPESTATUS[0]}; \
-	exit $$(( s1 | s2 ))
+	@status=0; for mode in func shift; do for corner in ss ff; do \
+	  FLAT_MODE=$$mode FLAT_CORNER=$$corner $(FLAT_RUN) scripts/checks/flat_timing.tcl 2>&1 \
+	    | tee $(CHECK_OUT)/flat_timing_$${mode}_$$corner.txt; \
+	  status=$$(( status | $${PIPESTATUS[0]} )); done; done; exit $$status
+
+# Insertion and skew from clk to every flop, the tiles' included
+check-flat-clock: | kit
+	@mkdir -p $(CHECK_OUT)
+	@status=0; for corner in ss ff; do \
+	  FLAT_CORNER=$$corner $(FLAT_RUN) scripts/checks/flat_clock.tcl 2>&1 \
+	    | tee $(CHECK_OUT)/flat_clock_$$corner.txt; \
+	  status=$$(( status | $${PIPESTATUS[0]} )); done; exit $$status
+
+# Both flat checks seen to fail: a 600 ps clock, and 700 ps of source latency
+checks-test-flat: | kit
+	OPENROAD="$(FLAT_RUN)" sh tests/checks/flat.sh
