@@ -14,7 +14,7 @@ CHECK_TILE_GPL    := build/mxu_tile/4_1_gpl.odb
 CHECK_TILE_PLACED := $(firstword $(wildcard build/mxu_tile/final.odb build/mxu_tile/5_cts.odb) build/mxu_tile/4_place.odb)
 CHECK_TOP_PLACED  := $(firstword $(wildcard build/serow_mxu/3_place.odb) build/serow_mxu/3_1_gpl.odb)
 
-.PHONY: check-floorplan-tile check-floorplan-top check-vt check-loads check-stages-tile checks checks-test
+.PHONY: check-floorplan-tile check-floorplan-top check-vt check-loads check-stages-tile check-stages-top checks checks-test
 
 check-floorplan-tile: $(call check_needs,$(CHECK_TILE_GPL))
 	@mkdir -p $(CHECK_OUT)
@@ -38,6 +38,11 @@ check-loads: $(call check_needs,$(CHECK_TILE_PLACED))
 check-stages-tile: $(call check_needs,$(CHECK_TILE_PLACED)) | kit
 	@mkdir -p $(CHECK_OUT)
 	CHECK_DB=$(CHECK_TILE_PLACED) $(CHECK_RUN) scripts/checks/stages.tcl 2>&1 | tee $(CHECK_OUT)/stages_tile.txt; exit $${PIPESTATUS[0]}
+
+# The engine's in stage: ports to the input register clones beside each tile
+check-stages-top: | kit
+	@mkdir -p $(CHECK_OUT)
+	CHECK_LEVEL=top CHECK_DB=build/serow_mxu/final.odb $(CHECK_RUN) scripts/checks/stages.tcl 2>&1 | tee $(CHECK_OUT)/stages_top.txt; exit $${PIPESTATUS[0]}
 
 checks: check-floorplan-tile check-floorplan-top check-vt check-loads check-stages-tile
 

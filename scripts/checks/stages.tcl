@@ -39,7 +39,7 @@ if {$level eq "tile"} {
   read_db $database
   set sdc [check_env CHECK_SDC constraints/serow_mxu/$mode.sdc]
   set stages {
-    in   {act_* wgt_*} {act_data_q*_reg act_block_exp*_reg u_input_stage.wgt_data_q*_reg act_valid_q*_reg u_input_stage.wgt_valid_q*_reg}
+    in   {act_* wgt_*} {act_data_q*_reg_tile_* act_block_exp*_reg_tile_* u_input_stage.*_reg_tile_*}
   }
 }
 
