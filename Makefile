@@ -117,10 +117,10 @@ tile-clean:
 .PHONY: signoff signoff-tile signoff-top own-checks
 
 signoff-tile: tile
-	signoff run signoff/mxu_tile.toml -j 8 --out build/signoff/mxu_tile
+	signoff run signoff/mxu_tile.toml -j 8 --record --out build/signoff/mxu_tile
 
 signoff-top: top
-	signoff run signoff/serow_mxu.toml -j 8 --out build/signoff/serow_mxu
+	signoff run signoff/serow_mxu.toml -j 8 --record --out build/signoff/serow_mxu
 
 # The flat checks read the parasitics that both sign-off runs extract
 own-checks: tile top
