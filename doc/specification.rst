@@ -207,7 +207,13 @@ runs/tile_stage_split.rst.
 A register's load count is the number of cell inputs reached through
 buffers and inverters, and it is at most 24 at sign-off. Cloning runs after
 global placement and before the scan chains are stitched, so every clone is
-on a chain. The drain, SRAM read, requantizer and queue stages of the south
+on a chain. After the per-tile clones, every register of the engine still
+above 24 loads is split by location: the flow copies it once for each group
+of up to 24 nearby loads and gives a group behind an odd number of inverters
+one inverter of its own. Synthesis leaves 58 such registers, among them the
+requantizer's shift amounts (up to 588 loads), the output queue's read
+pointer, the drain's column select and the reset tree's group registers
+(build/serow_mxu/reports/fanout_clones.txt). The drain, SRAM read, requantizer and queue stages of the south
 band are single-cycle stages of the top, and their latency is not part of
 the interface.
 
@@ -392,6 +398,24 @@ the 139 output pins (``out_valid``, ``out_data``, ``out_credit``,
 The output pins stand in a group on both sides of the clock pin, and the
 ring, reset, mode and scan pins at the two ends of the edge. The tile's M5
 power straps take some of the north and south tracks.
+
+7.5 Power grid
+--------------
+
+The engine's supply is an M8 and M9 mesh of 1.6 um straps at a pitch of
+10.8 um for each rail, fed at the die's bumps, 50 um apart for each rail
+(section 8). The top's own rows have M1 and M2 rails joined by M5 straps
+at a pitch of 2.16 um. Each tile's M5 straps and each SRAM's own M5 straps,
+which cross its M4 supply rails, are joined to the mesh by via stacks from
+M5 to M8.
+
+Each stack is held to three rows of cuts. A full array fills the height of
+the M8 strap on M6 and M7, which cuts the M6 tracks under every M8 strap
+into pieces of about 4 um, and M6 is the only horizontal signal layer over
+the tiles and SRAMs. With full arrays, global routing of run e4 ended with
+7,137 overflows on M6; with three rows and the same placement, 188 in all.
+The stacks carry little current: a tile draws about 0.65 mW and an SRAM
+is taken at 5 mW, or about 0.2 mA for each of its 32 stacks.
 
 8 Budgets
 =========
