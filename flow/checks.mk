@@ -14,7 +14,7 @@ CHECK_TILE_GPL    := build/mxu_tile/4_1_gpl.odb
 CHECK_TILE_PLACED := $(firstword $(wildcard build/mxu_tile/final.odb build/mxu_tile/5_cts.odb) build/mxu_tile/4_place.odb)
 CHECK_TOP_PLACED  := $(firstword $(wildcard build/serow_mxu/3_place.odb) build/serow_mxu/3_1_gpl.odb)
 
-.PHONY: check-floorplan-tile check-floorplan-top check-vt check-loads check-stages-tile check-stages-top checks checks-test
+.PHONY: check-floorplan-tile check-floorplan-top check-vt check-loads check-stages-tile check-stages-top check-scan-ports checks checks-test
 
 check-floorplan-tile: $(call check_needs,$(CHECK_TILE_GPL))
 	@mkdir -p $(CHECK_OUT)
@@ -44,7 +44,14 @@ check-stages-top: | kit
 	@mkdir -p $(CHECK_OUT)
 	CHECK_LEVEL=top CHECK_DB=build/serow_mxu/final.odb $(CHECK_RUN) scripts/checks/stages.tcl 2>&1 | tee $(CHECK_OUT)/stages_top.txt; exit $${PIPESTATUS[0]}
 
-checks: check-floorplan-tile check-floorplan-top check-vt check-loads check-stages-tile
+# Scan inputs reach scan data pins only, the proof of the functional
+# mode's false path from the compute scan inputs
+check-scan-ports: | kit
+	@mkdir -p $(CHECK_OUT)
+	CHECK_TILE_DB=build/mxu_tile/final.odb CHECK_TOP_DB=build/serow_mxu/final.odb \
+	  $(CHECK_RUN) scripts/checks/scan_ports.tcl 2>&1 | tee $(CHECK_OUT)/scan_ports.txt; exit $${PIPESTATUS[0]}
+
+checks: check-floorplan-tile check-floorplan-top check-vt check-loads check-stages-tile check-scan-ports
 
 # Each check seen to fail on a damaged copy
 checks-test: $(call check_needs,$(CHECK_TILE_PLACED)) | kit

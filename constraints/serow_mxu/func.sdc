@@ -64,6 +64,13 @@ set_input_delay  {*}$compute -min 0   $compute_scan_in
 set_output_delay {*}$compute -max 400 $compute_scan_out
 set_output_delay {*}$compute -min 0   $compute_scan_out
 
+# With scan_en held at 0 in this mode, a scan input reaches only the scan
+# data pins of its chain's first flop or tile (make check-scan-ports), and
+# those muxes pass D, so no capture depends on it. The tile's Liberty model
+# times its scan_in pins whatever the enable, which made the port wire to
+# the far tile row the worst setup path of run e5 (-72.6 ps).
+set_false_path -from $compute_scan_in
+
 # ----------------------------------------------------------------------------
 # Ring interface
 # ----------------------------------------------------------------------------

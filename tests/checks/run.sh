@@ -30,6 +30,7 @@ expect() {
 TILE_DB=$TILE_DB $OPENROAD tests/checks/floorplan_bad.tcl > $BAD/floorplan_bad.log 2>&1 || status=1
 TOP_DB=$TOP_DB $OPENROAD tests/checks/floorplan_bad_top.tcl > $BAD/floorplan_bad_top.log 2>&1 || status=1
 TILE_DB=$TILE_DB $OPENROAD tests/checks/vt_loads_bad.tcl > $BAD/vt_loads_bad.log 2>&1 || status=1
+TILE_DB=$TILE_DB $OPENROAD tests/checks/scan_ports_bad.tcl > $BAD/scan_ports_bad.log 2>&1 || status=1
 sed 's/-period 1000/-period 600/' constraints/mxu_tile/func.sdc > $BAD/tight.sdc
 cat > $BAD/clones.txt <<LIST
 original                clone                            row  col  d_before  q_before   d_after   q_after
@@ -62,6 +63,10 @@ expect loads_fanout "exp_wgt_q.*drives 3[0-9] loads" \
   CHECK_TILE_DB=$BAD/tile_loads.odb CHECK_TOP_DB=$BAD/none.odb $OPENROAD scripts/checks/loads.tcl
 expect loads_clones "unparsed clone list line" \
   CHECK_TILE_DB=$TILE_DB CHECK_TOP_DB=$TOP_DB CHECK_CLONES=$BAD/clones.txt $OPENROAD scripts/checks/loads.tcl
+
+# Scan inputs: a flop's D pin on a tile scan input
+expect scan_ports_data "tile scan_in.*reaches .*/D" \
+  CHECK_TILE_DB=$BAD/tile_scan.odb CHECK_TOP_DB=$TOP_DB $OPENROAD scripts/checks/scan_ports.tcl
 
 # Stages: the tile timed at 600 ps
 expect stages_tight "stage mul misses" \
