@@ -6,6 +6,7 @@ source flow/top/session.tcl
 set_thread_count $kit_threads
 source flow/top/htree.tcl
 top_open 4_cts
+set block [ord::get_db_block]
 set ::clock_tree_built 1
 top_read_sdc func
 set_propagated_clock [all_clocks]
@@ -15,43 +16,6 @@ top_dont_use
 # The kit gives M8 and M9 no resistance, which stops the supply analysis
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
-
-# ----------------------------------------------------------------------------
-# Early flops
-# ----------------------------------------------------------------------------
-
-# A few flops hang on an inner buffer of a gate's tree, beside its next
-# level, and land 90 to 135 ps before the rest. Each gets delay buffers at
-# its own clock pin, up to 40 ps under the latest flop.
-estimate_parasitics -placement
-set latest 0.0
-set early {}
-dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
-  set late [expr {[dict get $corners ss] * 1e12}]
-  set latest [expr {max($latest, $late)}]
-  dict set early [string map {\\ {}} [get_full_name [$pin instance]]] $late
-}
-set block [ord::get_db_block]
-set padded 0
-foreach inst [$block getInsts] {
-  set name [string map {\\ {}} [$inst getName]]
-  if {![dict exists $early $name]} continue
-  set late [dict get $early $name]
-  set count [expr {int(($latest - 40.0 - $late) / 24.0)}]
-  if {$late > $latest - 85.0 || $count <= 0} continue
-  set root [$inst findITerm CLK]
-  lassign [htree_box_um [$root getBBox]] x y - -
-  set net [$root getNet]
-  $root disconnect
-  for {set i 0} {$i < $count} {incr i} {
-    set net [htree_buffer clk_pad_sink_[incr padded] BUFx2_ASAP7_75t_R $net $x $y]
-  }
-  $root connect $net
-  puts [format "early flop %s at %.1f ps: %d delay buffers" [$inst getName] $late $count]
-}
-detailed_placement
-estimate_parasitics -placement
-top_clock_report $top_out/reports/5_0_clock.txt
 
 # ----------------------------------------------------------------------------
 # Global route
@@ -87,6 +51,42 @@ top_report 5_1_grt
 top_clock_report $top_out/reports/5_1_grt_clock.txt
 
 global_route -start_incremental
+
+# ----------------------------------------------------------------------------
+# Early flops
+# ----------------------------------------------------------------------------
+
+# Some flops hang on an inner buffer of a gate's tree, beside its next
+# level, and land up to 115 ps before the latest (run e5, placement
+# parasitics). Every flop more than 60 ps early on global-route parasitics
+# gets delay buffers at its own clock pin, up to 35 ps under the latest.
+estimate_parasitics -global_routing
+set latest 0.0
+set early {}
+dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+  set late [expr {[dict get $corners ss] * 1e12}]
+  set latest [expr {max($latest, $late)}]
+  dict set early [string map {\\ {}} [get_full_name [$pin instance]]] $late
+}
+set padded 0
+foreach inst [$block getInsts] {
+  set name [string map {\\ {}} [$inst getName]]
+  if {![dict exists $early $name]} continue
+  set late [dict get $early $name]
+  set count [expr {int(($latest - 35.0 - $late) / 24.0)}]
+  if {$late > $latest - 60.0 || $count <= 0} continue
+  set root [$inst findITerm CLK]
+  lassign [htree_box_um [$root getBBox]] x y - -
+  set net [$root getNet]
+  $root disconnect
+  for {set i 0} {$i < $count} {incr i} {
+    set net [htree_buffer clk_pad_sink_[incr padded] BUFx2_ASAP7_75t_R $net $x $y]
+  }
+  $root connect $net
+  puts [format "early flop %s at %.1f ps: %d delay buffers" [$inst getName] $late $count]
+}
+puts [format "latest flop at %.1f ps, %d delay buffers at early flops" $latest $padded]
+
 repair_design
 repair_timing -setup -setup_margin 10
 catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 5} message
