@@ -40,6 +40,11 @@ proc master_size {name} {
 # sequencer) and a south band of 46 um (42 um SRAMs and the drain) give
 # about 332 x 374 um. Each strip counts the 1 um between core and die.
 # Every size is taken from the LEFs at run time.
+#
+# The south band is 18 um taller than the SRAMs need. At 3 um above them
+# the drain and requantizer spilled into the channels beside tile row 3,
+# where their clock trees ran 130 um and their stage grew from 82 to 295 ps
+# on global-route parasitics (run e5).
 lassign [master_size mxu_tile] tile_width tile_height
 lassign [master_size fakeram_256x64] sram_width sram_height
 
@@ -50,7 +55,7 @@ set pitch_y     [snap_up [expr {$tile_height + $channel_y}] $row_height]
 set west_strip  [snap_up 11.0 $site_width]
 set east_margin [snap_up 1.0 $site_width]
 set north_strip [snap_up 9.0 $row_height]
-set south_band  [snap_up [expr {$sram_height + 3.0}] $row_height]
+set south_band  [snap_up [expr {$sram_height + 21.0}] $row_height]
 
 set grid_width  [expr {3 * $pitch_x + $tile_width}]
 set grid_height [expr {3 * $pitch_y + $tile_height}]

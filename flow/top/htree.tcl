@@ -275,13 +275,70 @@ proc htree_advance {tile_tree target} {
     }
     lassign [htree_box_um [$root getBBox]] x y - -
     $root disconnect
-    $root connect [htree_buffer clk_early_[incr ::htree_early_count] $htree_feed $source $x $y]
+    $root connect [htree_feed_line clk_early_[incr ::htree_early_count] $source $x $y]
     puts [format "htree_advance: %s at %.1f ps from %s" [$inst getName] $late [$source getName]]
     incr moved
   }
   puts "htree_advance: $moved groups moved to earlier H-tree buffers"
 }
 set htree_early_count 0
+
+# Whether a point in um lies on a macro
+proc htree_on_macro {x y} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    lassign [htree_box_um [$inst getBBox]] x_min y_min x_max y_max
+    if {$x > $x_min - 1.0 && $x < $x_max + 1.0 && $y > $y_min - 1.0 && $y < $y_max + 1.0} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# A feed from an H-tree net to (x, y): a buffer beside the net's driver,
+# repeaters every 60 um along an L through the channels, and the last
+# buffer at (x, y). On global-route parasitics a single buffer at the far
+# end made the H-tree's centre net 500 um long and put 185 ps into its
+# stage (run e5), so the centre now drives short stubs only.
+proc htree_feed_line {name source x y} {
+  global htree_feed
+  set driver ""
+  foreach iterm [$source getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  lassign [htree_box_um [[$driver getInst] getBBox]] x0 y0 - -
+  set routes [list [list $x0 $y $x $y] [list $x $y0 $x $y]]
+  set corner [lindex $routes 0]
+  foreach route $routes {
+    if {![htree_on_macro [lindex $route 0] [lindex $route 1]]} {
+      set corner $route
+      break
+    }
+  }
+  lassign $corner corner_x corner_y
+  set points [list [list $x0 $y0]]
+  foreach {from_x from_y to_x to_y} [list $x0 $y0 $corner_x $corner_y $corner_x $corner_y $x $y] {
+    set length [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
+    set steps [expr {int($length / 60.0)}]
+    for {set i 1} {$i <= $steps} {incr i} {
+      set px [expr {$from_x + ($to_x - $from_x) * $i / ($steps + 1.0)}]
+      set py [expr {$from_y + ($to_y - $from_y) * $i / ($steps + 1.0)}]
+      if {![htree_on_macro $px $py]} {
+        lappend points [list $px $py]
+      }
+    }
+  }
+  lappend points [list $x $y]
+  set net $source
+  set index 0
+  foreach point $points {
+    set net [htree_buffer ${name}_$index $htree_feed $net {*}$point]
+    incr index
+  }
+  return $net
+}
 
 # Delay buffers ahead of one clock input, enough to bring its latest
 # arrival up to the goal; returns how many were added

@@ -43,7 +43,7 @@ global_route -congestion_iterations 10 -allow_congestion -verbose \
   -congestion_report_file $top_out/reports/5_congestion.rpt
 
 # ----------------------------------------------------------------------------
-# Repair on global-route parasitics
+# Clock padding and hold repair on global-route parasitics
 # ----------------------------------------------------------------------------
 
 estimate_parasitics -global_routing
@@ -87,9 +87,10 @@ foreach inst [$block getInsts] {
 }
 puts [format "latest flop at %.1f ps, %d delay buffers at early flops" $latest $padded]
 
-repair_design
-repair_timing -setup -setup_margin 10
-catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 5} message
+# Hold only: the buffers stay few (3% of the cells) and local. Design and
+# setup repair on this incremental route had not finished their first of
+# 81,471 nets after 15 minutes (run e5), and were left out.
+catch {repair_timing -hold -hold_margin 0 -max_buffer_percent 3} message
 puts $message
 detailed_placement -max_displacement {2000 400}
 global_route -end_incremental -congestion_report_file $top_out/reports/5_congestion_incremental.rpt
