@@ -66,3 +66,70 @@ Not run
 No routed database, GDS, SPEF or Liberty view of the engine exists from
 this session, so the engine's sign-off, flat timing, IR drop, DRC and LVS
 were not run.
+
+=====================================================
+Engine run e5: via stacks, fan-out splitting, routing
+=====================================================
+
+Run e5 was built by make from a fresh clone (flow of commits f9bff1a and
+ec23253) through global route, and ended during the repair that follows
+it.
+
+Congestion
+==========
+
+The overflow of run e4 was read from its congestion report, binned by
+location. It sat under the M8 straps over the tiles and SRAMs, in gcells
+whose M6 capacity was 0 or 3 tracks, and at the SRAM pairs of the south
+band, where M6 is the only horizontal layer. Each M5-to-M8 via stack had a
+full cut array, which fills the 1.6 um height of its M8 strap on M6 and M7.
+Four global routes of run e4's clock-tree database compared the causes:
+
+======================================  ========  =====
+Change                                  M6        Total
+======================================  ========  =====
+none (run e4, three rounds)             7,137     9,883
+M6 and M7 reserve 0.10, three rounds    4,669     5,653
+stacks of three cut rows, three rounds  2,332     4,172
+both, ten rounds                        110       188
+stacks of three rows, reserve 0.15      --        945
+======================================  ========  =====
+
+The stacks were limited to three rows, the M6 and M7 reserve set to 0.10
+and the rounds to ten. Run e5's own global route then gave 428 overflows
+(M6 278, M4 93), 1,266,281 um of wire.
+
+Register loads
+==============
+
+Read over every register rather than the input, control and reset groups
+only, the loads check found 56 registers of the engine above 24 loads. The
+place stage now splits each by location (58 on run e5, where a copy raised
+its driver above the limit in turn, so the search repeats).
+
+Timing at global route
+======================
+
+::
+
+    4_cts        setup_wns    -72.6  setup_tns    -1873.1  hold_wns    -60.5
+    5_1_grt      setup_wns   -517.2  setup_tns   -48511.8  hold_wns   -273.1
+
+    ss  top flops 13342   474.8 ..  813.6 ps   tile flops  16   515.5 ..  565.2 ps   insertion  813.6  skew  338.8
+
+On placement parasitics the flops' clock arrivals spread from 442 to 557 ps;
+on global-route parasitics from 475 to 896 ps. Two nets made most of the
+difference. The H-tree's centre buffer fed eight early taps up to 250 um
+away through one net of about 500 um, and the stage of each tap grew from
+95 to 185 ps. The requantizer had spilled out of the south band into the
+channel beside tile (3, 3), and its gate trees' mid-level nets, 130 um
+long, grew from 82 to 295 ps. Design and setup repair on the incremental
+route had not finished the first of 81,471 nets after 15 minutes, and the
+run was ended.
+
+Next run
+========
+
+The south band is 18 um taller, each early tap is fed by repeaters every
+60 um from a buffer beside the centre, early flops are padded on
+global-route parasitics, and only hold is repaired on the global route.
