@@ -554,17 +554,21 @@ scripts/checks/floorplan.tcl    outline and utilization, routing layers in every
                                 and facing, keep-outs, scan flops and chain lengths
 scripts/checks/loads.tcl        register loads through buffers and inverters (at most 24), the
                                 clone list with slack before and after
-scripts/checks/stages.tcl       stage table of the tile and its spread
+scripts/checks/stages.tcl       stage table of the tile and its spread, the engine's in stage
 scripts/checks/vt_mix.tcl       Vt mix of both levels
+scripts/checks/scan_ports.tcl   compute scan inputs reach scan data pins only, at both levels
+scripts/checks/flat_timing.tcl  flat timing of the engine with its 16 tile netlists and both
+                                levels' sign-off parasitics, each mode at SS and FF
+scripts/checks/flat_clock.tcl   insertion and skew from clk to every flop, the tiles' included,
+                                on the same flat design
 scripts/sim/scan_shift.sh       scan shift simulation through every chain of a placed level
 scripts/sim/four_state.sh       four-state Icarus simulation of the RTL after power-up reset
-tests/checks/run.sh             each check seen to fail on a damaged copy of a database
+tests/checks/run.sh, flat.sh    each check seen to fail on a damaged copy or a failing input
 ==============================  ==============================================================
 
-Insertion and skew from the engine's clock pin to every flop, the tiles'
-included, are reported by the engine's flow after the clock tree
-(build/serow_mxu/reports/4_cts_clock.txt). Flat timing across the
-hierarchy has no script yet.
+The engine's flow also reports the clock arrivals of its own flops and of
+the tiles' clock pins after each stage (build/serow_mxu/reports/*_clock.txt),
+from its own parasitics.
 
 11 Figures from runs
 ====================
