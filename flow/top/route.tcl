@@ -50,8 +50,6 @@ estimate_parasitics -global_routing
 top_report 5_1_grt
 top_clock_report $top_out/reports/5_1_grt_clock.txt
 
-global_route -start_incremental
-
 # ----------------------------------------------------------------------------
 # Early flops
 # ----------------------------------------------------------------------------
@@ -60,7 +58,6 @@ global_route -start_incremental
 # level, and land up to 115 ps before the latest (run e5, placement
 # parasitics). Every flop more than 60 ps early on global-route parasitics
 # gets delay buffers at its own clock pin, up to 35 ps under the latest.
-estimate_parasitics -global_routing
 set latest 0.0
 set early {}
 dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
@@ -68,6 +65,8 @@ dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::m
   set latest [expr {max($latest, $late)}]
   dict set early [string map {\\ {}} [get_full_name [$pin instance]]] $late
 }
+
+global_route -start_incremental
 set padded 0
 foreach inst [$block getInsts] {
   set name [string map {\\ {}} [$inst getName]]
