@@ -86,9 +86,10 @@ foreach inst [$block getInsts] {
 }
 puts [format "latest flop at %.1f ps, %d delay buffers at early flops" $latest $padded]
 
-# Hold only: the buffers stay few (3% of the cells) and local. Design and
-# setup repair on this incremental route had not finished their first of
-# 81,471 nets after 15 minutes (run e5), and were left out.
+# Setup on the worst paths, then hold with few buffers (3% of the cells).
+# Design repair on this incremental route had not finished the first of
+# 81,471 nets after 15 minutes (run e5) and is left out.
+repair_timing -setup -setup_margin 0 -max_passes 40 -skip_last_gasp
 catch {repair_timing -hold -hold_margin 0 -max_buffer_percent 3} message
 puts $message
 detailed_placement -max_displacement {2000 400}
