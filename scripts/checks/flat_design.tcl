@@ -17,13 +17,14 @@ proc flat_env {name default} {
   return $default
 }
 
-# One corner a session, as sign-off times them. Parasitics come from the
-# sign-off runs of both levels; any input missing fails the check.
+# One corner a session, as sign-off times them. Netlists and parasitics
+# come from the sign-off runs of both levels, whose names agree; any input
+# missing fails the check.
 proc flat_load {name corner mode} {
   global kit_dir kit_tech_lef
   set tag [string toupper $corner]
-  set tile_netlist build/mxu_tile/final.v
-  set top_netlist  build/serow_mxu/final.v
+  set tile_netlist [flat_env FLAT_TILE_NETLIST build/signoff/mxu_tile/layout/final.v]
+  set top_netlist  [flat_env FLAT_TOP_NETLIST build/signoff/serow_mxu/layout/final.v]
   set tile_spef    [flat_env FLAT_TILE_SPEF build/signoff/mxu_tile/parasitics/$tag.spef]
   set top_spef     [flat_env FLAT_TOP_SPEF build/signoff/serow_mxu/parasitics/$tag.spef]
   set sdc          [flat_env FLAT_SDC constraints/serow_mxu/$mode.sdc]
