@@ -43,55 +43,23 @@ global_route -congestion_iterations 10 -allow_congestion -verbose \
   -congestion_report_file $top_out/reports/5_congestion.rpt
 
 # ----------------------------------------------------------------------------
-# Clock padding and hold repair on global-route parasitics
+# Repair on global-route parasitics
 # ----------------------------------------------------------------------------
 
 estimate_parasitics -global_routing
 top_report 5_1_grt
 top_clock_report $top_out/reports/5_1_grt_clock.txt
 
-# ----------------------------------------------------------------------------
-# Early flops
-# ----------------------------------------------------------------------------
-
-# Some flops hang on an inner buffer of a gate's tree, beside its next
-# level, and land up to 115 ps before the latest (run e5, placement
-# parasitics). Every flop more than 60 ps early on global-route parasitics
-# gets delay buffers at its own clock pin, up to 35 ps under the latest.
-set latest 0.0
-set early {}
-dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
-  set late [expr {[dict get $corners ss] * 1e12}]
-  set latest [expr {max($latest, $late)}]
-  dict set early [string map {\\ {}} [get_full_name [$pin instance]]] $late
-}
-
-global_route -start_incremental
-set padded 0
-foreach inst [$block getInsts] {
-  set name [string map {\\ {}} [$inst getName]]
-  if {![dict exists $early $name]} continue
-  set late [dict get $early $name]
-  set count [expr {int(($latest - 35.0 - $late) / 24.0)}]
-  if {$late > $latest - 60.0 || $count <= 0} continue
-  set root [$inst findITerm CLK]
-  lassign [htree_box_um [$root getBBox]] x y - -
-  set net [$root getNet]
-  $root disconnect
-  for {set i 0} {$i < $count} {incr i} {
-    set net [htree_buffer clk_pad_sink_[incr padded] BUFx2_ASAP7_75t_R $net $x $y]
-  }
-  $root connect $net
-  puts [format "early flop %s at %.1f ps: %d delay buffers" [$inst getName] $late $count]
-}
-puts [format "latest flop at %.1f ps, %d delay buffers at early flops" $latest $padded]
-
-# Setup on the worst paths, then hold with few buffers (3% of the cells).
-# Design repair on this incremental route had not finished the first of
-# 81,471 nets after 15 minutes (run e5) and is left out.
+# Repair runs on the global route's parasitics, and only the legalization
+# after it inside the incremental route. Repair inside the incremental
+# route had not finished the first of 81,471 nets after 15 minutes (run
+# e5). Hold buffers are held to 3% of the cells.
+repair_design
 repair_timing -setup -setup_margin 0 -max_passes 40 -skip_last_gasp
 catch {repair_timing -hold -hold_margin 0 -max_buffer_percent 3} message
 puts $message
+
+global_route -start_incremental
 detailed_placement -max_displacement {2000 400}
 global_route -end_incremental -congestion_report_file $top_out/reports/5_congestion_incremental.rpt
 
