@@ -127,10 +127,10 @@ own-checks: tile top
 	$(MAKE) -k checks check-stages-tile check-stages-top check-flat-timing check-flat-clock checks-test-flat \
 	  scan-shift-tile scan-shift-top four-state
 
-# Every level and every check runs, whatever an earlier one gave
+# Every level and every check runs, whatever an earlier one gave. The two
+# levels' sign-off runs are independent and run side by side.
 signoff: tile top
 	@status=0; \
-	$(MAKE) signoff-tile || status=1; \
-	$(MAKE) signoff-top || status=1; \
+	$(MAKE) -j 2 -k signoff-tile signoff-top || status=1; \
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status
