@@ -53,11 +53,12 @@ top_clock_report $top_out/reports/5_1_grt_clock.txt
 # Repair runs on the global route's parasitics, and only the legalization
 # after it inside the incremental route. Repair inside the incremental
 # route had not finished the first of 81,471 nets after 15 minutes (run
-# e5). Hold buffers are held to 3% of the cells.
+# e5). Setup repair took 15 minutes here (-244.6 to -162.9 ps, 516 to 18
+# endpoints); hold repair on these parasitics had not finished its first
+# pass over 3,351 endpoints after 18 minutes (run e6), so hold is left to
+# the repair after the clock tree.
 repair_design
 repair_timing -setup -setup_margin 0 -max_passes 40 -skip_last_gasp
-catch {repair_timing -hold -hold_margin 0 -max_buffer_percent 3} message
-puts $message
 
 global_route -start_incremental
 detailed_placement -max_displacement {2000 400}
