@@ -133,3 +133,53 @@ Next run
 The south band is 18 um taller, each early tap is fed by repeaters every
 60 um from a buffer beside the centre, early flops are padded on
 global-route parasitics, and only hold is repaired on the global route.
+
+====================================================
+Engine run e6: taller south band, repair after route
+====================================================
+
+Run e6 was built by make in the same clone from the floorplan on (flow of
+commit 847de5c and its route-stage fixes), with the functional mode's false
+path from the compute scan inputs (commit 07a0975).
+
+Placement and clock tree
+========================
+
+With the south band 18 um taller (outline 273.186 x 334.260 um) the drain
+and requantizer stay out of the channels, and placement met timing:
+
+::
+
+    3_1_gpl      setup_wns     -9.4  setup_tns       -9.4  hold_wns    -11.5
+    3_place      setup_wns     10.8  setup_tns        0.0  hold_wns     -2.4
+    4_cts        setup_wns    -22.4  setup_tns     -118.2  hold_wns    -59.5
+
+    ss  top flops 13343   489.6 ..  589.1 ps   tile flops  16   527.7 ..  540.4 ps   insertion  589.1  skew   99.5
+
+The 45 early taps of the H-tree are now fed by repeaters from beside its
+centre, and global routing gave 97 overflows. On its parasitics:
+
+::
+
+    5_1_grt      setup_wns   -233.4  setup_tns   -27135.0  hold_wns    -83.7
+    ss  top flops 13343   500.4 ..  614.1 ps   tile flops  16   528.6 ..  543.1 ps   insertion  614.1  skew  113.6
+
+Route stage attempts
+====================
+
+The route stage was restarted four times on the same clock-tree database:
+
+* Parasitics cannot be estimated from the global route once its
+  incremental mode has begun (EST-0005).
+* Padding every flop more than 60 ps early on global-route parasitics added
+  14,744 delay buffers, and repair after those odb edits inside the
+  incremental route stopped with EST-0104. The padding was removed; skew is
+  left to the clock stage's group balancing.
+* With repair outside the incremental route, as the stock flow does it,
+  design repair inserted 70 buffers in 45 nets, and setup repair took 15
+  minutes from -244.6 to -162.9 ps and from 516 to 18 failing endpoints. The
+  worst endpoints are the enables of the activation clones' clock gates,
+  fed from act_valid through the port budget and clocked ahead of their
+  flops. Hold repair then had not finished its first pass over 3,351
+  endpoints after 18 minutes and was ended.
+* The final attempt repairs design and setup only.
