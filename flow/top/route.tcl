@@ -53,16 +53,15 @@ top_clock_report $top_out/reports/5_1_grt_clock.txt
 # Repair runs on the global route's parasitics, and only the legalization
 # after it inside the incremental route. Repair inside the incremental
 # route had not finished the first of 81,471 nets after 15 minutes (run
-# e5). Setup repair took 15 minutes here (-244.6 to -162.9 ps, 516 to 18
-# endpoints); hold repair on these parasitics had not finished its first
-# pass over 3,351 endpoints after 18 minutes (run e6), so hold is left to
-# the repair after the clock tree.
+# e5). Only design repair stays here. In run e6 setup repair took 15
+# minutes (-244.6 to -162.9 ps, 516 to 18 endpoints) and hold repair had
+# not finished its first pass over 3,351 endpoints after 18 minutes, so
+# both are left to the repair after the clock tree.
 repair_design
-repair_timing -setup -setup_margin 0 -max_passes 40 -skip_last_gasp
 
 global_route -start_incremental
 detailed_placement -max_displacement {2000 400}
-global_route -end_incremental -congestion_report_file $top_out/reports/5_congestion_incremental.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $top_out/reports/5_congestion_incremental.rpt
 
 estimate_parasitics -global_routing
 top_report 5_2_grt
