@@ -167,7 +167,7 @@ centre, and global routing gave 97 overflows. On its parasitics:
 Route stage attempts
 ====================
 
-The route stage was restarted four times on the same clock-tree database:
+The route stage was started five times on the same clock-tree database:
 
 * Parasitics cannot be estimated from the global route once its
   incremental mode has begun (EST-0005).
@@ -182,4 +182,8 @@ The route stage was restarted four times on the same clock-tree database:
   fed from act_valid through the port budget and clocked ahead of their
   flops. Hold repair then had not finished its first pass over 3,351
   endpoints after 18 minutes and was ended.
-* The final attempt repairs design and setup only.
+* With design and setup repair only, the incremental route that follows
+  them stopped with GRT-0116 (97 overflows), since it was not allowed to
+  end with congestion.
+* The final attempt repairs design only on the global route and lets the
+  incremental route end with its overflow, for the detailed router.
