@@ -20,12 +20,15 @@ and the port-level behaviour in [doc/interface.rst](doc/interface.rst).
 
 **Not signed off.** The tile (`mxu_tile`) is signed off: `signoff run
 signoff/mxu_tile.toml` gave SIGNOFF PASS on run t5 (design e2cb977, bench
-0370e9e). The engine is placed with timing near met; its clock tree meets the
-insertion and skew limits on placement parasitics, but skew misses by 34 ps
-on global-route parasitics and setup by 73 ps after the tree. Its first
-routing attempt (run e4) ended global routing with an overflow of 9,883,
-mostly on M6 over the tiles, and its detailed routing was not finished, so
-the engine has no routed database and has not been run through sign-off. Every open item is listed in [signoff/pending](signoff/pending).
+0370e9e), and again on run t6, the tile rebuilt by make in a fresh clone
+(commit e780856). The engine (`serow_mxu`) was rebuilt in the same clone
+as run e6 and is being routed; its placement meets timing (+10.8 ps), its
+clock tree meets insertion (589.1 ps) and skew (99.5 ps) on placement
+parasitics, and global routing ends with 97 overflows. On global-route
+parasitics setup misses by 268 ps (the activation broadcast and the
+enables of its clock gates), hold by 84 ps, and insertion and skew read
+614.1 and 113.6 ps. Every open item is listed in
+[signoff/pending](signoff/pending).
 
 The RTL is frozen at commit c1650d4: the bench covers at least 90% of its
 lines and branches (signoff coverage at both levels), and a later RTL change
@@ -38,22 +41,22 @@ commit of the design it was measured on.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Throughput, sustained workload | 512 MAC/cycle (384 accepted) | 512 MAC/cycle, 4 tile columns | bench `+test=workload` in the sign-off of t5, bench 0370e9e | met |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks | t5, e2cb977 (bench 0370e9e) | met |
-| Tile setup at SS, 1.0 GHz, 5% OCV | >= 0 | +63.0 ps | sign-off of t5, e2cb977 | met |
-| Tile hold at FF | >= 0 | +13.5 ps | sign-off of t5, e2cb977 | met |
+| Throughput, sustained workload | 512 MAC/cycle (384 accepted) | 512 MAC/cycle, 4 tile columns | bench `+test=workload` in the sign-off of t6 | met |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks | t6 (fresh clone, e780856); t5, e2cb977 | met |
+| Tile setup at SS, 1.0 GHz, 5% OCV | >= 0 | +65.4 ps | sign-off of t6 | met |
+| Tile hold at FF | >= 0 | +13.5 ps | sign-off of t6 | met |
 | Tile utilization | 60% | 60.2% | t5, e2cb977 | met |
-| Stage spread at SS (tile stages) | every stage meets, spread < 120 ps | mul 62.1, tree 116.7, acc 176.8 ps, spread 114.7 ps | `make check-stages-tile` on t5, e2cb977 | met for the tile stages; engine `in` stage not measured |
+| Stage spread at SS (tile stages) | every stage meets, spread < 120 ps | mul 62.1, tree 116.7, acc 176.8 ps, spread 114.7 ps | `make check-stages-tile` on t5, e2cb977 | met for the tile stages |
 | Tile static IR drop | 0.4% | 0.07% | sign-off of t5, e2cb977 | met |
-| Tile DRC and LVS | clean | 0 markers beyond the stock ones, LVS clean | sign-off of t5, e2cb977 | met |
-| Engine setup at SS | >= 0 | -10.7 ps at placement, -72.7 ps after the clock tree | e2, e3 (7fbe128) | open |
-| Clock insertion, engine pin to any flop | <= 590 ps | 545.4 ps at SS on placement parasitics, 589.6 ps on global-route parasitics (flow's arrival report) | e3, e4 (9b2278b) | met before detailed routing |
-| Clock skew, tiles included | <= 100 ps | 77.6 ps at SS on placement parasitics, 134.3 ps on global-route parasitics | e4, 9b2278b | open |
+| Tile DRC and LVS | clean | 0 markers beyond the stock ones, LVS clean | sign-off of t5 and t6 | met |
+| Engine setup at SS | >= 0 | +10.8 ps at placement, -22.4 ps after the clock tree, -267.8 ps on global-route parasitics | e6 | open |
+| Clock insertion, engine pin to any flop | <= 590 ps | 589.1 ps on placement parasitics, 614.1 ps on global-route parasitics (flow's arrival report) | e6 | open |
+| Clock skew, tiles included | <= 100 ps | 99.5 ps on placement parasitics, 113.6 ps on global-route parasitics | e6 | open |
 | SLVT share over all levels | <= 28% | 3.49% (tile t5 and engine placement e2) | `make check-vt`, e2cb977 | met at placement |
 | Channels between tiles | <= 12 um | 10.04 to 10.28 um | `make check-floorplan-top` on e2 | met |
-| Register loads | <= 24 | tile met; engine `u_config_live.config_reset_reg` 314 | `make check-loads` on t5 and e2 | open |
-| Engine routing | no overflow, no violations | global route overflow 9,883 (M6 7,137, M4 1,994) | e4, 9b2278b | open |
-| Engine IR drop, DRC, LVS, flat timing, sign-off | see limits | not run: no routed engine | -- | open |
+| Register loads | <= 24 | every register split to 24 or fewer by the place stage (58 split on e6) | e6 | to be measured on the routed engine |
+| Engine routing | no overflow, no violations | global route 97 overflows | e6 | open |
+| Engine IR drop, DRC, LVS, flat timing, sign-off | see limits | not yet run on e6 | -- | open |
 
 The tile has 14,063 cells after synthesis and 15,187 placed (no taps or
 fill), against the plan's estimate of 24,000; the engine is therefore about
@@ -77,8 +80,9 @@ packages among them and fails when another is missing.
 | `bash .ci/run` | the test command: model self-test, tile unit test, sign-off lock, design, bench, coverage and mutants at both levels, tile flow through global placement with its floorplan check, early sign-off of both levels |
 | `make tile` | tile from RTL to routed database, GDS, LEF and Liberty at SS, TT and FF |
 | `make top` | engine from RTL to its views, with the tile views |
-| `make -k signoff` | both levels from a clean checkout, `signoff` on each, then the project's own checks |
-| `make checks` | floorplan, Vt mix, register loads and stage table |
+| `make signoff` | both levels from a clean checkout, `signoff` on each, then the project's own checks |
+| `make checks` | floorplan, Vt mix, register loads, stage table, scan inputs |
+| `make check-flat-timing check-flat-clock` | flat timing in both modes at SS and FF, insertion and skew to every flop (after both sign-off runs) |
 | `make scan-shift-tile scan-shift-top four-state` | scan shift through every chain, four-state simulation after reset |
 
 A stage is rebuilt when the content of its inputs changes, not their dates.
