@@ -22,6 +22,7 @@ t2    552fa1f  routed    6% growth allowance, post-tree margin 40    +49.7   0  
 t3    552fa1f  routed    post-tree margin 55 ps                      +65.9   0      +10.3    0         0    2178       tile_stage_split.rst
 t4    c1650d4  routed    mul stage ends after the first 4:2 level    +65.9   0      +12.4    0         0    1879       tile_stage_split.rst
 t5    e2cb977  routed    buffers on the scan ports                   +62.1   0      +12.5    0         0    1879       tile_signoff.rst
+t6    e780856  routed    rebuilt by make in a fresh clone            +65.4   0      +13.5    0         0    1879       tile_signoff.rst
 ====  =======  ========  ==========================================  ======  =====  =======  ========  ===  =========  =====================
 
 Engine (``serow_mxu``)

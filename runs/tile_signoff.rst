@@ -72,3 +72,22 @@ and 93 need a tile control input that the top never drives (a flag without
 its beat, or a control pin left unknown at reset), so no test from the
 engine's ports reaches them; the tile unit test in ``tests/unit/tile``
 drives such inputs but is not one of the sign-off benches.
+
+Run t6: the tile from a fresh clone
+===================================
+
+Run t6 rebuilt the tile with ``make signoff-tile`` in a fresh clone of
+commit e780856, with an empty ``build/``, and ran its sign-off whole. The
+flow's inputs are those of run t5; the routed database differs slightly
+(9 um more wire), and the verdict is the same. Lock is not applicable in a
+clone outside the project's folder, since the locked copy is not beside it.
+
+::
+
+    PASS  slack        30 of 30 items passed, 34 s
+    PASS  drc          3 of 3 items passed, 1077 s
+    PASS  ir           2 of 2 items passed, 1101 s
+    PASS  gatesim      18 of 18 items passed, 1114 s
+    PASS  mutants      2 of 2 items passed, 1193 s
+    figures: ... wire_length_um=55315 power_mw=0.64705 period_ns=1 setup_slack_ns=0.065389 hold_slack_ns=0.013504 ...
+    SIGNOFF PASS mxu_tile: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, goals, faults
