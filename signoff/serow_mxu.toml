@@ -63,6 +63,35 @@ ports  = ["scan_in", "scan_out"]
 stage  = "layout"
 reason = "the flow swaps flops to scan flops and stitches the chains after placement"
 
+# ---- Crossings ---------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["acknowledge_reg", "request_reg", "u_config_ring.g_status_sync[*].u_sync.data_in_reg"]
+reason = "the update's request and acknowledge and the compute status bits, each through a two-flop mxu_sync"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_compute_reset_sync.stage_first_reg", "u_compute_reset_sync.stage_second_reg"]
+reason = "asynchronous assertion, released through the compute domain's reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["ring_rst_n"]
+to     = ["u_ring_reset_sync.stage_first_reg", "u_ring_reset_sync.stage_second_reg"]
+reason = "asynchronous assertion, released through the ring domain's reset synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["shadow"]
+reason = "the shadow holds still from the update until the acknowledge, and the compute side copies it only on the synchronized rising request"
+
+[[crossing]]
+scheme = "static"
+from   = ["scan_in"]
+reason = "in functional mode scan_en holds every chain in capture, and a scan input reaches only scan data pins (make check-scan-ports)"
+
 # ---- Power -----------------------------------------------------------------
 # Supply feed points at the die's bumps: VDD at (25 + 50i, 25 + 50j) um and
 # VSS at (50 + 50i, 50 + 50j) um, each bump a 16 um pad over the M9 straps
