@@ -84,7 +84,7 @@ reason = "asynchronous assertion, released through the ring domain's reset synch
 
 [[crossing]]
 scheme = "qualified"
-from   = ["shadow"]
+from   = ["shadow[*]_reg"]
 reason = "the shadow holds still from the update until the acknowledge, and the compute side copies it only on the synchronized rising request"
 
 [[crossing]]
