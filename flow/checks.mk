@@ -42,13 +42,13 @@ check-stages-tile: $(call check_needs,$(CHECK_TILE_PLACED)) | kit
 # The engine's in stage: ports to the input register clones beside each tile
 check-stages-top: | kit
 	@mkdir -p $(CHECK_OUT)
-	CHECK_LEVEL=top CHECK_DB=build/serow_mxu/final.odb $(CHECK_RUN) scripts/checks/stages.tcl 2>&1 | tee $(CHECK_OUT)/stages_top.txt; exit $${PIPESTATUS[0]}
+	CHECK_LEVEL=top CHECK_DB=build/serow_mxu/6_final.odb $(CHECK_RUN) scripts/checks/stages.tcl 2>&1 | tee $(CHECK_OUT)/stages_top.txt; exit $${PIPESTATUS[0]}
 
 # Scan inputs reach scan data pins only, the proof of the functional
 # mode's false path from the compute scan inputs
 check-scan-ports: | kit
 	@mkdir -p $(CHECK_OUT)
-	CHECK_TILE_DB=build/mxu_tile/final.odb CHECK_TOP_DB=build/serow_mxu/final.odb \
+	CHECK_TILE_DB=build/mxu_tile/final.odb CHECK_TOP_DB=build/serow_mxu/6_final.odb \
 	  $(CHECK_RUN) scripts/checks/scan_ports.tcl 2>&1 | tee $(CHECK_OUT)/scan_ports.txt; exit $${PIPESTATUS[0]}
 
 checks: check-floorplan-tile check-floorplan-top check-vt check-loads check-stages-tile check-scan-ports

@@ -8,7 +8,7 @@ patience = 4
 
 [files]
 synth = "build/serow_mxu/synth.v"
-odb   = "build/serow_mxu/final.odb"
+odb   = "build/serow_mxu/6_final.odb"
 gds   = "build/serow_mxu/final.gds"
 
 # ---- Modes -----------------------------------------------------------------

@@ -27,7 +27,7 @@ options.lefdef_config.lef_files = (
 options.lefdef_config.macro_resolution_mode = 1
 
 layout = pya.Layout()
-layout.read(os.path.join(out, "final.def"), options)
+layout.read(os.path.join(out, "6_final.def"), options)
 top = layout.cell("serow_mxu")
 
 # ----------------------------------------------------------------------------

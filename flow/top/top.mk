@@ -31,6 +31,7 @@ $(eval $(call content_stamp,$(TOP_STAMPS)/place,flow/top/place.tcl flow/top/clon
   flow/tile/scan.tcl $(TOP_COMMON) $(TOP_SDC)))
 $(eval $(call content_stamp,$(TOP_STAMPS)/cts,flow/top/cts.tcl flow/top/htree.tcl $(TOP_COMMON) $(TOP_SDC)))
 $(eval $(call content_stamp,$(TOP_STAMPS)/route,flow/top/route.tcl $(TOP_COMMON) $(TOP_SDC)))
+$(eval $(call content_stamp,$(TOP_STAMPS)/finish,flow/top/finish.tcl $(TOP_COMMON)))
 $(eval $(call content_stamp,$(TOP_STAMPS)/views,flow/top/views.tcl flow/top/stream.py $(TOP_COMMON) $(TOP_SDC)))
 
 # ----------------------------------------------------------------------------
@@ -60,8 +61,11 @@ $(TOP_OUT)/4_cts.odb: $(TOP_OUT)/3_place.odb $(TOP_STAMPS)/cts
 $(TOP_OUT)/5_route.odb: $(TOP_OUT)/4_cts.odb $(TOP_STAMPS)/route
 	$(call run_stage,$(OPENROAD_RUN) flow/top/route.tcl,$(TOP_LOGS)/5_route.log,$(TOP_TIMES))
 
+$(TOP_OUT)/6_final.odb: $(TOP_OUT)/5_route.odb $(TOP_STAMPS)/finish
+	$(call run_stage,$(OPENROAD_RUN) flow/top/finish.tcl,$(TOP_LOGS)/6_finish.log,$(TOP_TIMES))
+
 # One session a corner, then the stream with the tile and kit cells
-$(TOP_OUT)/views/serow_mxu.lef: $(TOP_OUT)/5_route.odb $(TOP_STAMPS)/views | $(KIT_TT_LIBS)
+$(TOP_OUT)/views/serow_mxu.lef: $(TOP_OUT)/6_final.odb $(TOP_STAMPS)/views | $(KIT_TT_LIBS)
 	@mkdir -p $(TOP_OUT)/views
 	$(call run_stage,env VIEW_CORNER=ss $(OPENROAD_RUN) flow/top/views.tcl,$(TOP_LOGS)/6_views_ss.log,$(TOP_TIMES))
 	$(call run_stage,env VIEW_CORNER=tt $(OPENROAD_RUN) flow/top/views.tcl,$(TOP_LOGS)/6_views_tt.log,$(TOP_TIMES))

@@ -9,8 +9,8 @@ set_thread_count $kit_threads
 # slow clock-to-output and hide hold misses above the engine
 set corner $::env(VIEW_CORNER)
 top_read_views [list $corner]
-read_db $top_out/final.odb
-read_spef $top_out/final.spef
+read_db $top_out/6_final.odb
+read_spef $top_out/6_final.spef
 
 # The model is written from the functional constraints without the port
 # drivers, which write_timing_model would count into every arc.
@@ -33,7 +33,7 @@ write_timing_model -library_name serow_mxu_$corner -cell_name serow_mxu $top_out
 if {$corner eq "ss"} {
   write_abstract_lef -bloat_occupied_layers $top_out/views/serow_mxu.lef
   write_verilog $top_out/views/serow_mxu.v
-  file copy -force $top_out/final.spef $top_out/views/serow_mxu.spef
+  file copy -force $top_out/6_final.spef $top_out/views/serow_mxu.spef
   write_sdc -no_timestamp $top_out/views/serow_mxu.sdc
 }
 file delete $views_sdc
