@@ -39,4 +39,5 @@ e2    1c1a576  cts       scripted H-tree, tree builder below taps    -195.2  -14
 e3    7fbe128  cts       gates fed beside their taps, delay pads     -72.7   -651.8    -64.4    --        --   66844      top_clock.rst
 e4    9b2278b  grt       global route, detailed route not finished   -113.8  -8687.9   -114.5   9883      --   66845      top_route.rst
 e5    ec23253  grt       3-row via stacks, M6/M7 reserve, fan-out    -517.2  -48511.8  -273.1   428       --   67044      top_route.rst
+e6    0a1397f  routed    taller south band, repeated early feeds     -315.9  -52419.1  -94.1    97        0    67069      top_route.rst
 ====  =======  ========  ==========================================  ======  ========  =======  ========  ===  =========  =====================

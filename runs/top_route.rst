@@ -187,3 +187,23 @@ The route stage was started five times on the same clock-tree database:
   end with congestion.
 * The final attempt repairs design only on the global route and lets the
   incremental route end with its overflow, for the detailed router.
+
+Detailed route
+==============
+
+The final attempt routed clean in 14 iterations (1 h 8 min on 8 threads,
+31 GB at its peak); the route stage took 80 minutes in all:
+
+::
+
+    violations by iteration: 29312 6219 4761 737 299 248 198 182 139 98 8 7 7 0
+    Total wire length = 996494 um.
+
+    5_2_grt      setup_wns   -267.8  setup_tns   -24180.3  hold_wns    -83.7
+    5_route      setup_wns   -315.9  setup_tns   -52419.1  hold_wns    -94.1   (extracted)
+
+    ss  top flops 13343   497.0 ..  630.8 ps   tile flops  16   525.9 ..  566.9 ps   insertion  630.8  skew  133.8
+    ff  top flops 13343   285.1 ..  388.0 ps   tile flops  16   320.7 ..  355.9 ps   insertion  388.0  skew  103.0
+
+The routed engine's picture, M1 to M7, is runs/serow_mxu.png. Its
+sign-off is recorded in runs/top_signoff.rst.
