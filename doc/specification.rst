@@ -574,9 +574,9 @@ from its own parasitics.
 ====================
 
 The figures below come from the runs recorded in runs/runs.rst. The tile
-figures are from run t5 and the engine figures from run e2, whose clock tree
-is not yet repaired. A figure that rests on the typical SRAM model is marked
-as an estimate.
+figures are from run t6 (the tile rebuilt in a fresh clone, whose sign-off
+passed) and run t5, the engine figures from run e6 and its sign-off. A
+figure that rests on the typical SRAM model is marked as an estimate.
 
 ==============================================  ==========  ==================================
 Figure                                          Target      Measured
@@ -584,20 +584,21 @@ Figure                                          Target      Measured
 tile cells after synthesis                      24,000      14,063 (commit c1650d4)
 tile cells routed, no taps or fill              --          15,187 (t5)
 tile side at 60% utilization                    72 um       57.24 um, 60.2% routed (t5)
-tile WNS at SS / hold at FF                     >= 0        +62.1 / +12.5 ps (t5)
+tile WNS at SS / hold at FF, sign-off           >= 0        +65.4 / +13.5 ps (t6)
 stage slack mul / tree / acc at SS              >= 0        62.1 / 116.7 / 176.8 ps (t5)
 stage spread                                    < 120 ps    114.7 ps (t5)
-tile clock arrival at SS, mean                  150 ps      158.3 ps (t5)
-engine outline                                  332 x 374   273.186 x 316.170 um (e2)
-engine channels                                 <= 12 um    10.044 x 10.260 um (e2)
+engine outline                                  332 x 374   273.186 x 334.260 um (e6)
+engine channels                                 <= 12 um    10.044 x 10.260 um (e6)
 top cells after synthesis                       17,000      34,680
-engine WNS at SS after the clock tree           >= 0        -195.2 ps, estimate (e2)
-clock insertion, engine pin to any flop         <= 590 ps   721.4 ps at SS (e2)
-clock skew                                      <= 100 ps   394.8 ps at SS (e2)
-static IR drop, tile / top                      0.4 / 1.6%  not yet run
-SLVT share of cells                             <= 28%      tile 4.4% (t5), engine not yet run
-largest register load count                     <= 24       not yet run on t5 or e2
-MAC per cycle, sustained workload               >= 384      not yet recorded in runs/
+engine WNS at SS, placement / clock tree        >= 0        +10.8 / -22.4 ps (e6)
+engine WNS at SS / hold, sign-off               >= 0        -288.9 / -94.1 ps, estimate (e6)
+clock insertion, engine pin to any flop         <= 590 ps   589.1 ps placement, 630.8 ps routed (e6, flow report)
+clock skew                                      <= 100 ps   99.5 ps placement, 133.8 ps routed (e6, flow report)
+engine global-route overflow / DRC after route  0           97 / 0 (e6)
+static IR drop, tile                            0.4%        0.07% (t5)
+SLVT share of cells                             <= 28%      tile 3.5% (t5), engine not yet run on e6
+largest register load count                     <= 24       split to 24 in the place stage (e6)
+MAC per cycle, sustained workload               >= 384      512 (bench, sign-off of t6)
 ==============================================  ==========  ==================================
 
 12 RTL freeze
