@@ -12,22 +12,21 @@ stochastic rounding, the credit-based output queue and the configuration
 ring. The specification is in [doc/specification.rst](doc/specification.rst)
 and the port-level behaviour in [doc/interface.rst](doc/interface.rst).
 
-<img src="runs/mxu_tile.png" width="240" alt="routed mxu_tile, metal layers M1 to M5">
+<img src="runs/serow_mxu.png" width="320" alt="routed serow_mxu, metal layers M1 to M7">
 
-*The routed tile (run t5, 57.24 um square), metal only.*
+*The routed engine (run e6, 273 x 334 um), M1 to M7: sixteen tiles, the channels, and the south band with its four SRAMs. The tile alone is runs/mxu_tile.png.*
 
 ## Status
 
-**Not signed off.** The tile (`mxu_tile`) is signed off: `signoff run
-signoff/mxu_tile.toml` gave SIGNOFF PASS on run t5 (design e2cb977, bench
-0370e9e), and again on run t6, the tile rebuilt by make in a fresh clone
-(commit e780856). The engine (`serow_mxu`) was rebuilt in the same clone
-as run e6 and is being routed; its placement meets timing (+10.8 ps), its
-clock tree meets insertion (589.1 ps) and skew (99.5 ps) on placement
-parasitics, and global routing ends with 97 overflows. On global-route
-parasitics setup misses by 268 ps (the activation broadcast and the
-enables of its clock gates), hold by 84 ps, and insertion and skew read
-614.1 and 113.6 ps. Every open item is listed in
+**Not signed off.** Both levels were rebuilt by `make signoff` in a fresh
+clone, to GDS, and run through `signoff` whole in both modes (runs t6 and
+e6, flow of commit 0a1397f; see [runs/top_signoff.rst](runs/top_signoff.rst)).
+The tile (`mxu_tile`) gave SIGNOFF PASS. The engine (`serow_mxu`) is routed
+with no DRC violation, passes LVS, DRC, equivalence, crossings, bench,
+gate-level simulation, coverage and mutants, and fails setup (-288.9 ps at
+SS, the activation broadcast), hold (-94.1 ps, scan shift paths), slew (92
+pins on the broadcast) and static IR drop (2.75% against 1.6%, at an
+SRAM). Every open item is listed with its figure in
 [signoff/pending](signoff/pending).
 
 The RTL is frozen at commit c1650d4: the bench covers at least 90% of its
@@ -36,27 +35,27 @@ needs a reason from a report, a review finding or a failing test.
 
 ## Targets and results
 
-Each figure names the run (see [runs/runs.rst](runs/runs.rst)) and the
-commit of the design it was measured on.
+Each figure names the run (see [runs/runs.rst](runs/runs.rst)); runs t6 and
+e6 were built from commit 0a1397f (RTL c1650d4).
 
-| Target | Limit | Measured | Run, commit | State |
+| Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Throughput, sustained workload | 512 MAC/cycle (384 accepted) | 512 MAC/cycle, 4 tile columns | bench `+test=workload` in the sign-off of t6 | met |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks | t6 (fresh clone, e780856); t5, e2cb977 | met |
+| Throughput, sustained workload | 512 MAC/cycle (384 accepted) | 512 MAC/cycle, 4 tile columns | bench `+test=workload` in the sign-off of t6 and e6 | met |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 25 checks | t6 | met |
 | Tile setup at SS, 1.0 GHz, 5% OCV | >= 0 | +65.4 ps | sign-off of t6 | met |
 | Tile hold at FF | >= 0 | +13.5 ps | sign-off of t6 | met |
-| Tile utilization | 60% | 60.2% | t5, e2cb977 | met |
-| Stage spread at SS (tile stages) | every stage meets, spread < 120 ps | mul 62.1, tree 116.7, acc 176.8 ps, spread 114.7 ps | `make check-stages-tile` on t5, e2cb977 | met for the tile stages |
-| Tile static IR drop | 0.4% | 0.07% | sign-off of t5, e2cb977 | met |
-| Tile DRC and LVS | clean | 0 markers beyond the stock ones, LVS clean | sign-off of t5 and t6 | met |
-| Engine setup at SS | >= 0 | +10.8 ps at placement, -22.4 ps after the clock tree, -267.8 ps on global-route parasitics | e6 | open |
-| Clock insertion, engine pin to any flop | <= 590 ps | 589.1 ps on placement parasitics, 614.1 ps on global-route parasitics (flow's arrival report) | e6 | open |
-| Clock skew, tiles included | <= 100 ps | 99.5 ps on placement parasitics, 113.6 ps on global-route parasitics | e6 | open |
-| SLVT share over all levels | <= 28% | 3.49% (tile t5 and engine placement e2) | `make check-vt`, e2cb977 | met at placement |
-| Channels between tiles | <= 12 um | 10.04 to 10.28 um | `make check-floorplan-top` on e2 | met |
-| Register loads | <= 24 | every register split to 24 or fewer by the place stage (58 split on e6) | e6 | to be measured on the routed engine |
-| Engine routing | no overflow, no violations | global route 97 overflows | e6 | open |
-| Engine IR drop, DRC, LVS, flat timing, sign-off | see limits | not yet run on e6 | -- | open |
+| Tile utilization | 60% | 60.2% | t5 | met |
+| Stage spread at SS (tile stages) | every stage meets, spread < 120 ps | mul 62.1, tree 116.7, acc 176.8 ps, spread 114.7 ps | `make check-stages-tile` on t5 | met for the tile stages |
+| Tile static IR drop | 0.4% | 0.07% | sign-off of t5 | met |
+| Engine sign-off | SIGNOFF PASS | fails slack, electrical, ir | e6 | open |
+| Engine setup at SS | >= 0 | +10.8 ps placed, -22.4 ps after the clock tree, -288.9 ps routed (sign-off) | e6 | open |
+| Engine hold | >= 0 | -94.1 ps at SS, -84.9 ps at FF (sign-off) | e6 | open |
+| Clock insertion, engine pin to any flop | <= 590 ps | 589.1 ps placed, 630.8 ps routed (flow's arrival report) | e6 | open |
+| Clock skew, tiles included | <= 100 ps | 99.5 ps placed, 133.8 ps routed (flow's arrival report) | e6 | open |
+| Engine static IR drop | 1.6% (top's share of 2%) | VDD 1.94%, VSS 2.75%, at SRAM 3 | sign-off of e6 | open |
+| Engine routing, DRC, LVS | clean | 97 global-route overflows, 0 after detailed routing; DRC and LVS pass | e6 | met |
+| Channels between tiles | <= 12 um | 10.04 x 10.26 um | e6 | met |
+| Register loads | <= 24 | every register above 24 split by the place stage (58 on e6) | e6 | see `make check-loads` |
 
 The tile has 14,063 cells after synthesis and 15,187 placed (no taps or
 fill), against the plan's estimate of 24,000; the engine is therefore about
