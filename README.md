@@ -23,10 +23,10 @@ clone, to GDS, and run through `signoff` whole in both modes (runs t6 and
 e6, flow of commit 0a1397f; see [runs/top_signoff.rst](runs/top_signoff.rst)).
 The tile (`mxu_tile`) gave SIGNOFF PASS. The engine (`serow_mxu`) is routed
 with no DRC violation, passes LVS, DRC, equivalence, crossings, bench,
-gate-level simulation, coverage and mutants, and fails setup (-288.9 ps at
-SS, the activation broadcast), hold (-94.1 ps, scan shift paths), slew (92
-pins on the broadcast) and static IR drop (2.75% against 1.6%, at an
-SRAM). Every open item is listed with its figure in
+gate-level simulation and coverage, and fails setup (-288.9 ps at SS, the
+activation broadcast), hold (-94.1 ps, scan shift paths), slew (92 pins on
+the broadcast), clock pin slew and port-register skew, and static IR drop
+(2.75% against 1.6%, at an SRAM). Every open item is listed with its figure in
 [signoff/pending](signoff/pending).
 
 The RTL is frozen at commit c1650d4: the bench covers at least 90% of its
@@ -47,7 +47,7 @@ e6 were built from commit 0a1397f (RTL c1650d4).
 | Tile utilization | 60% | 60.2% | t5 | met |
 | Stage spread at SS (tile stages) | every stage meets, spread < 120 ps | mul 62.1, tree 116.7, acc 176.8 ps, spread 114.7 ps | `make check-stages-tile` on t5 | met for the tile stages |
 | Tile static IR drop | 0.4% | 0.07% | sign-off of t5 | met |
-| Engine sign-off | SIGNOFF PASS | fails slack, electrical, ir | e6 | open |
+| Engine sign-off | SIGNOFF PASS | fails slack, electrical, clocks, ir | e6 | open |
 | Engine setup at SS | >= 0 | +10.8 ps placed, -22.4 ps after the clock tree, -288.9 ps routed (sign-off) | e6 | open |
 | Engine hold | >= 0 | -94.1 ps at SS, -84.9 ps at FF (sign-off) | e6 | open |
 | Clock insertion, engine pin to any flop | <= 590 ps | 589.1 ps placed, 630.8 ps routed (flow's arrival report) | e6 | open |
