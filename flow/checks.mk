@@ -58,7 +58,7 @@ checks-test: $(call check_needs,$(CHECK_TILE_PLACED)) | kit
 	OPENROAD="$(CHECK_RUN)" TILE_DB=$(CHECK_TILE_PLACED) sh tests/checks/run.sh
 
 # Flat timing of the engine with its tiles, one session a corner and mode
-FLAT_RUN := $(OPENROAD) -no_init -no_splash -exit
+FLAT_RUN := sta -no_init -exit
 
 .PHONY: check-flat-timing check-flat-clock checks-test-flat
 

@@ -1,7 +1,7 @@
 # ============================================================================
 # flat_clock.tcl    Insertion and skew from clk to every flop
 # ============================================================================
-# FLAT_CORNER=ss|ff openroad -exit scripts/checks/flat_clock.tcl
+# FLAT_CORNER=ss|ff sta -exit scripts/checks/flat_clock.tcl
 # FLAT_SDC, FLAT_TOP_SPEF and FLAT_TILE_SPEF replace the inputs.
 
 source scripts/checks/flat_design.tcl

@@ -2,8 +2,9 @@
 # flat_design.tcl    Engine and tile netlists linked flat, with parasitics
 # ============================================================================
 
+# Run in sta, not openroad: openroad's link flattens the tiles into the top
+# block, so their parasitics cannot be read under each instance's path.
 source flow/common/kit.tcl
-set_thread_count 4
 
 proc flat_fail {name message} {
   puts "FAIL  $name: $message"
@@ -21,7 +22,7 @@ proc flat_env {name default} {
 # come from the sign-off runs of both levels, whose names agree; any input
 # missing fails the check.
 proc flat_load {name corner mode} {
-  global kit_dir kit_tech_lef
+  global kit_dir
   set tag [string toupper $corner]
   set tile_netlist [flat_env FLAT_TILE_NETLIST build/signoff/mxu_tile/layout/final.v]
   set top_netlist  [flat_env FLAT_TOP_NETLIST build/signoff/serow_mxu/layout/final.v]
@@ -34,11 +35,6 @@ proc flat_load {name corner mode} {
     }
   }
 
-  read_lef $kit_tech_lef
-  foreach lef [kit_cell_lefs {L R SL}] {
-    read_lef $lef
-  }
-  read_lef $kit_dir/lef/fakeram_256x64.lef
   foreach lib [kit_liberty $tag {L R SL}] {
     read_liberty $lib
   }
@@ -48,7 +44,12 @@ proc flat_load {name corner mode} {
   read_verilog $top_netlist
   link_design serow_mxu
 
-  set tiles [get_cells -hierarchical -filter "ref_name == mxu_tile"]
+  set tiles {}
+  foreach cell [get_cells *] {
+    if {[get_property $cell ref_name] eq "mxu_tile"} {
+      lappend tiles $cell
+    }
+  }
   if {[llength $tiles] != 16} {
     flat_fail $name "cannot run: [llength $tiles] mxu_tile instances linked, 16 expected"
   }

@@ -1,7 +1,7 @@
 # ============================================================================
 # flat_timing.tcl    Flat timing of the engine with its sixteen tiles
 # ============================================================================
-# FLAT_CORNER=ss|ff FLAT_MODE=func|shift openroad -exit scripts/checks/flat_timing.tcl
+# FLAT_CORNER=ss|ff FLAT_MODE=func|shift sta -exit scripts/checks/flat_timing.tcl
 # FLAT_SDC, FLAT_TOP_SPEF and FLAT_TILE_SPEF replace the inputs.
 
 source scripts/checks/flat_design.tcl

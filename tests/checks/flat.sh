@@ -3,7 +3,7 @@
 # flat.sh     Flat timing and flat clock checks seen to fail
 # ============================================================================
 
-OPENROAD=${OPENROAD:-openroad -no_init -no_splash -exit}
+OPENROAD=${OPENROAD:-sta -no_init -exit}
 BAD=build/checks/bad
 mkdir -p $BAD
 status=0
