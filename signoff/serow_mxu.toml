@@ -30,7 +30,7 @@ model = ["tb/models/fakeram_256x64.sv"]
 [[macro]]
 name = "mxu_tile"
 lef  = "build/mxu_tile/views/mxu_tile.lef"
-gds  = "build/mxu_tile/views/mxu_tile.gds"
+gds  = "build/mxu_tile/final.gds"
 lib  = { slow = "build/mxu_tile/views/mxu_tile_ss.lib", typical = "build/mxu_tile/views/mxu_tile_tt.lib", fast = "build/mxu_tile/views/mxu_tile_ff.lib" }
 
 # ---- Port budgets beyond the specification's -------------------------------
