@@ -127,10 +127,12 @@ own-checks: tile top
 	$(MAKE) -k -j 4 checks check-stages-tile check-stages-top check-flat-timing check-flat-clock checks-test-flat \
 	  scan-shift-tile scan-shift-top four-state
 
-# Every level and every check runs, whatever an earlier one gave. The two
-# levels' sign-off runs are independent and run side by side.
+# Every level and every check runs, whatever an earlier one gave. The tile
+# is judged first: the top's levels check reads the tile's finished run,
+# which a run side by side had emptied (run e6).
 signoff: tile top
 	@status=0; \
-	$(MAKE) -j 2 -k signoff-tile signoff-top || status=1; \
+	$(MAKE) signoff-tile || status=1; \
+	$(MAKE) signoff-top || status=1; \
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status
