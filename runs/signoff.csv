@@ -1,15 +1,31 @@
 name,figure,value
 mxu_tile,bench_macs_per_cycle,512
 mxu_tile,bench_tile_columns,4
-mxu_tile,cell_area_um2,1879.35
+mxu_tile,cell_area_um2,1879.27
 mxu_tile,core_area_um2,3153.95
 mxu_tile,die_area_um2,3276.42
 mxu_tile,excepted_endpoints,0
 mxu_tile,exceptions,2
-mxu_tile,hold_slack_ns,0.013537
+mxu_tile,hold_slack_ns,0.013504
 mxu_tile,period_ns,1
-mxu_tile,power_mw,0.647016
-mxu_tile,setup_slack_ns,0.062952
+mxu_tile,power_mw,0.647053
+mxu_tile,setup_slack_ns,0.065389
 mxu_tile,synth_cells,14063
 mxu_tile,timed_endpoints,2962
-mxu_tile,wire_length_um,55306.7
+mxu_tile,wire_length_um,55315
+serow_mxu,bench_macs_per_cycle,512
+serow_mxu,bench_tile_columns,4
+serow_mxu,cell_area_um2,11533.4
+serow_mxu,core_area_um2,90043.6
+serow_mxu,die_area_um2,91315.2
+serow_mxu,excepted_endpoints,1247
+serow_mxu,exceptions,21
+serow_mxu,hold_slack_ns,-0.094103
+serow_mxu,macs_per_cycle_shortfall,0
+serow_mxu,max_delays_ns,1
+serow_mxu,period_ns,1
+serow_mxu,power_mw,40.4257
+serow_mxu,setup_slack_ns,-0.288845
+serow_mxu,synth_cells,34680
+serow_mxu,timed_endpoints,70905
+serow_mxu,wire_length_um,996495
