@@ -50,12 +50,15 @@ e6 were built from commit 0a1397f (RTL c1650d4).
 | Engine sign-off | SIGNOFF PASS | fails slack, electrical, clocks, ir | e6 | open |
 | Engine setup at SS | >= 0 | +10.8 ps placed, -22.4 ps after the clock tree, -288.9 ps routed (sign-off) | e6 | open |
 | Engine hold | >= 0 | -94.1 ps at SS, -84.9 ps at FF (sign-off) | e6 | open |
-| Clock insertion, engine pin to any flop | <= 590 ps | 589.1 ps placed, 630.8 ps routed (flow's arrival report) | e6 | open |
-| Clock skew, tiles included | <= 100 ps | 99.5 ps placed, 133.8 ps routed (flow's arrival report) | e6 | open |
+| Clock insertion, engine pin to any flop | <= 590 ps | 589.1 ps placed (flow's report); 683.2 ps routed, flat at SS (`make check-flat-clock`) | e6 | open |
+| Clock skew, tiles included | <= 100 ps | 99.5 ps placed (flow's report); 148.6 ps routed, flat at SS over 24,607 flops | e6 | open |
+| Flat timing across the hierarchy | >= 0 | setup -281.6 ps at SS, hold -94.1 ps (func), -46.1 ps (shift) | `make check-flat-timing` on e6 | open |
 | Engine static IR drop | 1.6% (top's share of 2%) | VDD 1.94%, VSS 2.75%, at SRAM 3 | sign-off of e6 | open |
 | Engine routing, DRC, LVS | clean | 97 global-route overflows, 0 after detailed routing; DRC and LVS pass | e6 | met |
 | Channels between tiles | <= 12 um | 10.04 x 10.26 um | e6 | met |
-| Register loads | <= 24 | every register above 24 split by the place stage (58 on e6) | e6 | see `make check-loads` |
+| Register loads | <= 24 | 222 registers at 25 (split to 24, then a scan SI load each); tile at most 22 | `make check-loads` on e6 | open |
+| SLVT share over all levels | <= 28% | 3.49% (tile t6, engine placement e6; the engine's route repair adds no SLVT count yet measured) | `make check-vt` | met at placement |
+| Scan shift, four-state simulation | pass | tile chains pass; four-state passes; engine chains see runs/top_signoff.rst | e6 | see record |
 
 The tile has 14,063 cells after synthesis and 15,187 placed (no taps or
 fill), against the plan's estimate of 24,000; the engine is therefore about
