@@ -57,7 +57,7 @@ e6 were built from commit 0a1397f (RTL c1650d4).
 | Engine routing, DRC, LVS | clean | 97 global-route overflows, 0 after detailed routing; DRC and LVS pass | e6 | met |
 | Channels between tiles | <= 12 um | 10.04 x 10.26 um | e6 | met |
 | Register loads | <= 24 | 222 registers at 25 (split to 24, then a scan SI load each); tile at most 22 | `make check-loads` on e6 | open |
-| SLVT share over all levels | <= 28% | 3.49% (tile t6, engine placement e6; the engine's route repair adds no SLVT count yet measured) | `make check-vt` | met at placement |
+| SLVT share over all levels | <= 28% | 3.49% (tile t6 and engine placement e6; the routed engine not measured) | `make check-vt` | met at placement |
 | Scan shift, four-state simulation | pass | tile chains pass; four-state passes; engine chains see runs/top_signoff.rst | e6 | see record |
 
 The tile has 14,063 cells after synthesis and 15,187 placed (no taps or
