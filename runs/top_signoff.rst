@@ -54,6 +54,52 @@ The engine's failing checks:
             fail drop/VDD: 1.9384 % (at most 1.6), 13.6 mV at u_drain.g_sram[3].u_sram.u_macro (229.274, 22.272)
             fail drop/VSS: 2.7549 % (at most 1.6), 19.3 mV at u_drain.g_sram[3].u_sram.u_macro (229.274, 21.888)
 
+The run's verdict, with the five failed checks:
+
+::
+
+    PASS  drc          3 of 3 items passed, 3697 s
+    PASS  mutants      2 of 2 items passed, 3720 s
+    FAIL  clocks       11 of 16 items passed, 3435 s
+            fail port_skew/func/SS/clk: 0.07885 ns (at most 0.05), u_requantizer.g_round[9].fraction_k[14]_reg/CLK at 0.6273, mean 0.5485; 14 of 8361 port registers over
+            fail slew/func/TT: 169.81 ps (at most 60), u_sequencer.pending_exp_w[1]_reg/CLK; 105 of 13953 pins over
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail mxu_tile: no run of its own has judged this GDS; see 'signoff help levels'
+    SIGNOFF FAIL serow_mxu (not signed off): 23 passed; failed: ir, slack, clocks, electrical, levels; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+The levels check failed twice over: the tile's run, side by side, had
+emptied its folder when the top's check read it, and the top named
+views/mxu_tile.gds, a second write of the tile's stream whose bytes differ
+from the final.gds that the tile's run judged. With the top naming
+final.gds, ``--only levels`` passed (1 of 1), and make signoff judges the
+tile first again.
+
+Own checks
+==========
+
+The own checks ran after both sign-off runs (build/checks/ of the clone).
+The flat checks first failed to run, since openroad's link flattened the
+tiles into the top block; they were moved to sta and rerun by hand, one
+session a mode and corner, on the same sign-off outputs.
+
+==============================  ==========================================================
+Check                           Result on run e6
+==============================  ==========================================================
+check-floorplan-tile            PASS
+check-floorplan-top             FAIL: 6,005 scan flops whose SE is not traced to scan_en
+check-vt                        PASS: SLVT 3.49% over all levels (placement)
+check-loads                     FAIL: 222 registers at 25 loads (24 after the split, plus SI)
+check-stages-tile               PASS: spread 114.7 ps
+check-stages-top                FAIL: in stage -315.9 ps
+check-scan-ports                PASS: 19 engine and 2 tile scan inputs reach scan data only
+check-flat-timing               FAIL: func setup -281.6 ps SS, hold -94.1 SS, -84.9 FF;
+                                shift hold -40.5 SS, -46.1 FF
+check-flat-clock                FAIL at SS: insertion 683.2 ps, skew 148.6 ps over 24,607
+                                flops; FF 435.9 and 116.9 ps (reported only)
+checks-test-flat                each flat check fails on its bad input
+scan-shift-tile, four-state     PASS
+==============================  ==========================================================
+
 Diagnosis and next fixes
 ========================
 
@@ -66,6 +112,9 @@ Diagnosis and next fixes
 * Slew: the same wires; the same fix.
 * Hold: scan shift paths into the requantizer, on a clock that spreads 134
   ps when routed. Next: hold repair after routing as a scripted stage.
+* Loads: split registers to 23 functional loads, leaving one for the SI.
+* Clock: the flat insertion and skew exceed the flow's own report, which
+  reads the tiles' tree from their Liberty; balance on routed parasitics.
 * IR drop: each SRAM's 5 mW enters through the M5-to-M8 stacks that run e6
   held to three cut rows for the sake of M6 over the tiles. Next: full
   arrays in the SRAM grid only.
