@@ -592,12 +592,14 @@ engine channels                                 <= 12 um    10.044 x 10.260 um (
 top cells after synthesis                       17,000      34,680
 engine WNS at SS, placement / clock tree        >= 0        +10.8 / -22.4 ps (e6)
 engine WNS at SS / hold, sign-off               >= 0        -288.9 / -94.1 ps, estimate (e6)
-clock insertion, engine pin to any flop         <= 590 ps   589.1 ps placement, 630.8 ps routed (e6, flow report)
-clock skew                                      <= 100 ps   99.5 ps placement, 133.8 ps routed (e6, flow report)
+clock insertion, engine pin to any flop         <= 590 ps   589.1 ps placed (flow report), 683.2 ps routed, flat (e6)
+clock skew                                      <= 100 ps   99.5 ps placed (flow report), 148.6 ps routed, flat (e6)
+flat setup / hold at SS, functional mode        >= 0        -281.6 / -94.1 ps (e6)
 engine global-route overflow / DRC after route  0           97 / 0 (e6)
 static IR drop, tile                            0.4%        0.07% (t5)
-SLVT share of cells                             <= 28%      tile 3.5% (t5), engine not yet run on e6
-largest register load count                     <= 24       split to 24 in the place stage (e6)
+SLVT share of cells                             <= 28%      3.49% over all levels (t6, e6 placement)
+largest register load count                     <= 24       25, on 222 registers (e6, scan SI on top of the split)
+static IR drop, engine                          1.6%        VDD 1.94%, VSS 2.75% at SRAM 3, estimate (e6)
 MAC per cycle, sustained workload               >= 384      512 (bench, sign-off of t6)
 ==============================================  ==========  ==================================
 
