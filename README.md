@@ -26,7 +26,10 @@ with no DRC violation, passes LVS, DRC, equivalence, crossings, bench,
 gate-level simulation and coverage, and fails setup (-288.9 ps at SS, the
 activation broadcast), hold (-94.1 ps, scan shift paths), slew (92 pins on
 the broadcast), clock pin slew and port-register skew, and static IR drop
-(2.75% against 1.6%, at an SRAM). Every open item is listed with its figure in
+(2.75% against 1.6%, at an SRAM). Its levels check failed on the
+configuration and the order of the two runs; with both fixed, `--only
+levels` passes. The project's own flat checks read insertion 683.2 ps and
+skew 148.6 ps at SS. Every open item is listed with its figure in
 [signoff/pending](signoff/pending).
 
 The RTL is frozen at commit c1650d4: the bench covers at least 90% of its
