@@ -98,6 +98,7 @@ check-flat-clock                FAIL at SS: insertion 683.2 ps, skew 148.6 ps ov
                                 flops; FF 435.9 and 116.9 ps (reported only)
 checks-test-flat                each flat check fails on its bad input
 scan-shift-tile, four-state     PASS
+scan-shift-top                  PASS: 20 chains, 25,213 flops, 4 synchronizer flops excepted
 ==============================  ==========================================================
 
 Diagnosis and next fixes

@@ -61,7 +61,7 @@ e6 were built from commit 0a1397f (RTL c1650d4).
 | Channels between tiles | <= 12 um | 10.04 x 10.26 um | e6 | met |
 | Register loads | <= 24 | 222 registers at 25 (split to 24, then a scan SI load each); tile at most 22 | `make check-loads` on e6 | open |
 | SLVT share over all levels | <= 28% | 3.49% (tile t6 and engine placement e6; the routed engine not measured) | `make check-vt` | met at placement |
-| Scan shift, four-state simulation | pass | tile chains pass; four-state passes; engine chains see runs/top_signoff.rst | e6 | see record |
+| Scan shift, four-state simulation | pass | tile 2 chains, engine 20 chains (25,213 flops) shift; four-state passes | `make scan-shift-tile scan-shift-top four-state` on t6, e6 | met |
 
 The tile has 14,063 cells after synthesis and 15,187 placed (no taps or
 fill), against the plan's estimate of 24,000; the engine is therefore about
