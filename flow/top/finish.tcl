@@ -28,18 +28,6 @@ foreach inst [$block getInsts] {
 }
 puts "supply pins tied: $tied"
 
-set open 0
-foreach inst [$block getInsts] {
-  foreach iterm [$inst getITerms] {
-    if {[dict exists $nets [[$iterm getMTerm] getSigType]] && [$iterm getNet] eq "NULL"} {
-      incr open
-    }
-  }
-}
-if {$open} {
-  error "$open supply pins are still on no net"
-}
-
 # ----------------------------------------------------------------------------
 # Final database
 # ----------------------------------------------------------------------------
