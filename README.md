@@ -38,8 +38,9 @@ needs a reason from a report, a review finding or a failing test.
 
 ## Targets and results
 
-Each figure names the run (see [runs/runs.rst](runs/runs.rst)); runs t6 and
-e6 were built from commit 0a1397f (RTL c1650d4).
+Each figure names the run (see [runs/runs.rst](runs/runs.rst)) and the
+commit of the flow that built it; runs t6 and e6 were built from commit
+0a1397f (RTL c1650d4).
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
@@ -47,9 +48,10 @@ e6 were built from commit 0a1397f (RTL c1650d4).
 | Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 25 checks | t6 | met |
 | Tile setup at SS, 1.0 GHz, 5% OCV | >= 0 | +65.4 ps | sign-off of t6 | met |
 | Tile hold at FF | >= 0 | +13.5 ps | sign-off of t6 | met |
-| Tile utilization | 60% | 60.2% | t5 | met |
-| Stage spread at SS (tile stages) | every stage meets, spread < 120 ps | mul 62.1, tree 116.7, acc 176.8 ps, spread 114.7 ps | `make check-stages-tile` on t5 | met for the tile stages |
-| Tile static IR drop | 0.4% | 0.07% | sign-off of t5 | met |
+| Tile utilization | 60% | 60.2% (sign-off) | t6, 0a1397f | met |
+| Stage spread at SS (tile stages) | every stage meets, spread < 120 ps | mul 64.2, tree 117.0, acc 174.4 ps, spread 110.2 ps | `make check-stages-tile` on t6, 0a1397f | met for the tile stages |
+| Engine in stage at SS | >= 0 | -315.9 ps (routed, extracted) | `make check-stages-top` on e6, 0a1397f | open |
+| Tile static IR drop | 0.4% | 0.07% | sign-off of t6, 0a1397f | met |
 | Engine sign-off | SIGNOFF PASS | fails slack, electrical, clocks, ir | e6 | open |
 | Engine setup at SS | >= 0 | +10.8 ps placed, -22.4 ps after the clock tree, -288.9 ps routed (sign-off) | e6 | open |
 | Engine hold | >= 0 | -94.1 ps at SS, -84.9 ps at FF (sign-off) | e6 | open |
