@@ -99,5 +99,5 @@ reason = "in functional mode scan_en holds every chain in capture, and a scan in
 # grid (build/serow_mxu/reports/bumps.toml) and copied here.
 
 [power]
-sources.VDD = [["M9", 17.026, 20.000], ["M9", 17.026, 25.000], ["M9", 17.026, 30.000], ["M9", 27.826, 20.000], ["M9", 27.826, 25.000], ["M9", 27.826, 30.000], ["M9", 71.026, 20.000], ["M9", 71.026, 25.000], ["M9", 71.026, 30.000], ["M9", 81.826, 20.000], ["M9", 81.826, 25.000], ["M9", 81.826, 30.000], ["M9", 125.026, 20.000], ["M9", 125.026, 25.000], ["M9", 125.026, 30.000], ["M9", 168.226, 20.000], ["M9", 168.226, 25.000], ["M9", 168.226, 30.000], ["M9", 179.026, 20.000], ["M9", 179.026, 25.000], ["M9", 179.026, 30.000], ["M9", 222.226, 20.000], ["M9", 222.226, 25.000], ["M9", 222.226, 30.000], ["M9", 17.026, 70.000], ["M9", 17.026, 75.000], ["M9", 17.026, 80.000], ["M9", 27.826, 70.000], ["M9", 27.826, 75.000], ["M9", 27.826, 80.000], ["M9", 71.026, 70.000], ["M9", 71.026, 75.000], ["M9", 71.026, 80.000], ["M9", 81.826, 70.000], ["M9", 81.826, 75.000], ["M9", 81.826, 80.000], ["M9", 125.026, 70.000], ["M9", 125.026, 75.000], ["M9", 125.026, 80.000], ["M9", 168.226, 70.000], ["M9", 168.226, 75.000], ["M9", 168.226, 80.000], ["M9", 179.026, 70.000], ["M9", 179.026, 75.000], ["M9", 179.026, 80.000], ["M9", 222.226, 70.000], ["M9", 222.226, 75.000], ["M9", 222.226, 80.000], ["M9", 17.026, 120.000], ["M9", 17.026, 125.000], ["M9", 17.026, 130.000], ["M9", 27.826, 120.000], ["M9", 27.826, 125.000], ["M9", 27.826, 130.000], ["M9", 71.026, 120.000], ["M9", 71.026, 125.000], ["M9", 71.026, 130.000], ["M9", 81.826, 120.000], ["M9", 81.826, 125.000], ["M9", 81.826, 130.000], ["M9", 125.026, 120.000], ["M9", 125.026, 125.000], ["M9", 125.026, 130.000], ["M9", 168.226, 120.000], ["M9", 168.226, 125.000], ["M9", 168.226, 130.000], ["M9", 179.026, 120.000], ["M9", 179.026, 125.000], ["M9", 179.026, 130.000], ["M9", 222.226, 120.000], ["M9", 222.226, 125.000], ["M9", 222.226, 130.000], ["M9", 17.026, 170.000], ["M9", 17.026, 175.000], ["M9", 17.026, 180.000], ["M9", 27.826, 170.000], ["M9", 27.826, 175.000], ["M9", 27.826, 180.000], ["M9", 71.026, 170.000], ["M9", 71.026, 175.000], ["M9", 71.026, 180.000], ["M9", 81.826, 170.000], ["M9", 81.826, 175.000], ["M9", 81.826, 180.000], ["M9", 125.026, 170.000], ["M9", 125.026, 175.000], ["M9", 125.026, 180.000], ["M9", 168.226, 170.000], ["M9", 168.226, 175.000], ["M9", 168.226, 180.000], ["M9", 179.026, 170.000], ["M9", 179.026, 175.000], ["M9", 179.026, 180.000], ["M9", 222.226, 170.000], ["M9", 222.226, 175.000], ["M9", 222.226, 180.000], ["M9", 17.026, 220.000], ["M9", 17.026, 225.000], ["M9", 17.026, 230.000], ["M9", 27.826, 220.000], ["M9", 27.826, 225.000], ["M9", 27.826, 230.000], ["M9", 71.026, 220.000], ["M9", 71.026, 225.000], ["M9", 71.026, 230.000], ["M9", 81.826, 220.000], ["M9", 81.826, 225.000], ["M9", 81.826, 230.000], ["M9", 125.026, 220.000], ["M9", 125.026, 225.000], ["M9", 125.026, 230.000], ["M9", 168.226, 220.000], ["M9", 168.226, 225.000], ["M9", 168.226, 230.000], ["M9", 179.026, 220.000], ["M9", 179.026, 225.000], ["M9", 179.026, 230.000], ["M9", 222.226, 220.000], ["M9", 222.226, 225.000], ["M9", 222.226, 230.000], ["M9", 17.026, 270.000], ["M9", 17.026, 275.000], ["M9", 17.026, 280.000], ["M9", 27.826, 270.000], ["M9", 27.826, 275.000], ["M9", 27.826, 280.000], ["M9", 71.026, 270.000], ["M9", 71.026, 275.000], ["M9", 71.026, 280.000], ["M9", 81.826, 270.000], ["M9", 81.826, 275.000], ["M9", 81.826, 280.000], ["M9", 125.026, 270.000], ["M9", 125.026, 275.000], ["M9", 125.026, 280.000], ["M9", 168.226, 270.000], ["M9", 168.226, 275.000], ["M9", 168.226, 280.000], ["M9", 179.026, 270.000], ["M9", 179.026, 275.000], ["M9", 179.026, 280.000], ["M9", 222.226, 270.000], ["M9", 222.226, 275.000], ["M9", 222.226, 280.000]]
-sources.VSS = [["M9", 46.226, 45.000], ["M9", 46.226, 50.000], ["M9", 46.226, 55.000], ["M9", 57.026, 45.000], ["M9", 57.026, 50.000], ["M9", 57.026, 55.000], ["M9", 100.226, 45.000], ["M9", 100.226, 50.000], ["M9", 100.226, 55.000], ["M9", 143.426, 45.000], ["M9", 143.426, 50.000], ["M9", 143.426, 55.000], ["M9", 154.226, 45.000], ["M9", 154.226, 50.000], ["M9", 154.226, 55.000], ["M9", 197.426, 45.000], ["M9", 197.426, 50.000], ["M9", 197.426, 55.000], ["M9", 251.426, 45.000], ["M9", 251.426, 50.000], ["M9", 251.426, 55.000], ["M9", 46.226, 95.000], ["M9", 46.226, 100.000], ["M9", 46.226, 105.000], ["M9", 57.026, 95.000], ["M9", 57.026, 100.000], ["M9", 57.026, 105.000], ["M9", 100.226, 95.000], ["M9", 100.226, 100.000], ["M9", 100.226, 105.000], ["M9", 143.426, 95.000], ["M9", 143.426, 100.000], ["M9", 143.426, 105.000], ["M9", 154.226, 95.000], ["M9", 154.226, 100.000], ["M9", 154.226, 105.000], ["M9", 197.426, 95.000], ["M9", 197.426, 100.000], ["M9", 197.426, 105.000], ["M9", 251.426, 95.000], ["M9", 251.426, 100.000], ["M9", 251.426, 105.000], ["M9", 46.226, 145.000], ["M9", 46.226, 150.000], ["M9", 46.226, 155.000], ["M9", 57.026, 145.000], ["M9", 57.026, 150.000], ["M9", 57.026, 155.000], ["M9", 100.226, 145.000], ["M9", 100.226, 150.000], ["M9", 100.226, 155.000], ["M9", 143.426, 145.000], ["M9", 143.426, 150.000], ["M9", 143.426, 155.000], ["M9", 154.226, 145.000], ["M9", 154.226, 150.000], ["M9", 154.226, 155.000], ["M9", 197.426, 145.000], ["M9", 197.426, 150.000], ["M9", 197.426, 155.000], ["M9", 251.426, 145.000], ["M9", 251.426, 150.000], ["M9", 251.426, 155.000], ["M9", 46.226, 195.000], ["M9", 46.226, 200.000], ["M9", 46.226, 205.000], ["M9", 57.026, 195.000], ["M9", 57.026, 200.000], ["M9", 57.026, 205.000], ["M9", 100.226, 195.000], ["M9", 100.226, 200.000], ["M9", 100.226, 205.000], ["M9", 143.426, 195.000], ["M9", 143.426, 200.000], ["M9", 143.426, 205.000], ["M9", 154.226, 195.000], ["M9", 154.226, 200.000], ["M9", 154.226, 205.000], ["M9", 197.426, 195.000], ["M9", 197.426, 200.000], ["M9", 197.426, 205.000], ["M9", 251.426, 195.000], ["M9", 251.426, 200.000], ["M9", 251.426, 205.000], ["M9", 46.226, 245.000], ["M9", 46.226, 250.000], ["M9", 46.226, 255.000], ["M9", 57.026, 245.000], ["M9", 57.026, 250.000], ["M9", 57.026, 255.000], ["M9", 100.226, 245.000], ["M9", 100.226, 250.000], ["M9", 100.226, 255.000], ["M9", 143.426, 245.000], ["M9", 143.426, 250.000], ["M9", 143.426, 255.000], ["M9", 154.226, 245.000], ["M9", 154.226, 250.000], ["M9", 154.226, 255.000], ["M9", 197.426, 245.000], ["M9", 197.426, 250.000], ["M9", 197.426, 255.000], ["M9", 251.426, 245.000], ["M9", 251.426, 250.000], ["M9", 251.426, 255.000], ["M9", 46.226, 295.000], ["M9", 46.226, 300.000], ["M9", 46.226, 305.000], ["M9", 57.026, 295.000], ["M9", 57.026, 300.000], ["M9", 57.026, 305.000], ["M9", 100.226, 295.000], ["M9", 100.226, 300.000], ["M9", 100.226, 305.000], ["M9", 143.426, 295.000], ["M9", 143.426, 300.000], ["M9", 143.426, 305.000], ["M9", 154.226, 295.000], ["M9", 154.226, 300.000], ["M9", 154.226, 305.000], ["M9", 197.426, 295.000], ["M9", 197.426, 300.000], ["M9", 197.426, 305.000], ["M9", 251.426, 295.000], ["M9", 251.426, 300.000], ["M9", 251.426, 305.000]]
+sources.VDD = [["M9", 18.026, 20.000], ["M9", 18.026, 25.000], ["M9", 18.026, 30.000], ["M9", 24.026, 20.000], ["M9", 24.026, 25.000], ["M9", 24.026, 30.000], ["M9", 30.026, 20.000], ["M9", 30.026, 25.000], ["M9", 30.026, 30.000], ["M9", 72.026, 20.000], ["M9", 72.026, 25.000], ["M9", 72.026, 30.000], ["M9", 78.026, 20.000], ["M9", 78.026, 25.000], ["M9", 78.026, 30.000], ["M9", 120.026, 20.000], ["M9", 120.026, 25.000], ["M9", 120.026, 30.000], ["M9", 126.026, 20.000], ["M9", 126.026, 25.000], ["M9", 126.026, 30.000], ["M9", 132.026, 20.000], ["M9", 132.026, 25.000], ["M9", 132.026, 30.000], ["M9", 168.026, 20.000], ["M9", 168.026, 25.000], ["M9", 168.026, 30.000], ["M9", 174.026, 20.000], ["M9", 174.026, 25.000], ["M9", 174.026, 30.000], ["M9", 180.026, 20.000], ["M9", 180.026, 25.000], ["M9", 180.026, 30.000], ["M9", 222.026, 20.000], ["M9", 222.026, 25.000], ["M9", 222.026, 30.000], ["M9", 228.026, 20.000], ["M9", 228.026, 25.000], ["M9", 228.026, 30.000], ["M9", 18.026, 70.000], ["M9", 18.026, 75.000], ["M9", 18.026, 80.000], ["M9", 24.026, 70.000], ["M9", 24.026, 75.000], ["M9", 24.026, 80.000], ["M9", 30.026, 70.000], ["M9", 30.026, 75.000], ["M9", 30.026, 80.000], ["M9", 72.026, 70.000], ["M9", 72.026, 75.000], ["M9", 72.026, 80.000], ["M9", 78.026, 70.000], ["M9", 78.026, 75.000], ["M9", 78.026, 80.000], ["M9", 120.026, 70.000], ["M9", 120.026, 75.000], ["M9", 120.026, 80.000], ["M9", 126.026, 70.000], ["M9", 126.026, 75.000], ["M9", 126.026, 80.000], ["M9", 132.026, 70.000], ["M9", 132.026, 75.000], ["M9", 132.026, 80.000], ["M9", 168.026, 70.000], ["M9", 168.026, 75.000], ["M9", 168.026, 80.000], ["M9", 174.026, 70.000], ["M9", 174.026, 75.000], ["M9", 174.026, 80.000], ["M9", 180.026, 70.000], ["M9", 180.026, 75.000], ["M9", 180.026, 80.000], ["M9", 222.026, 70.000], ["M9", 222.026, 75.000], ["M9", 222.026, 80.000], ["M9", 228.026, 70.000], ["M9", 228.026, 75.000], ["M9", 228.026, 80.000], ["M9", 18.026, 120.000], ["M9", 18.026, 125.000], ["M9", 18.026, 130.000], ["M9", 24.026, 120.000], ["M9", 24.026, 125.000], ["M9", 24.026, 130.000], ["M9", 30.026, 120.000], ["M9", 30.026, 125.000], ["M9", 30.026, 130.000], ["M9", 72.026, 120.000], ["M9", 72.026, 125.000], ["M9", 72.026, 130.000], ["M9", 78.026, 120.000], ["M9", 78.026, 125.000], ["M9", 78.026, 130.000], ["M9", 120.026, 120.000], ["M9", 120.026, 125.000], ["M9", 120.026, 130.000], ["M9", 126.026, 120.000], ["M9", 126.026, 125.000], ["M9", 126.026, 130.000], ["M9", 132.026, 120.000], ["M9", 132.026, 125.000], ["M9", 132.026, 130.000], ["M9", 168.026, 120.000], ["M9", 168.026, 125.000], ["M9", 168.026, 130.000], ["M9", 174.026, 120.000], ["M9", 174.026, 125.000], ["M9", 174.026, 130.000], ["M9", 180.026, 120.000], ["M9", 180.026, 125.000], ["M9", 180.026, 130.000], ["M9", 222.026, 120.000], ["M9", 222.026, 125.000], ["M9", 222.026, 130.000], ["M9", 228.026, 120.000], ["M9", 228.026, 125.000], ["M9", 228.026, 130.000], ["M9", 18.026, 170.000], ["M9", 18.026, 175.000], ["M9", 18.026, 180.000], ["M9", 24.026, 170.000], ["M9", 24.026, 175.000], ["M9", 24.026, 180.000], ["M9", 30.026, 170.000], ["M9", 30.026, 175.000], ["M9", 30.026, 180.000], ["M9", 72.026, 170.000], ["M9", 72.026, 175.000], ["M9", 72.026, 180.000], ["M9", 78.026, 170.000], ["M9", 78.026, 175.000], ["M9", 78.026, 180.000], ["M9", 120.026, 170.000], ["M9", 120.026, 175.000], ["M9", 120.026, 180.000], ["M9", 126.026, 170.000], ["M9", 126.026, 175.000], ["M9", 126.026, 180.000], ["M9", 132.026, 170.000], ["M9", 132.026, 175.000], ["M9", 132.026, 180.000], ["M9", 168.026, 170.000], ["M9", 168.026, 175.000], ["M9", 168.026, 180.000], ["M9", 174.026, 170.000], ["M9", 174.026, 175.000], ["M9", 174.026, 180.000], ["M9", 180.026, 170.000], ["M9", 180.026, 175.000], ["M9", 180.026, 180.000], ["M9", 222.026, 170.000], ["M9", 222.026, 175.000], ["M9", 222.026, 180.000], ["M9", 228.026, 170.000], ["M9", 228.026, 175.000], ["M9", 228.026, 180.000], ["M9", 18.026, 220.000], ["M9", 18.026, 225.000], ["M9", 18.026, 230.000], ["M9", 24.026, 220.000], ["M9", 24.026, 225.000], ["M9", 24.026, 230.000], ["M9", 30.026, 220.000], ["M9", 30.026, 225.000], ["M9", 30.026, 230.000], ["M9", 72.026, 220.000], ["M9", 72.026, 225.000], ["M9", 72.026, 230.000], ["M9", 78.026, 220.000], ["M9", 78.026, 225.000], ["M9", 78.026, 230.000], ["M9", 120.026, 220.000], ["M9", 120.026, 225.000], ["M9", 120.026, 230.000], ["M9", 126.026, 220.000], ["M9", 126.026, 225.000], ["M9", 126.026, 230.000], ["M9", 132.026, 220.000], ["M9", 132.026, 225.000], ["M9", 132.026, 230.000], ["M9", 168.026, 220.000], ["M9", 168.026, 225.000], ["M9", 168.026, 230.000], ["M9", 174.026, 220.000], ["M9", 174.026, 225.000], ["M9", 174.026, 230.000], ["M9", 180.026, 220.000], ["M9", 180.026, 225.000], ["M9", 180.026, 230.000], ["M9", 222.026, 220.000], ["M9", 222.026, 225.000], ["M9", 222.026, 230.000], ["M9", 228.026, 220.000], ["M9", 228.026, 225.000], ["M9", 228.026, 230.000], ["M9", 18.026, 270.000], ["M9", 18.026, 275.000], ["M9", 18.026, 280.000], ["M9", 24.026, 270.000], ["M9", 24.026, 275.000], ["M9", 24.026, 280.000], ["M9", 30.026, 270.000], ["M9", 30.026, 275.000], ["M9", 30.026, 280.000], ["M9", 72.026, 270.000], ["M9", 72.026, 275.000], ["M9", 72.026, 280.000], ["M9", 78.026, 270.000], ["M9", 78.026, 275.000], ["M9", 78.026, 280.000], ["M9", 120.026, 270.000], ["M9", 120.026, 275.000], ["M9", 120.026, 280.000], ["M9", 126.026, 270.000], ["M9", 126.026, 275.000], ["M9", 126.026, 280.000], ["M9", 132.026, 270.000], ["M9", 132.026, 275.000], ["M9", 132.026, 280.000], ["M9", 168.026, 270.000], ["M9", 168.026, 275.000], ["M9", 168.026, 280.000], ["M9", 174.026, 270.000], ["M9", 174.026, 275.000], ["M9", 174.026, 280.000], ["M9", 180.026, 270.000], ["M9", 180.026, 275.000], ["M9", 180.026, 280.000], ["M9", 222.026, 270.000], ["M9", 222.026, 275.000], ["M9", 222.026, 280.000], ["M9", 228.026, 270.000], ["M9", 228.026, 275.000], ["M9", 228.026, 280.000]]
+sources.VSS = [["M9", 45.026, 45.000], ["M9", 45.026, 50.000], ["M9", 45.026, 55.000], ["M9", 51.026, 45.000], ["M9", 51.026, 50.000], ["M9", 51.026, 55.000], ["M9", 57.026, 45.000], ["M9", 57.026, 50.000], ["M9", 57.026, 55.000], ["M9", 93.026, 45.000], ["M9", 93.026, 50.000], ["M9", 93.026, 55.000], ["M9", 99.026, 45.000], ["M9", 99.026, 50.000], ["M9", 99.026, 55.000], ["M9", 105.026, 45.000], ["M9", 105.026, 50.000], ["M9", 105.026, 55.000], ["M9", 147.026, 45.000], ["M9", 147.026, 50.000], ["M9", 147.026, 55.000], ["M9", 153.026, 45.000], ["M9", 153.026, 50.000], ["M9", 153.026, 55.000], ["M9", 195.026, 45.000], ["M9", 195.026, 50.000], ["M9", 195.026, 55.000], ["M9", 201.026, 45.000], ["M9", 201.026, 50.000], ["M9", 201.026, 55.000], ["M9", 207.026, 45.000], ["M9", 207.026, 50.000], ["M9", 207.026, 55.000], ["M9", 243.026, 45.000], ["M9", 243.026, 50.000], ["M9", 243.026, 55.000], ["M9", 249.026, 45.000], ["M9", 249.026, 50.000], ["M9", 249.026, 55.000], ["M9", 255.026, 45.000], ["M9", 255.026, 50.000], ["M9", 255.026, 55.000], ["M9", 45.026, 95.000], ["M9", 45.026, 100.000], ["M9", 45.026, 105.000], ["M9", 51.026, 95.000], ["M9", 51.026, 100.000], ["M9", 51.026, 105.000], ["M9", 57.026, 95.000], ["M9", 57.026, 100.000], ["M9", 57.026, 105.000], ["M9", 93.026, 95.000], ["M9", 93.026, 100.000], ["M9", 93.026, 105.000], ["M9", 99.026, 95.000], ["M9", 99.026, 100.000], ["M9", 99.026, 105.000], ["M9", 105.026, 95.000], ["M9", 105.026, 100.000], ["M9", 105.026, 105.000], ["M9", 147.026, 95.000], ["M9", 147.026, 100.000], ["M9", 147.026, 105.000], ["M9", 153.026, 95.000], ["M9", 153.026, 100.000], ["M9", 153.026, 105.000], ["M9", 195.026, 95.000], ["M9", 195.026, 100.000], ["M9", 195.026, 105.000], ["M9", 201.026, 95.000], ["M9", 201.026, 100.000], ["M9", 201.026, 105.000], ["M9", 207.026, 95.000], ["M9", 207.026, 100.000], ["M9", 207.026, 105.000], ["M9", 243.026, 95.000], ["M9", 243.026, 100.000], ["M9", 243.026, 105.000], ["M9", 249.026, 95.000], ["M9", 249.026, 100.000], ["M9", 249.026, 105.000], ["M9", 255.026, 95.000], ["M9", 255.026, 100.000], ["M9", 255.026, 105.000], ["M9", 45.026, 145.000], ["M9", 45.026, 150.000], ["M9", 45.026, 155.000], ["M9", 51.026, 145.000], ["M9", 51.026, 150.000], ["M9", 51.026, 155.000], ["M9", 57.026, 145.000], ["M9", 57.026, 150.000], ["M9", 57.026, 155.000], ["M9", 93.026, 145.000], ["M9", 93.026, 150.000], ["M9", 93.026, 155.000], ["M9", 99.026, 145.000], ["M9", 99.026, 150.000], ["M9", 99.026, 155.000], ["M9", 105.026, 145.000], ["M9", 105.026, 150.000], ["M9", 105.026, 155.000], ["M9", 147.026, 145.000], ["M9", 147.026, 150.000], ["M9", 147.026, 155.000], ["M9", 153.026, 145.000], ["M9", 153.026, 150.000], ["M9", 153.026, 155.000], ["M9", 195.026, 145.000], ["M9", 195.026, 150.000], ["M9", 195.026, 155.000], ["M9", 201.026, 145.000], ["M9", 201.026, 150.000], ["M9", 201.026, 155.000], ["M9", 207.026, 145.000], ["M9", 207.026, 150.000], ["M9", 207.026, 155.000], ["M9", 243.026, 145.000], ["M9", 243.026, 150.000], ["M9", 243.026, 155.000], ["M9", 249.026, 145.000], ["M9", 249.026, 150.000], ["M9", 249.026, 155.000], ["M9", 255.026, 145.000], ["M9", 255.026, 150.000], ["M9", 255.026, 155.000], ["M9", 45.026, 195.000], ["M9", 45.026, 200.000], ["M9", 45.026, 205.000], ["M9", 51.026, 195.000], ["M9", 51.026, 200.000], ["M9", 51.026, 205.000], ["M9", 57.026, 195.000], ["M9", 57.026, 200.000], ["M9", 57.026, 205.000], ["M9", 93.026, 195.000], ["M9", 93.026, 200.000], ["M9", 93.026, 205.000], ["M9", 99.026, 195.000], ["M9", 99.026, 200.000], ["M9", 99.026, 205.000], ["M9", 105.026, 195.000], ["M9", 105.026, 200.000], ["M9", 105.026, 205.000], ["M9", 147.026, 195.000], ["M9", 147.026, 200.000], ["M9", 147.026, 205.000], ["M9", 153.026, 195.000], ["M9", 153.026, 200.000], ["M9", 153.026, 205.000], ["M9", 195.026, 195.000], ["M9", 195.026, 200.000], ["M9", 195.026, 205.000], ["M9", 201.026, 195.000], ["M9", 201.026, 200.000], ["M9", 201.026, 205.000], ["M9", 207.026, 195.000], ["M9", 207.026, 200.000], ["M9", 207.026, 205.000], ["M9", 243.026, 195.000], ["M9", 243.026, 200.000], ["M9", 243.026, 205.000], ["M9", 249.026, 195.000], ["M9", 249.026, 200.000], ["M9", 249.026, 205.000], ["M9", 255.026, 195.000], ["M9", 255.026, 200.000], ["M9", 255.026, 205.000], ["M9", 45.026, 245.000], ["M9", 45.026, 250.000], ["M9", 45.026, 255.000], ["M9", 51.026, 245.000], ["M9", 51.026, 250.000], ["M9", 51.026, 255.000], ["M9", 57.026, 245.000], ["M9", 57.026, 250.000], ["M9", 57.026, 255.000], ["M9", 93.026, 245.000], ["M9", 93.026, 250.000], ["M9", 93.026, 255.000], ["M9", 99.026, 245.000], ["M9", 99.026, 250.000], ["M9", 99.026, 255.000], ["M9", 105.026, 245.000], ["M9", 105.026, 250.000], ["M9", 105.026, 255.000], ["M9", 147.026, 245.000], ["M9", 147.026, 250.000], ["M9", 147.026, 255.000], ["M9", 153.026, 245.000], ["M9", 153.026, 250.000], ["M9", 153.026, 255.000], ["M9", 195.026, 245.000], ["M9", 195.026, 250.000], ["M9", 195.026, 255.000], ["M9", 201.026, 245.000], ["M9", 201.026, 250.000], ["M9", 201.026, 255.000], ["M9", 207.026, 245.000], ["M9", 207.026, 250.000], ["M9", 207.026, 255.000], ["M9", 243.026, 245.000], ["M9", 243.026, 250.000], ["M9", 243.026, 255.000], ["M9", 249.026, 245.000], ["M9", 249.026, 250.000], ["M9", 249.026, 255.000], ["M9", 255.026, 245.000], ["M9", 255.026, 250.000], ["M9", 255.026, 255.000], ["M9", 45.026, 295.000], ["M9", 45.026, 300.000], ["M9", 45.026, 305.000], ["M9", 51.026, 295.000], ["M9", 51.026, 300.000], ["M9", 51.026, 305.000], ["M9", 57.026, 295.000], ["M9", 57.026, 300.000], ["M9", 57.026, 305.000], ["M9", 93.026, 295.000], ["M9", 93.026, 300.000], ["M9", 93.026, 305.000], ["M9", 99.026, 295.000], ["M9", 99.026, 300.000], ["M9", 99.026, 305.000], ["M9", 105.026, 295.000], ["M9", 105.026, 300.000], ["M9", 105.026, 305.000], ["M9", 147.026, 295.000], ["M9", 147.026, 300.000], ["M9", 147.026, 305.000], ["M9", 153.026, 295.000], ["M9", 153.026, 300.000], ["M9", 153.026, 305.000], ["M9", 195.026, 295.000], ["M9", 195.026, 300.000], ["M9", 195.026, 305.000], ["M9", 201.026, 295.000], ["M9", 201.026, 300.000], ["M9", 201.026, 305.000], ["M9", 207.026, 295.000], ["M9", 207.026, 300.000], ["M9", 207.026, 305.000], ["M9", 243.026, 295.000], ["M9", 243.026, 300.000], ["M9", 243.026, 305.000], ["M9", 249.026, 295.000], ["M9", 249.026, 300.000], ["M9", 249.026, 305.000], ["M9", 255.026, 295.000], ["M9", 255.026, 300.000], ["M9", 255.026, 305.000]]

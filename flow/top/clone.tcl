@@ -196,8 +196,9 @@ proc strip_repeater {name master input x y} {
 # registers in the north strip above their tile column. A register whose
 # tile loads, counted flat, exceed the limit is copied for each pair of
 # tiles, or for each tile, and every copy stays in the strip beside the
-# original under the original's clock gate. The broadcast is repeated once
-# in the channel ahead of the far pair. Returns {original copy tiles} for
+# original under the original's clock gate. The broadcast to the far pair
+# is repeated in the channel ahead of the second tile and in the one ahead
+# of the far pair. Returns {original copy tiles} for
 # each register.
 proc strip_registers {tile_at tile_position west_x north_y limit} {
   set block [ord::get_db_block]
@@ -208,6 +209,10 @@ proc strip_registers {tile_at tile_position west_x north_y limit} {
   # Channel ahead of the far pair: west of column 2, north of row 2
   set channel_x [expr {([[[dict get $tile_at 0,1] getBBox] xMax] + [[[dict get $tile_at 0,2] getBBox] xMin]) / 2}]
   set channel_y [expr {([[[dict get $tile_at 1,0] getBBox] yMin] + [[[dict get $tile_at 2,0] getBBox] yMax]) / 2}]
+  # Channel ahead of the near pair's second tile: west of column 1, north
+  # of row 1
+  set middle_x [expr {([[[dict get $tile_at 0,0] getBBox] xMax] + [[[dict get $tile_at 0,1] getBBox] xMin]) / 2}]
+  set middle_y [expr {([[[dict get $tile_at 0,0] getBBox] yMin] + [[[dict get $tile_at 1,0] getBBox] yMax]) / 2}]
 
   set flops {}
   foreach item [clone_find [dict values $tile_at]] {
@@ -313,15 +318,21 @@ proc strip_registers {tile_at tile_position west_x north_y limit} {
           fanout_connect $sink $near
         }
       }
+      # The wire from the strip to the far channel, about 140 um, takes a
+      # repeater in the channel between, so that each segment spans one
+      # tile. Driven from the strip alone, it ran to 577 ps of slew at the
+      # far repeater (run e8, sign-off electrical at SS).
       if {[llength $far]} {
         if {$kind eq "act"} {
+          set middle_net [strip_repeater ${register_name}_middle BUFx4f_ASAP7_75t_R $near $middle_x $y]
           set repeater_x $channel_x
           set repeater_y $y
         } else {
+          set middle_net [strip_repeater ${register_name}_middle BUFx4f_ASAP7_75t_R $near $x $middle_y]
           set repeater_x $x
           set repeater_y $channel_y
         }
-        set far_net [strip_repeater ${register_name}_far BUFx4f_ASAP7_75t_R $near $repeater_x $repeater_y]
+        set far_net [strip_repeater ${register_name}_far BUFx4f_ASAP7_75t_R $middle_net $repeater_x $repeater_y]
         foreach sink $far {
           fanout_connect $sink $far_net
         }

@@ -52,6 +52,8 @@ clock_tree_synthesis -clk_nets [join $leaf_nets " "] \
 
 set_propagated_clock [all_clocks]
 detailed_placement
+htree_split_spread 45.0 24
+detailed_placement
 
 # ----------------------------------------------------------------------------
 # Balance

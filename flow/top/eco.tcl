@@ -7,7 +7,6 @@ set_thread_count $kit_threads
 top_open 5_route
 set block [ord::get_db_block]
 set ::clock_tree_built 1
-top_read_sdc func
 set_propagated_clock [all_clocks]
 kit_set_rc
 top_dont_use
@@ -16,64 +15,122 @@ set_global_routing_layer_adjustment M2-M5 0.25
 set_global_routing_layer_adjustment M6-M7 0.10
 read_spef $top_out/5_route.spef
 
+# The port budgets count from the mean clock arrival, so the constraints
+# are read once the extracted parasitics are, and again after every edit
+# that moves clock arrivals. Read before the parasitics (run e8), the
+# budgets came from placement-free wire delays: the stage reported -4.1 ps
+# and sign-off -34.9 ps on the out_credit port path.
+#
+# The repairs below run in one merged mode: the functional constraints
+# with scan_en and test_mode left free, so that each register's functional
+# and scan paths are timed together against the functional period. The
+# functional mode's false path from the compute chains' scan inputs is
+# left out of it: run e8 kept it, and the shift paths from those inputs
+# missed hold at sign-off (-67.5 ps at SS from scan_in[16]). The shift
+# mode's own constraints would not serve: with scan_en and test_mode held
+# at 1, each clock gate's enables are constant and OpenSTA passes no clock
+# edge through it, so that 199 of 7,949 clock pins kept a clock (trial of
+# this stage on run e8's route). A constraint read later adds to those read
+# before, and a false path cannot be taken back, so the functional mode
+# itself is read only for the last setup repair.
+proc eco_read_merged {} {
+  global top_out
+  set stream [open constraints/serow_mxu/func.sdc]
+  set text [read $stream]
+  close $stream
+  set line "set_false_path -from \$compute_scan_in\n"
+  if {[regexp -all "***=$line" $text] != 1} {
+    error "eco: the false path from the compute scan inputs is not in func.sdc once"
+  }
+  set stream [open $top_out/eco_merged.sdc w]
+  puts -nonewline $stream [string map [list $line ""] $text]
+  close $stream
+  source $top_out/eco_merged.sdc
+  unset_case_analysis [get_ports {scan_en test_mode}]
+}
+eco_read_merged
+
 # ----------------------------------------------------------------------------
-# Strip register clocks
+# Strip register clocks, balanced on extracted parasitics
 # ----------------------------------------------------------------------------
 
 # The tree stage balanced every group to 530 ps on placement estimates, so
-# two BUFx2 delay pads stand ahead of each strip gate and one inside some of
-# their trees. Routed, the strip registers are then clocked at about 600 ps
-# and the far tiles' flops at about 480 ps, and the broadcast to the far
-# pair, which starts at the strip registers, misses by up to 94.4 ps (run
-# e8, 5_route). The pads ahead of the 12 strip gates and below them come
-# out: the strip registers launch earlier, their captures from the ports
-# a few microns away keep hundreds of ps, and any hold path that they
-# launch is repaired below. A pad is taken out only where it drives one
-# clock pin alone; the net ahead of it then takes that pin and loses its
-# wire, to be routed again.
-proc eco_unpad {root} {
-  set removed 0
+# BUFx2 delay pads stand ahead of each strip gate. Routed, the strip
+# registers are then clocked at about 600 ps and the far tiles at about
+# 480 ps, and the broadcast to the far pair, which starts at the strip
+# registers, missed by up to 94.4 ps (run e8, 5_route). The strip
+# registers capture ports a few microns away, so they may launch early,
+# but sign-off holds port registers within 50 ps of the mean clock arrival
+# at every corner. Run e8 took every pad out, which put the earliest strip
+# register 65.3 ps ahead of the mean at SS. Here each strip gate loses the
+# pads ahead of it one at a time, while its earliest register stays 38 ps
+# or less ahead of the mean, counting how the mean itself moves with the
+# registers that move. A pad's delay is read from its pins before any is
+# taken out.
+proc eco_arrival {pin} {
+  set arrival [::clock_arrival::at_vertex [lindex [[get_pins $pin] vertices] 0] rise]
+  return [sta::time_sta_ui [dict get $arrival clk ss]]
+}
+
+# The pads ahead of a clock pin, nearest first: {pad delay}
+proc eco_pads_ahead {root} {
+  set pads {}
+  set iterm $root
   while {1} {
-    set net [$root getNet]
+    set net [$iterm getNet]
     if {$net eq "NULL" || [llength [$net getITerms]] != 2} break
     set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver $other
       }
     }
     if {$driver eq "" || ![string match clk_pad_* [[$driver getInst] getName]]} break
     set pad [$driver getInst]
-    set ahead [[$pad findITerm A] getNet]
-    $pad setDoNotTouch 0
-    $net setDoNotTouch 0
-    $root disconnect
-    odb::dbInst_destroy $pad
-    odb::dbNet_destroy $net
-    $root connect $ahead
-    if {[$ahead getWire] ne "NULL"} {
-      odb::dbWire_destroy [$ahead getWire]
-    }
-    incr removed
+    set name [$pad getName]
+    lappend pads [list $pad [expr {[eco_arrival $name/Y] - [eco_arrival $name/A]}]]
+    set iterm [$pad findITerm A]
   }
-  return $removed
+  return $pads
 }
 
-# Clock pins below a gate's output, through its tree's buffers and pads
-proc eco_tree_roots {net} {
-  set roots {}
+# Takes out the pad nearest a clock pin; the net ahead of it takes the pin
+# and loses its wire, to be routed again
+proc eco_unpad_one {root} {
+  set net [$root getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set pad [$iterm getInst]
+    }
+  }
+  set ahead [[$pad findITerm A] getNet]
+  $pad setDoNotTouch 0
+  $net setDoNotTouch 0
+  $root disconnect
+  odb::dbInst_destroy $pad
+  odb::dbNet_destroy $net
+  $root connect $ahead
+  if {[$ahead getWire] ne "NULL"} {
+    odb::dbWire_destroy [$ahead getWire]
+  }
+}
+
+# Clock pins of the registers below a net, through its tree's buffers
+proc eco_clock_sinks {net} {
+  set sinks {}
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
-    if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
-      lappend roots $iterm
+    if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
       set out [[$inst findITerm Y] getNet]
       if {$out ne "NULL"} {
-        lappend roots {*}[eco_tree_roots $out]
+        lappend sinks {*}[eco_clock_sinks $out]
       }
+    } else {
+      lappend sinks $iterm
     }
   }
-  return $roots
+  return $sinks
 }
 
 # The incremental route starts before the first edit, so that the global
@@ -83,39 +140,97 @@ proc eco_tree_roots {net} {
 remove_fillers
 global_route -start_incremental
 
-set strip_gates 0
-set strip_pads 0
+set latencies [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk]
+set registers 0
+set total 0.0
+set register_times {}
+dict for {pin corners} $latencies {
+  if {![dict exists $corners ss]} continue
+  set time [sta::time_sta_ui [dict get $corners ss]]
+  dict set register_times [string map {\\ {}} [get_full_name $pin]] $time
+  set total [expr {$total + $time}]
+  incr registers
+}
+if {$registers < 7000} {
+  error "eco: only $registers clock pins have a clock arrival"
+}
+set mean [expr {$total / $registers}]
+puts [format "eco: mean clock arrival %.1f ps at SS over %d clock pins (%.1f ps by the constraints)" \
+  $mean $registers [mean_clock_arrival clk ss]]
+
+set gates {}
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]] || ![regexp {^u_input_stage\.g_(act|wgt)} [$inst getName]]} continue
-  incr strip_gates
-  incr strip_pads [eco_unpad [$inst findITerm CLK]]
-  foreach root [eco_tree_roots [[$inst findITerm GCLK] getNet]] {
-    incr strip_pads [eco_unpad $root]
+  set times {}
+  foreach sink [eco_clock_sinks [[$inst findITerm GCLK] getNet]] {
+    set name [string map {\\ {}} "[[$sink getInst] getName]/[[$sink getMTerm] getName]"]
+    if {[dict exists $register_times $name]} {
+      lappend times [dict get $register_times $name]
+    }
+  }
+  if {![llength $times]} {
+    error "eco: no clock arrival below strip gate [$inst getName]"
+  }
+  lappend gates [list $inst [tcl::mathfunc::min {*}$times] [llength $times] [eco_pads_ahead [$inst findITerm CLK]]]
+}
+if {[llength $gates] != 12} {
+  error "eco: [llength $gates] strip gates found, 12 expected"
+}
+
+set lead_limit 38.0
+set shifts [lrepeat [llength $gates] 0.0]
+set taken  [lrepeat [llength $gates] 0]
+set moved 1
+while {$moved} {
+  set moved 0
+  for {set i 0} {$i < [llength $gates]} {incr i} {
+    lassign [lindex $gates $i] inst earliest count pads
+    set next [lindex $taken $i]
+    if {$next >= [llength $pads]} continue
+    set step [lindex $pads $next 1]
+    set shift [expr {[lindex $shifts $i] + $step}]
+    set new_mean [expr {$mean - $step * $count / double($registers)}]
+    if {$new_mean - ($earliest - $shift) > $lead_limit} continue
+    lset shifts $i $shift
+    lset taken $i [expr {$next + 1}]
+    set mean $new_mean
+    set moved 1
   }
 }
-puts "eco: $strip_pads delay pads taken out ahead of and below $strip_gates strip gates"
-if {$strip_gates != 12} {
-  error "eco: $strip_gates strip gates found, 12 expected"
+set strip_pads 0
+for {set i 0} {$i < [llength $gates]} {incr i} {
+  lassign [lindex $gates $i] inst earliest count pads
+  for {set k 0} {$k < [lindex $taken $i]} {incr k} {
+    eco_unpad_one [$inst findITerm CLK]
+  }
+  incr strip_pads [lindex $taken $i]
+  puts [format "eco: strip gate %s: %d registers from %.1f ps, %d of %d pads out, %.1f ps earlier" \
+    [$inst getName] $count $earliest [lindex $taken $i] [llength $pads] [lindex $shifts $i]]
 }
+puts [format "eco: %d delay pads taken out ahead of 12 strip gates, mean now about %.1f ps" $strip_pads $mean]
+eco_read_merged
 
 # ----------------------------------------------------------------------------
 # Repair on extracted parasitics
 # ----------------------------------------------------------------------------
 
-# Scan enable and test mode are lifted from case analysis, so that the shift
-# paths get their hold repair with the functional ones.
-unset_case_analysis [get_ports {scan_en test_mode}]
-
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
+# Slew, capacitance and fanout first, on the extracted wires
+repair_design
+
+# Hold in the merged mode, then setup in the functional mode
+if {![llength [find_timing_paths -from [get_ports {scan_in[16]}] -path_delay min]]} {
+  error "eco: the merged mode times no path from scan_in\[16\]"
+}
 set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_before  [sta::time_sta_ui [sta::worst_slack_cmd min]]
-puts [format "eco: before  setup %.1f ps  hold %.1f ps" $setup_before $hold_before]
-
+puts [format "eco: merged mode before repair  setup %.1f ps  hold %.1f ps" $setup_before $hold_before]
 catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 15} message
 puts $message
+top_read_sdc func
 repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_buffer_removal
 
 # ----------------------------------------------------------------------------
@@ -224,12 +339,12 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
 write_spef $top_out/5_eco.spef
 read_spef $top_out/5_eco.spef
+top_read_sdc func
 
 set file [open $top_out/reports/5_eco.txt w]
-puts $file [format "before  setup %8.1f ps  hold %8.1f ps" $setup_before $hold_before]
-puts $file [format "after   setup %8.1f ps  hold %8.1f ps  (%d new cells)" \
+puts $file [format "merged mode, before repair  setup %8.1f ps  hold %8.1f ps" $setup_before $hold_before]
+puts $file [format "func, after repair         setup %8.1f ps  hold %8.1f ps  (%d new cells)" \
   [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] [llength $changed]]
 close $file
-top_read_sdc func
 top_report 5_eco
 top_clock_report $top_out/reports/5_eco_clock.txt

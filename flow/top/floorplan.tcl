@@ -34,12 +34,13 @@ proc master_size {name} {
 # Outline
 # ----------------------------------------------------------------------------
 
-# With a 72 um tile and 10 um channels the tile grid is 4 x 72 + 3 x 10 =
-# 318 um on a side. A west strip of 12 um (activation registers), an east
-# margin of 2 um, a north strip of 10 um (weight registers, headers and
-# sequencer) and a south band of 46 um (42 um SRAMs and the drain) give
-# about 332 x 374 um. Each strip counts the 1 um between core and die.
-# Every size is taken from the LEFs at run time.
+# With the 56.16 um tile of run t8 and channels of about 10 um the tile grid
+# is about 4 x 56.2 + 3 x 10.1 = 255 um on a side. A west strip of 12 um
+# (activation registers), an east margin of 2 um, a north strip of 10 um
+# (weight registers, headers and sequencer) and the south band (the SRAMs'
+# height and 21 um for the drain) gave 268.9 x 329.9 um in run e8. Each
+# strip counts the 1 um between core and die. Every size is taken from the
+# LEFs at run time.
 #
 # The south band is 18 um taller than the SRAMs need. At 3 um above them
 # the drain and requantizer spilled into the channels beside tile row 3,

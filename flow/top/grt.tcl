@@ -78,11 +78,21 @@ top_clock_report $top_out/reports/5_1_grt_clock.txt
 # after 18 minutes (run e6).
 # Buffers stay: in run e7 the unbuffer move took about 700 far-pair
 # repeaters out here, and those wires then ran with 6.8 kohm.
+#
+# After repair the whole design is routed again. In run e9's first
+# attempt the incremental route after repair detoured the strip-to-channel
+# broadcast nets: the segment from the strip driver to the first channel
+# repeater read 243 ps at SS, and 5_2_grt -134.1 ps (TNS -773.7 ps). A
+# fresh route of that repaired placement gave the segment 27 fF and the
+# path +77.8 ps (trial on that 5_1_grt database). With the fresh route in
+# the stage, e9 read -83.8 ps at 5_2_grt (TNS -2,474.2 ps), the worst path
+# again a strip-to-channel segment (171 ps).
 repair_design
 repair_timing -setup -setup_margin 5 -skip_pin_swap -skip_buffer_removal
-global_route -start_incremental
 detailed_placement -max_displacement {2000 400}
-global_route -end_incremental -allow_congestion -congestion_report_file $top_out/reports/5_congestion_incremental.rpt
+global_route -congestion_iterations 10 -allow_congestion -verbose \
+  -resistance_aware -critical_nets_percentage 20 \
+  -congestion_report_file $top_out/reports/5_congestion_final.rpt
 
 write_db $top_out/5_1_grt.odb
 

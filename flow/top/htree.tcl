@@ -504,3 +504,81 @@ proc htree_balance_flops {target step report} {
   close $channel
   puts [format "htree_balance_flops: target %.1f ps, %d flops, %d delay buffers" $target $padded $added]
 }
+# ----------------------------------------------------------------------------
+# Spread clock nets
+# ----------------------------------------------------------------------------
+
+# A clock net whose loads spread wider than a box of max_span um, or that
+# drives more than max_sinks loads, is split by halving its loads across
+# the longer side of their box until each part fits; each part then gets
+# its own buffer at its centre. Run e8 read up to 218 ps of clock-pin slew
+# at TT against 60: the tree builder hung fanout copies of one register,
+# placed up to 130 um apart, on one leaf (u_sequencer.header_clk), and a
+# feed buffer drove 36 clock gates directly (clk_feed_south_west_1_1).
+# Only the tree builder's buffers and the feed lines are split; the H-tree
+# above them is built to its own plan.
+proc htree_split_parts {sinks max_span max_sinks} {
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $sinks] <= 1 || ([llength $sinks] <= $max_sinks && max($width, $height) <= $max_span)} {
+    return [list $sinks]
+  }
+  set index [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -real -index $index $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [htree_split_parts [lrange $sorted 0 [expr {$half - 1}]] $max_span $max_sinks] \
+                 [htree_split_parts [lrange $sorted $half end] $max_span $max_sinks]]
+}
+set htree_split_count 0
+
+proc htree_split_spread {max_span max_sinks} {
+  global htree_feed
+  set block [ord::get_db_block]
+  set split 0
+  set added 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^(clkbuf_|clk_feed_)} [$inst getName]]} continue
+    set output [$inst findITerm Y]
+    if {$output eq "NULL"} continue
+    set net [$output getNet]
+    if {$net eq "NULL"} continue
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      lassign [htree_box_um [[$iterm getInst] getBBox]] x0 y0 x1 y1
+      lappend sinks [list $iterm [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]]
+    }
+    # Nets inside a tree, between its buffers, keep the tree builder's plan
+    set leaf 0
+    foreach sink $sinks {
+      if {![regexp {^(BUF|INV|HB)} [[[[lindex $sink 0] getInst] getMaster] getName]]} {
+        set leaf 1
+      }
+    }
+    if {[llength $sinks] < 2 || !$leaf} continue
+    set parts [htree_split_parts $sinks $max_span $max_sinks]
+    if {[llength $parts] < 2} continue
+    incr split
+    foreach part $parts {
+      set x 0.0
+      set y 0.0
+      foreach sink $part {
+        set x [expr {$x + [lindex $sink 1]}]
+        set y [expr {$y + [lindex $sink 2]}]
+      }
+      set x [expr {$x / [llength $part]}]
+      set y [expr {$y / [llength $part]}]
+      foreach sink $part {
+        [lindex $sink 0] disconnect
+      }
+      set part_net [htree_buffer clk_split_[incr ::htree_split_count] $htree_feed $net $x $y]
+      foreach sink $part {
+        [lindex $sink 0] connect $part_net
+      }
+      incr added
+    }
+  }
+  puts "htree_split_spread: $split clock nets split, $added buffers"
+}

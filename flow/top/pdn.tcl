@@ -20,13 +20,23 @@ global_connect
 
 # Rails and M5 straps serve the top's own rows. The M8 and M9 mesh covers
 # the whole engine and is the engine's supply pin layer.
+#
+# The four SRAMs draw 20 of the engine's 47 mW along the south edge, while
+# the nearest VSS bumps stand in the row at y = 50 um. With 1.6 um straps
+# at a 10.8 um pitch on both layers, VSS read 12 to 14 mV at every cell and
+# SRAM south of y = 50 um against 2.5 to 5 mV on that row (run e8, sign-off
+# ir, VSS.voltage.csv): the drop lies in carrying the current south on M9,
+# not in the SRAMs' own stacks. M9 holds no signal and no via below M8, so
+# its straps are as wide as the kit allows (M9.W.5, 2 um) at 6 um pitch,
+# 2.2 times the conductance. M8 widens too, at its pitch, so that the
+# stacks to M5 over the tiles stay where they were.
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12  -spacing 0.072 -pitch 2.16  -offset 1.50
-add_pdn_stripe -grid top -layer M8 -width 1.6   -spacing 1.6   -pitch 10.8  -offset 2.0
-add_pdn_stripe -grid top -layer M9 -width 1.6   -spacing 1.6   -pitch 10.8  -offset 2.0
+add_pdn_stripe -grid top -layer M8 -width 1.92  -spacing 1.6   -pitch 10.8  -offset 2.0
+add_pdn_stripe -grid top -layer M9 -width 1.92  -spacing 1.08  -pitch 6.0   -offset 2.0
 
 # Cut pitches keep the stacked vias within the kit's via spacing rules
 # (V6 at 45 nm, M8 to M9 cuts at 114 nm), which the default arrays break.
@@ -54,14 +64,17 @@ add_pdn_connect -grid tiles -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 3
 
 # M5 straps across each SRAM's M4 supply rails, joined to the mesh above.
 # Each SRAM draws its 5 mW through these alone, so the straps stand twice
-# as dense as the top's and the stacks to M8 keep their full arrays: with
-# three cut rows VSS dropped 2.75% at SRAM 3 (run e6). No broadcast crosses
-# the SRAMs on M6.
+# as dense as the top's. The stacks to M8 were full arrays in runs e7 and
+# e8, whose M6 landings under the 1.6 um M8 straps broke the 640 nm width
+# limit (M6.W.2, 78 markers over the SRAMs, run e8). Four cuts each way
+# keep the landing under 0.4 um. A stack of four cuts a level is about
+# 5 ohm, and some 70 stacks a rail stand over each SRAM, so its 7 mA
+# loses under 1 mV in them.
 define_pdn_grid -name srams -macro -cells fakeram_256x64 -voltage_domains CORE \
   -halo {1.0 1.0 1.0 1.0}
 add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 1.0
 add_pdn_connect -grid srams -layers {M4 M5}
-add_pdn_connect -grid srams -layers {M5 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid srams -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 4 -max_columns 4
 pdngen
 
 # ----------------------------------------------------------------------------
