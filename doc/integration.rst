@@ -101,8 +101,8 @@ the configuration ring only.
 5 Supply
 ========
 
-VDD and VSS (0.7 V nominal) are joined to the block's M9 straps (1.6 um, at
-a pitch of 10.8 um for each rail, specification 7.5). The IR-drop analysis
+VDD and VSS (0.7 V nominal) are joined to the block's M9 straps (1.92 um,
+at a pitch of 6.0 um for each rail from run e9, specification 7.5). The IR-drop analysis
 of sign-off feeds the mesh at bumps 50 um apart for each rail
 (signoff/serow_mxu.toml, ``[power]``); the chip's bumps or its own mesh must
 reach the block's M9 straps at that pitch or closer. The drop inside the

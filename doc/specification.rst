@@ -434,10 +434,15 @@ power straps take some of the north and south tracks.
 7.5 Power grid
 --------------
 
-The engine's supply is an M8 and M9 mesh of 1.6 um straps at a pitch of
-10.8 um for each rail, fed at the die's bumps, 50 um apart for each rail
-(section 8). The top's own rows have M1 and M2 rails joined by M5 straps
-at a pitch of 2.16 um. Each tile's M5 straps and each SRAM's own M5 straps,
+The engine's supply is an M8 and M9 mesh, fed at the die's bumps, 50 um
+apart for each rail (section 8). M8 straps are 1.92 um at a pitch of
+10.8 um for each rail; M9 straps, which carry no signal and have no via
+below M8, are 1.92 um at a pitch of 6.0 um for each rail, the widest the
+kit allows (M9.W.5), so that the SRAMs' current reaches the south band from
+the first VSS bump row at y = 50 um (run e8 read 12 to 14 mV there with
+1.6 um M9 straps at 10.8 um). Each rail's bumps are listed for sign-off in
+signoff/serow_mxu.toml. The top's own rows have M1 and M2 rails joined by
+M5 straps at a pitch of 2.16 um. Each tile's M5 straps and each SRAM's own M5 straps,
 which cross its M4 supply rails, are joined to the mesh by via stacks from
 M5 to M8.
 
@@ -449,8 +454,11 @@ ended with 7,137 overflows on M6; with three rows and the same placement,
 188 in all. A tile draws about 0.65 mW, so its stacks carry little current.
 Each SRAM is taken at 5 mW, which enters through its own straps alone: with
 three rows there too, VSS dropped 2.75% at SRAM 3 in run e6. The SRAM
-grid therefore has M5 straps at 1.08 um, twice the top's density, and full
-via arrays to M8. No broadcast crosses the SRAMs.
+grid therefore has M5 straps at 1.08 um, twice the top's density. Its
+stacks to M8 were full arrays in runs e7 and e8, whose M6 landings broke
+the 640 nm width limit (M6.W.2); from run e9 they hold at most four cuts
+each way. Some 70 stacks a rail stand over each SRAM, so the cuts cost
+under 1 mV of its drop. No broadcast crosses the SRAMs.
 
 8 Budgets
 =========

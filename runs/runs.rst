@@ -46,6 +46,10 @@ e7    788e835  routed    strip registers, copies per tile pair       -129.9  -41
 e8    788e835  routed    resistance-aware route, repeaters kept      -94.4   -4092.5   -45.9    60        0    61771      top_broadcast.rst
 e8    788e835  eco       strip clock pads out, hold and setup ECO    -34.9   -38.2     -67.5    --        78   61919      serow_mxu_signoff_e8.txt
 e8b   788e835  eco       ECO rerun, incremental route from the start -34.2   -38.3     -67.2    --        --   61919      top_broadcast.rst
+e9    788e835  grt       grid, split clock nets, channel repeaters   -83.8   -2474.2   -47.1    210       --   61911      top_e9.rst
+e9    788e835  routed    full route after grt repair                 -101.0  -11500.4  -63.1    --        0    61911      top_e9.rst
+e9    788e835  eco       pads trimmed to the port-skew limit, merged -2.6    -2.6      -0.7     --        382  62027      top_e9.rst
+e9    788e835  signoff   sign-off of e9 (SIGNOFF FAIL, 24 passed)    -2.6    -2.6      +2.1     --        0    62027      serow_mxu_signoff_e9.txt
 ====  =======  ========  ==========================================  ======  ========  =======  ========  ===  =========  =====================
 
 Rows e7 and e8 "routed" are the flow's report on the detailed route's
@@ -53,3 +57,7 @@ extraction; row e8 "eco" is its sign-off (setup in func at SS, hold in
 shift at SS, 520 nets left open by the ECO). e7's global-route overflow was
 not kept: its log was overwritten by e8's. t7's hold, area and checks were
 not kept; its row gives the flow's mul slack.
+Run e9's rows are the flow's own reports (RTL 788e835, flow 1b66ae8);
+its "eco" row's DRC column counts the router's violations left after the
+ECO stage's route; its "signoff" row is sign-off's (setup in func at SS,
+hold at FF, deck DRC markers), recorded in top_e9.rst.

@@ -16,8 +16,8 @@ in [doc/interface.rst](doc/interface.rst) and what chip integration needs in
 
 <img src="runs/serow_mxu.png" width="320" alt="routed serow_mxu, metal layers M1 to M7">
 
-*The routed engine (run e8, 268.9 x 329.9 um), M1 to M7: sixteen tiles, the
-broadcast on M7 over the tile columns, the channels, and the south band
+*The routed engine (run e9, 268.9 x 329.9 um), M1 to M7: sixteen tiles, the
+broadcast on M6 and M7 over the tiles, the channels, and the south band
 with its four SRAMs. The tile alone is runs/mxu_tile.png (run t8).*
 
 ## Status
@@ -27,26 +27,32 @@ with its four SRAMs. The tile alone is runs/mxu_tile.png (run t8).*
 - `mxu_tile` gave **SIGNOFF PASS** (27 checks) in run t8: RTL 788e835, flow
   and bench of commit 310b328, record in runs/signoff.csv and
   [runs/mxu_tile_signoff_t8.txt](runs/mxu_tile_signoff_t8.txt).
-- `serow_mxu` run e8 (RTL 788e835, flow ee85aa6) is routed to GDS and gave
-  **SIGNOFF FAIL**: equivalence, bench, coverage, mutants, gate-level
-  simulation, crossings, structure, placement, grid, power and macros pass;
-  slack (setup -34.9 ps on one port path, shift-mode hold -67.5 ps on a scan
-  input), electrical (slew on the broadcast), clocks (port skew, clock pin
-  slew), IR drop (VSS 2.06%), one DRC rule over the SRAMs, and 520 open nets
-  that the ECO stage left (routing, LVS, parasitics) fail. The open nets
-  came from the ECO stage starting its incremental route after its repairs.
-  With the stage fixed (369d7a3) and rerun on e8's route (run e8b),
-  `signoff run --only routing,lvs,parasitics,slack` passes routing, LVS and
-  parasitics, with slack as in e8; the other checks were not rerun on e8b. Every open item is listed with its figure and cause in
-  [signoff/pending](signoff/pending); the runs that decided something are
-  in [runs/runs.rst](runs/runs.rst) and the broadcast's story in
-  [runs/top_broadcast.rst](runs/top_broadcast.rst).
+- `serow_mxu` run e9 (RTL 788e835, flow 1b66ae8, the tile of t8) is routed
+  to GDS and gave **SIGNOFF FAIL** with two real misses, both small:
+  setup -2.6 ps at SS on one drain path, and slew on 17 pins at SS (worst
+  388 ps against 320, the strip driver to the channel repeater) and one
+  clock-split buffer input at TT and FF (327 ps). Every other measured
+  check passes, among them slack in hold at every corner and mode, clocks
+  (port skew 49.2 ps, clock-pin slew 47.7 ps at TT), IR drop (VDD 1.10%,
+  VSS 1.33%), DRC, routing, LVS and parasitics. The remaining failures of
+  ir, drc and clocks in that run are only its pending rows, written for e8,
+  under which nothing failed any more; they are removed. Record in
+  runs/signoff.csv, [runs/serow_mxu_signoff_e9.txt](runs/serow_mxu_signoff_e9.txt)
+  and [runs/top_e9.rst](runs/top_e9.rst) (causes of e8's misses, the
+  changes, figures at every stage). Every open item is listed with its
+  figure and cause in [signoff/pending](signoff/pending); the runs that
+  decided something are in [runs/runs.rst](runs/runs.rst).
+- The project's own checks on e9: register loads, floorplan and chains,
+  and Vt mix pass; the flat stage table (mul -51.4 ps, spread 253.2 ps),
+  flat clock (insertion 649.5 ps, skew 155.2 ps at SS) and flat timing
+  (setup -51.4 ps at SS, hold -0.7 ps at FF, func) fail. Scan shift and
+  four-state simulation were not rerun on e9.
 - No release is tagged: `signoff run --release` needs both levels signed
   off.
 - `make handoff` built every view of both levels from t8 and e8 into
   build/handoff (GDS, LEF, Liberty SS/TT/FF, netlist, SPEF, SDC per mode,
-  with a MANIFEST); the engine's views are those of a database that is not
-  signed off.
+  with a MANIFEST); it was not rebuilt from e9, and the engine's views are
+  those of a database that is not signed off.
 
 The RTL is frozen at commit 788e835 (specification, section 12).
 
@@ -56,7 +62,10 @@ Each figure names its run (see [runs/runs.rst](runs/runs.rst)) and commit:
 run t8 is RTL 788e835 with the flow and bench of 310b328; run e8 is RTL
 788e835, placement and clock tree of run e7 (flow 12899be), global route,
 route and ECO of flow ee85aa6; run e8b is e8's route with the ECO stage of
-369d7a3, checked by `signoff run --only routing,lvs,parasitics,slack`. Figures that rest on the SRAM's typical-only
+369d7a3, checked by `signoff run --only routing,lvs,parasitics,slack`; run
+e9 is RTL 788e835 with flow 1b66ae8, rebuilt from the power grid on,
+signed off by `signoff run signoff/serow_mxu.toml -j 8 --record`. Figures
+that rest on the SRAM's typical-only
 Liberty view (engine timing through the SRAMs, the SRAMs' current) are
 estimates.
 
@@ -67,24 +76,24 @@ estimates.
 | Tile setup at SS / hold at FF | >= 0 | +68.5 / +13.9 ps (sign-off) | t8 | met |
 | Tile outline | die within the 60% outline | 56.16 um side, 154.7 um^2 under the goal | t8 | met |
 | Tile static IR drop | 0.4% | VDD 0.087%, VSS 0.075% | t8 | met |
-| Engine sign-off | SIGNOFF PASS | SIGNOFF FAIL: slack, electrical, clocks, ir, drc, routing, lvs, parasitics | e8 | open |
-| Engine outline | <= 95,000 um^2 | 88,710 um^2 (268.866 x 329.940 um) | e8 | met |
-| Channels between tiles | <= 12 um | 10.03 to 10.27 um | e8 (`make check-floorplan-top`) | met |
-| Engine setup at SS, func | >= 0 | -34.9 ps (2 of 24,428 endpoints, a port path); -94.4 ps before the ECO stage | sign-off of e8 | open |
-| Engine hold | >= 0 | func passes at every corner; shift -67.5 ps at SS (2 endpoints) | sign-off of e8 | open |
-| Stage table, flat, at SS | every stage meets, spread < 120 ps | in +92.5, mul -52.6, tree +201.8, acc +101.9 ps; spread 254.3 ps | `make check-stages-top` on e8 ([runs/serow_mxu_stages.txt](runs/serow_mxu_stages.txt)) | open |
-| Flat timing, tiles included | >= 0 | func: setup -53.1 ps at SS, hold -4.5 ps at FF; shift passes | `make check-flat-timing` on e8 | open |
-| Clock insertion, engine pin to any flop | <= 590 ps | 577.9 ps at SS (flow's report, routed); flat 627.0 ps over 19,693 flops (`make check-flat-clock`); the flow reads the tiles' trees from their Liberty (161.7 ps), flat reads their parasitics | e8 | open |
-| Clock skew, tiles included | <= 100 ps | 136.3 ps at SS (flow's report, routed); flat 150.0 ps | e8 | open |
-| Clock pin slew at TT | <= 60 ps | 218.4 ps (75 of 8,559 pins, behind delay pads) | sign-off of e8 | open |
-| Port register skew | <= 50 ps from the mean | 65.3 ps (730 of 3,216, the strip registers) | sign-off of e8 | open |
-| Slew, capacitance, fan-out | within the kit's limits | 214 pins over the slew limit at SS, worst 577 ps on the broadcast | sign-off of e8 | open |
-| Engine static IR drop | 1.6% per rail | VSS 2.06% at SRAM 3, VDD 1.28% at SRAM 0 (estimates; VDD from `signoff run --only ir` with the renewed bump list) | e8 | open |
-| Engine routing, DRC, LVS | clean | overflow 60 at global route, 0 DRC violations after detailed route; sign-off: 520 nets left open by the ECO stage (0 in e8b, routing and LVS pass), 78 markers of M6.W.2 over the SRAMs | e8, e8b | open (DRC) |
-| Register loads | <= 24 | 124 weight input registers at 25 to 29 (flow's count stopped at a CKINVDC inside the tile; fixed, not rerun) | `make check-loads` on e8 ([runs/serow_mxu_clones.txt](runs/serow_mxu_clones.txt)) | open |
-| SLVT share over all levels | <= 28% | 10.34% of 301,081 cells (t8 and the final engine e8) | scripts/checks/vt_mix.tcl on t8 and e8 6_final.odb | met |
-| Scan enable, floorplan, chains | every scan flop on scan_en and a chain | pass; scan_en reaches the top's 8,555 scan flops through repeater chains up to 144 deep (placement of e7 and e8) | `make check-floorplan-top` on e8 | met (chain depth listed as a weakness) |
-| Scan shift, four-state simulation | pass | tile 2 chains, engine 20 chains shift; four-state passes | `make scan-shift-tile scan-shift-top four-state` on t8, e8 | met |
+| Engine sign-off | SIGNOFF PASS | SIGNOFF FAIL: slack (setup -2.6 ps), electrical (slew, 17 pins); ir, drc and clocks only on their stale pending rows | e9 | open |
+| Engine outline | <= 95,000 um^2 | 88,710 um^2 (268.866 x 329.940 um) | e9 | met |
+| Channels between tiles | <= 12 um | 10.03 to 10.27 um | e8 (`make check-floorplan-top`; e9 has the same floorplan) | met |
+| Engine setup at SS, func | >= 0 | -2.6 ps (1 of 24,676 endpoints, a drain path); -101.0 ps routed before the ECO stage | sign-off of e9 | open |
+| Engine hold | >= 0 | met at every corner in both modes (worst +2.1 ps at FF, func) | sign-off of e9 | met |
+| Stage table, flat, at SS | every stage meets, spread < 120 ps | in +92.1, mul -51.4, tree +201.8, acc +101.9 ps; spread 253.2 ps | `make check-stages-top` on e9 ([runs/serow_mxu_stages.txt](runs/serow_mxu_stages.txt)) | open |
+| Flat timing, tiles included | >= 0 | func: setup -51.4 ps at SS, hold -0.7 ps at FF; shift passes | `make check-flat-timing` on e9 | open |
+| Clock insertion, engine pin to any flop | <= 590 ps | 603.4 ps at SS (flow's report after the ECO); flat 649.5 ps over 19,817 flops (`make check-flat-clock`) | e9 | open |
+| Clock skew, tiles included | <= 100 ps | 144.0 ps at SS (flow's report); flat 155.2 ps | e9 | open |
+| Clock pin slew at TT | <= 60 ps | 47.7 ps (0 of 8,683 pins over) | sign-off of e9 | met |
+| Port register skew | <= 50 ps from the mean | 49.2 ps at SS (0 of 3,340 over) | sign-off of e9 | met |
+| Slew, capacitance, fan-out | within the kit's limits | slew: 17 pins over at SS, worst 388 ps (strip driver to channel repeater); 1 pin at TT and FF (clk_split_8/A, 327 ps); capacitance passes | sign-off of e9 | open |
+| Engine static IR drop | 1.6% per rail | VDD 1.10%, VSS 1.33% (the SRAMs' current is an estimate) | sign-off of e9 | met |
+| Engine routing, DRC, LVS | clean | routing, DRC (258 rules, 0 markers), LVS and parasitics pass; the router's own report after the ECO stage listed 382 violations that the deck does not find | sign-off of e9 | met |
+| Register loads | <= 24 | pass: 1,536 copies and 1,652 input registers at 24 at most | `make check-loads` on e9 ([runs/serow_mxu_clones.txt](runs/serow_mxu_clones.txt)) | met |
+| SLVT share over all levels | <= 28% | 10.43% of 302,383 cells (t8 and e9's 6_final.odb) | `make check-vt CHECK_TOP_PLACED=build/serow_mxu/6_final.odb` | met |
+| Scan enable, floorplan, chains | every scan flop on scan_en and a chain | pass; scan_en reaches the top's 8,555 scan flops through repeater chains up to 144 deep (placement of e7, e8 and e9) | `make check-floorplan-top` on e9 | met (chain depth listed as a weakness) |
+| Scan shift, four-state simulation | pass | tile 2 chains, engine 20 chains shift; four-state passes | `make scan-shift-tile scan-shift-top four-state` on t8, e8 (not rerun on e9) | met on e8 |
 
 The tile has 13,095 cells after synthesis and 14,699 placed (no taps or
 fill), against the plan's estimate of 24,000; the engine is therefore
@@ -94,8 +103,12 @@ largest value of 4, and nothing was added or removed to reach a size.
 Known weaknesses beyond the sign-off items: the scan enable is a chain of
 up to 144 repair buffers rather than a tree; the clock tree's balance rests
 on placement estimates and BUFx2 delay pads, so it widens when routed
-(skew 109.9 ps placed, 115.8 routed, 136.3 after the ECO); hold repair
-inserts buffers on port paths that setup then misses.
+(skew 83.0 ps placed, 139.7 routed, 144.0 after the ECO in e9), and the
+strip registers' pads are trimmed afterwards on extracted parasitics; port
+skew passes by 0.8 ps; the tile's Liberty model reads the broadcast into
+the far tile about 50 ps kinder than flat timing does; the ECO stage's
+route restarts from every dirty net when the router meets a pin without an
+access point (103 minutes in e9).
 
 ## Tools
 
