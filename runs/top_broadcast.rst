@@ -207,3 +207,5 @@ The project's checks on e8:
   pad the strip gates, whose registers launch the broadcast and want to be
   early. That change to flow/top/cts.tcl was not made.
 - The SRAM grid's via arrays with a cut pitch that keeps M6 under 640 nm.
+
+Run e9 took up these items; its record is top_e9.rst.

@@ -97,7 +97,7 @@ estimates.
 
 The tile has 13,095 cells after synthesis and 14,699 placed (no taps or
 fill), against the plan's estimate of 24,000; the engine is therefore
-301,081 cells flat (16 x 14,699 + 65,897), not 400,000. `COLUMNS` is at its
+302,383 cells flat in run e9 (16 x 14,699 + 67,199), not 400,000. `COLUMNS` is at its
 largest value of 4, and nothing was added or removed to reach a size.
 
 Known weaknesses beyond the sign-off items: the scan enable is a chain of
