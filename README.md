@@ -49,10 +49,10 @@ with its four SRAMs. The tile alone is runs/mxu_tile.png (run t8).*
   four-state simulation were not rerun on e9.
 - No release is tagged: `signoff run --release` needs both levels signed
   off.
-- `make handoff` built every view of both levels from t8 and e8 into
+- `make handoff` built every view of both levels from t8 and e9 into
   build/handoff (GDS, LEF, Liberty SS/TT/FF, netlist, SPEF, SDC per mode,
-  with a MANIFEST); it was not rebuilt from e9, and the engine's views are
-  those of a database that is not signed off.
+  with a MANIFEST); the engine's views are those of a database that is not
+  signed off.
 
 The RTL is frozen at commit 788e835 (specification, section 12).
 
