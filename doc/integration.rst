@@ -102,8 +102,8 @@ the configuration ring only.
 ========
 
 VDD and VSS (0.7 V nominal) are joined to the block's M9 straps (1.92 um,
-at a pitch of 6.0 um for each rail from run e9, specification 7.5). The IR-drop analysis
-of sign-off feeds the mesh at bumps 50 um apart for each rail
+at a pitch of 6.0 um for each rail from run e9, specification 7.5). The
+IR-drop analysis of sign-off feeds the mesh at bumps 50 um apart for each rail
 (signoff/serow_mxu.toml, ``[power]``); the chip's bumps or its own mesh must
 reach the block's M9 straps at that pitch or closer. The drop inside the
 block is limited to 1.6% of the supply on each rail; the tile's own share
