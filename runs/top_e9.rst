@@ -168,13 +168,21 @@ Left open, with their causes:
   ``column_scale_upper[5]_reg``; the launch clock passes a BUFx2 delay pad
   of the tree stage's leaf balance (``clk_pad_423``) whose stage reads
   123 ps ahead of its leaf buffer in the flow's report; a BUFx2 with one
-  load takes about 25 ps, so most of it is wire. Where the pad was placed
-  was not read.
+  load takes about 25 ps, so most of it is wire. Read on 6_final.odb: the
+  pad stands beside its leaf at (69.5, 60.2) um, and its input net comes
+  from ``clkbuf_1_0_0_u_drain.d1_clk`` at (142.4, 136.6) um, an inner
+  buffer of the tree builder that drives 12 leaves spread from x = 53 to
+  215 um. The split of spread clock nets leaves such inner nets alone,
+  since their loads are all buffers.
 - Slew: the 17 pins at SS are the new channel repeaters' inputs, driven by
-  the strip's INVx3 over about 66 um; ``clk_split_8`` is one of the
-  buffers that split the spread clock nets, and its input wire was not
-  read. A larger strip driver, and a repeater on a split buffer's feed
-  where it is long, are the next changes; neither was tried.
+  the strip's INVx3 over about 66 um. ``clk_split_8``, at (142.4,
+  223.6) um, is one of nine split buffers on one feed net whose other
+  parts sit near (60 to 72, 62 to 88) um, so its input wire runs some
+  150 um: the split puts each part's buffer at the part's centre, with no
+  repeater between it and the feed. A larger strip driver, a split that
+  builds its parts' buffers as a tree with repeaters on long feeds, and
+  the same split on inner nets whose leaves spread, are the next changes;
+  none was tried.
 
 6 The project's own checks on e9
 ================================
