@@ -652,7 +652,7 @@ tile WNS at SS / hold at FF, sign-off           >= 0        +68.5 / +13.9 ps (t8
 tile stage slack mul / tree / acc at SS         >= 0        63.0 / 134.9 / 101.9 ps (t8, flow)
 static IR drop, tile                            0.4%        0.087% VDD, 0.075% VSS (t8)
 engine outline                                  95,000 um2  268.866 x 329.940 um, 88,710 um^2 (e9)
-engine channels                                 <= 12 um    10.03 to 10.27 um (e8, same floorplan in e9)
+engine channels                                 <= 12 um    10.03 to 10.27 um (e9)
 engine cells, flat                              --          302,383 (16 x 14,699 + 67,199, e9)
 engine WNS at SS, routed / after the ECO        >= 0        -101.0 (flow) / -2.6 ps (sign-off, e9)
 engine hold, sign-off                           >= 0        met in both modes, +2.1 ps at FF (e9)

@@ -1,9 +1,9 @@
-=====================================================
-Engine run e9: causes of e8's sign-off misses, fixed
-=====================================================
+==============================================
+Engine run e9: e8's sign-off misses, by cause
+==============================================
 
 Run e9 is the engine rebuilt from its power grid onwards (RTL 788e835,
-flow 1b66ae8 and the commits named below), with the tile of run t8. Each
+flow 1b66ae8), with the tile of run t8. Each
 change answers a cause read from run e8's sign-off reports. Slack is in ps
 at SS on the stage's own parasitics unless named otherwise.
 
@@ -77,7 +77,7 @@ tree (4_cts)               +9.4      0          +1.7      --        placement pa
 global route (5_1_grt)     -168.9    -16889.4   -51.5     --        before repair
 after repair, first try    -134.1    -773.7     -51.5     213       incremental route after repair
 after repair (5_2_grt)     -83.8     -2474.2    -47.1     210       the whole design routed again
-routed (5_route)           -101.0    -11500.4   -63.1     --        extracted, DRC 0 after 64 minutes
+routed (5_route)           -101.0    -11500.4   -63.1     --        extracted, DRC 0 after 58 minutes
 =========================  ========  =========  ========  ========  ==========================================
 
 The first try's incremental route after repair detoured the segments from

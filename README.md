@@ -71,14 +71,14 @@ estimates.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Throughput, sustained workload | 512 MAC/cycle (384 accepted) | 512 MAC/cycle, 4 tile columns | bench `+test=workload` in the sign-off of t8 and e8 | met |
+| Throughput, sustained workload | 512 MAC/cycle (384 accepted) | 512 MAC/cycle, 4 tile columns | bench `+test=workload` in the sign-off of t8 and e9 | met |
 | Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | t8 | met |
 | Tile setup at SS / hold at FF | >= 0 | +68.5 / +13.9 ps (sign-off) | t8 | met |
 | Tile outline | die within the 60% outline | 56.16 um side, 154.7 um^2 under the goal | t8 | met |
 | Tile static IR drop | 0.4% | VDD 0.087%, VSS 0.075% | t8 | met |
 | Engine sign-off | SIGNOFF PASS | SIGNOFF FAIL: slack (setup -2.6 ps), electrical (slew, 17 pins); ir, drc and clocks only on their stale pending rows | e9 | open |
 | Engine outline | <= 95,000 um^2 | 88,710 um^2 (268.866 x 329.940 um) | e9 | met |
-| Channels between tiles | <= 12 um | 10.03 to 10.27 um | e8 (`make check-floorplan-top`; e9 has the same floorplan) | met |
+| Channels between tiles | <= 12 um | 10.03 to 10.27 um | e9 (`make check-floorplan-top`) | met |
 | Engine setup at SS, func | >= 0 | -2.6 ps (1 of 24,676 endpoints, a drain path); -101.0 ps routed before the ECO stage | sign-off of e9 | open |
 | Engine hold | >= 0 | met at every corner in both modes (worst +2.1 ps at FF, func) | sign-off of e9 | met |
 | Stage table, flat, at SS | every stage meets, spread < 120 ps | in +92.1, mul -51.4, tree +201.8, acc +101.9 ps; spread 253.2 ps | `make check-stages-top` on e9 ([runs/serow_mxu_stages.txt](runs/serow_mxu_stages.txt)) | open |
@@ -92,7 +92,7 @@ estimates.
 | Engine routing, DRC, LVS | clean | routing, DRC (258 rules, 0 markers), LVS and parasitics pass; the router's own report after the ECO stage listed 382 violations that the deck does not find | sign-off of e9 | met |
 | Register loads | <= 24 | pass: 1,536 copies and 1,652 input registers at 24 at most | `make check-loads` on e9 ([runs/serow_mxu_clones.txt](runs/serow_mxu_clones.txt)) | met |
 | SLVT share over all levels | <= 28% | 10.43% of 302,383 cells (t8 and e9's 6_final.odb) | `make check-vt CHECK_TOP_PLACED=build/serow_mxu/6_final.odb` | met |
-| Scan enable, floorplan, chains | every scan flop on scan_en and a chain | pass; scan_en reaches the top's 8,555 scan flops through repeater chains up to 144 deep (placement of e7, e8 and e9) | `make check-floorplan-top` on e9 | met (chain depth listed as a weakness) |
+| Scan enable, floorplan, chains | every scan flop on scan_en and a chain | pass; scan_en reaches the top's 8,679 scan flops through repeater chains up to 132 deep (e8: 8,555 and 144) | `make check-floorplan-top` on e9's 3_place.odb | met (chain depth listed as a weakness) |
 | Scan shift, four-state simulation | pass | tile 2 chains, engine 20 chains shift; four-state passes | `make scan-shift-tile scan-shift-top four-state` on t8, e8 (not rerun on e9) | met on e8 |
 
 The tile has 13,095 cells after synthesis and 14,699 placed (no taps or
@@ -101,7 +101,7 @@ fill), against the plan's estimate of 24,000; the engine is therefore
 largest value of 4, and nothing was added or removed to reach a size.
 
 Known weaknesses beyond the sign-off items: the scan enable is a chain of
-up to 144 repair buffers rather than a tree; the clock tree's balance rests
+up to 132 repair buffers (e9) rather than a tree; the clock tree's balance rests
 on placement estimates and BUFx2 delay pads, so it widens when routed
 (skew 83.0 ps placed, 139.7 routed, 144.0 after the ECO in e9), and the
 strip registers' pads are trimmed afterwards on extracted parasitics; port
