@@ -107,49 +107,183 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
 
-# Strip repeaters. The clone stage drives each broadcast from the strip
-# with an INVx3 (or BUFx4f) over about 66 um of channel to the middle
-# repeater. Routed, that wire gave up to 388 ps of slew at the middle
-# repeater's input at SS (run e9); on the same extracted wire an INVx8
-# driver gave 279 ps and the worst of the ten worst 288 ps (trial on run
-# e9's ECO database). A driver is resized in place, so that the wire's
-# extracted parasitics stay valid for the repairs below: every strip
-# repeater whose loads see more than 80% of the limit (256 ps) at SS
-# becomes the x8 cell of its kind and Vt.
 set strip_resized {}
+# Slew: drivers resized in place. The misses of run e9 lie at the ends of
+# nets that the router took round the crowded M6 and M7 over the west
+# strip and the first tile column, up to three times their Manhattan
+# length (act_data_q[987]: 206 um for 66). Routed again, such a net is
+# a lottery: a first version of this stage resized 141 strip drivers and
+# repaired slew with buffers, and the new routes came out longer still
+# (627 ps at SS where e9 had 320). Here an inverter whose net sees more
+# than 90% of the slew limit (288 of 320 ps at SS) is resized to the
+# largest of x8, x6, x5 and x4 of its Vt that keeps its wires: the same
+# orientation (N or FS), its origin where it was or moved left by up to
+# its growth in sites, free sites under it, and every via and M1 shape of
+# its input and output nets inside the old cell landing on the new cell's
+# A and Y pins. Nothing is routed again, so the extracted parasitics stay
+# valid. Where no larger inverter fits, the same inverter in SLVT takes
+# its place. The tiles' and SRAMs' pins are judged by their own views'
+# limits and left out here. An inverter still over the limit itself
+# (320 ps) becomes x8 where the legalizer finds room, and its nets alone
+# are routed again.
+set fix_slew_limit 288.0
+set site_rows [dict create]
 foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![regexp {_reg(_strip_\d+)?_(drive|middle)$} $name]} continue
-  set master [[$inst getMaster] getName]
-  if {![regexp {^(INV|BUF)x\d+f?_ASAP7_75t_(R|L|SL)$} $master -> kind vt]} continue
-  set sta_name [string map {\\ {}} $name]
-  set loads [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $sta_name/Y]] \
-    -filter "direction == input"]
-  set worst 0.0
-  foreach pin $loads {
-    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  if {![$inst isPlaced]} continue
+  set bb [$inst getBBox]
+  for {set y [$bb yMin]} {$y < [$bb yMax]} {incr y 270} {
+    dict lappend site_rows $y [list [$bb xMin] [$bb xMax] $inst]
   }
-  if {$worst <= 256.0} continue
-  set target ${kind}x8_ASAP7_75t_$vt
-  if {[[ord::get_db] findMaster $target] eq "NULL"} {
-    error "eco_fix: no cell $target for $sta_name"
-  }
-  replace_cell $sta_name $target
-  set after 0.0
-  foreach pin $loads {
-    set after [expr {max($after, [get_property $pin slew_max])}]
-  }
-  lappend strip_resized [format "%s %s -> %s: %.1f -> %.1f ps" $sta_name $master $target $worst $after]
 }
-puts "eco_fix: [llength $strip_resized] strip repeaters resized"
-foreach line $strip_resized {
-  puts "eco_fix:   $line"
+proc fix_free {rows y x0 x1 self} {
+  if {![dict exists $rows $y]} {
+    return 1
+  }
+  foreach entry [dict get $rows $y] {
+    lassign $entry a b inst
+    if {$inst ne $self && $a < $x1 && $x0 < $b} {
+      return 0
+    }
+  }
+  return 1
+}
+# The master's pin boxes, placed at an origin in orientation R0 or MX
+proc fix_pin_boxes {master pin x y orient} {
+  set height [$master getHeight]
+  set boxes {}
+  foreach mpin [[$master findMTerm $pin] getMPins] {
+    foreach geometry [$mpin getGeometry] {
+      if {[[$geometry getTechLayer] getName] ne "M1"} continue
+      set y0 [$geometry yMin]
+      set y1 [$geometry yMax]
+      if {$orient eq "MX"} {
+        lassign [list [expr {$height - $y1}] [expr {$height - $y0}]] y0 y1
+      }
+      lappend boxes [list [expr {$x + [$geometry xMin]}] [expr {$y + $y0}] \
+        [expr {$x + [$geometry xMax]}] [expr {$y + $y1}]]
+    }
+  }
+  return $boxes
+}
+proc fix_overlap {a b} {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  return [expr {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1}]
+}
+# Every via and M1 shape of the net inside the cell lands on one of the boxes
+proc fix_lands {net cell boxes} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return 0
+  }
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set item [odb::dbWirePathShape]
+  $paths begin $wire
+  set landed 0
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $item]} {
+      set shape [$item cget -shape]
+      set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      if {![fix_overlap $box $cell]} continue
+      if {[$shape isVia]} {
+        if {[[[$shape getTechVia] getBottomLayer] getName] ne "M1"} continue
+      } elseif {[[$shape getTechLayer] getName] ne "M1"} {
+        continue
+      }
+      set on 0
+      foreach pin_box $boxes {
+        if {[fix_overlap $box $pin_box]} {
+          set on 1
+        }
+      }
+      if {!$on} {
+        return 0
+      }
+      incr landed
+    }
+  }
+  return [expr {$landed > 0}]
 }
 
-# Slew, capacitance and fanout with a margin of 10% (288 ps of 320), since
-# the route that follows moves wires again: the ECO stage repaired without
-# a margin, and its route left 17 pins over the limit.
-repair_design -slew_margin 10 -cap_margin 10
+set in_place {}
+set slew_kept {}
+set site_width 54
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![regexp {^INVx(\d+)_ASAP7_75t_(R|L|SL)$} [$master getName] -> size vt]} continue
+  if {$size >= 8 || [$inst isDoNotTouch]} continue
+  set sta_name [string map {\\ {}} [$inst getName]]
+  set net [[$inst findITerm Y] getNet]
+  set input_net [[$inst findITerm A] getNet]
+  if {$net eq "NULL" || $input_net eq "NULL"} continue
+  # Pins of the tiles and SRAMs carry their own views' limits: left out
+  set worst 0.0
+  foreach pin [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $sta_name/Y]]] {
+    if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} continue
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  if {$worst <= $fix_slew_limit} continue
+  set orient [$inst getOrient]
+  lassign [$inst getLocation] x y
+  set bb [$inst getBBox]
+  set cell [list [$bb xMin] [$bb yMin] [$bb xMax] [$bb yMax]]
+  set chosen ""
+  if {$orient eq "R0" || $orient eq "MX"} {
+    foreach bigger {8 6 5 4} {
+      if {$bigger <= $size} continue
+      set target [[ord::get_db] findMaster INVx${bigger}_ASAP7_75t_$vt]
+      if {$target eq "NULL"} continue
+      # Shifted left by whole sites at most the growth, so that both
+      # pins' wires still land on the new cell
+      set growth [expr {([$target getWidth] - [$master getWidth]) / $site_width}]
+      for {set k 0} {$k <= $growth} {incr k} {
+        set new_x [expr {$x - $k * $site_width}]
+        if {![fix_free $site_rows [$bb yMin] $new_x [expr {$new_x + [$target getWidth]}] $inst]} continue
+        if {![fix_lands $net $cell [fix_pin_boxes $target Y $new_x $y $orient]]} continue
+        if {![fix_lands $input_net $cell [fix_pin_boxes $target A $new_x $y $orient]]} continue
+        set chosen [list $target $new_x]
+        break
+      }
+      if {$chosen ne ""} break
+    }
+  }
+  if {$chosen eq "" && $vt ne "SL"} {
+    # No room: the same inverter in SLVT, whose footprint and pins are
+    # the same, drives harder
+    set chosen [list [[ord::get_db] findMaster INVx${size}_ASAP7_75t_SL] $x]
+  }
+  if {$chosen eq "" && $worst > 320.0 && $size < 8} {
+    # Over the limit itself with no room: the x8 inverter is placed by the
+    # legalizer and its nets are routed again, a net at a time
+    set target INVx8_ASAP7_75t_$vt
+    replace_cell $sta_name $target
+    lappend slew_kept [format "%s %s -> %s, moved and routed again: %.1f ps before" $sta_name [$master getName] $target $worst]
+    continue
+  }
+  if {$chosen eq ""} {
+    lappend slew_kept [format "%s %s: %.1f ps, no larger or faster inverter fits in place" $sta_name [$master getName] $worst]
+    continue
+  }
+  lassign $chosen target new_x
+  $inst swapMaster $target
+  if {$new_x != $x} {
+    $inst setLocation $new_x $y
+  }
+  dict lappend site_rows [$bb yMin] [list $new_x [expr {$new_x + [$target getWidth]}] $inst]
+  set after 0.0
+  foreach pin [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $sta_name/Y]]] {
+    if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} continue
+    set after [expr {max($after, [get_property $pin slew_max])}]
+  }
+  lappend in_place $inst
+  lappend strip_resized [format "%s %s -> %s, %d sites left: %.1f -> %.1f ps" $sta_name [$master getName] \
+    [$target getName] [expr {($x - $new_x) / $site_width}] $worst $after]
+}
+puts "eco_fix: [llength $strip_resized] inverters resized in place, [llength $slew_kept] left"
+foreach line [concat $strip_resized $slew_kept] {
+  puts "eco_fix:   $line"
+}
 
 # Hold in the merged mode, then setup in the functional mode with a
 # margin of 10 ps: the ECO stage's route cost up to 4 ps on paths that its
@@ -164,24 +298,41 @@ repair_timing -setup -setup_margin 10 -skip_pin_swap -skip_buffer_removal
 # Legalization and incremental route
 # ----------------------------------------------------------------------------
 
-# Only new and resized cells move; every other cell is locked while the
-# placer legalizes, and its wires stay.
+# Only new cells and cells resized to another footprint move, and only
+# their nets are routed again. Every other cell is locked while the placer
+# legalizes, and keeps its wires: those resized in place above, and those
+# whose Vt alone changed (the same footprint and pins).
+set kept [dict create]
+foreach inst $in_place {
+  dict set kept [$inst getName] [[$inst getMaster] getName]
+}
 set changed {}
 set added 0
 set resized 0
+set swapped 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
+  set master [[$inst getMaster] getName]
   if {![dict exists $before $name]} {
     lappend changed $inst
     incr added
-  } elseif {[dict get $before $name] ne [[$inst getMaster] getName]} {
-    lappend changed $inst
-    incr resized
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    continue
+  }
+  set old [dict get $before $name]
+  if {$old ne $master && !([dict exists $kept $name] && [dict get $kept $name] eq $master)} {
+    if {[regsub {_(R|L|SL)$} $old {}] eq [regsub {_(R|L|SL)$} $master {}]} {
+      incr swapped
+    } else {
+      lappend changed $inst
+      incr resized
+      continue
+    }
+  }
+  if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
   }
 }
-puts "eco_fix: $added new cells, $resized resized"
+puts "eco_fix: $added new cells, $resized resized to another footprint, [llength $in_place] resized in place, $swapped Vt swaps"
 
 detailed_placement
 foreach inst [$block getInsts] {
@@ -275,11 +426,11 @@ puts $file "clock buffers without loads taken out: [llength $removed]"
 foreach line $removed {
   puts $file "  $line"
 }
-puts $file "strip repeaters resized: [llength $strip_resized]"
-foreach line $strip_resized {
+puts $file "inverters resized in place: [llength $strip_resized], over the margin and left: [llength $slew_kept]"
+foreach line [concat $strip_resized $slew_kept] {
   puts $file "  $line"
 }
-puts $file "cells added $added, resized $resized"
+puts $file "cells added $added, resized to another footprint $resized, Vt swaps $swapped"
 foreach line $summary {
   puts $file $line
 }
