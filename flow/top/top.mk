@@ -35,6 +35,7 @@ $(eval $(call content_stamp,$(TOP_STAMPS)/grt,flow/top/grt.tcl flow/top/htree.tc
 $(eval $(call content_stamp,$(TOP_STAMPS)/route,flow/top/route.tcl $(TOP_COMMON) $(TOP_SDC)))
 $(eval $(call content_stamp,$(TOP_STAMPS)/eco,flow/top/eco.tcl $(TOP_COMMON) $(TOP_SDC)))
 $(eval $(call content_stamp,$(TOP_STAMPS)/fix,flow/top/eco_fix.tcl $(TOP_COMMON) $(TOP_SDC)))
+$(eval $(call content_stamp,$(TOP_STAMPS)/hold,flow/top/eco_hold.tcl $(TOP_COMMON) $(TOP_SDC)))
 $(eval $(call content_stamp,$(TOP_STAMPS)/finish,flow/top/finish.tcl $(TOP_COMMON)))
 $(eval $(call content_stamp,$(TOP_STAMPS)/views,flow/top/views.tcl flow/top/stream.py $(TOP_COMMON) $(TOP_SDC)))
 
@@ -76,7 +77,11 @@ $(TOP_OUT)/5_eco.odb: $(TOP_OUT)/5_route.odb $(TOP_STAMPS)/eco
 $(TOP_OUT)/5_fix.odb: $(TOP_OUT)/5_eco.odb $(TOP_STAMPS)/fix
 	$(call run_stage,$(OPENROAD_RUN) flow/top/eco_fix.tcl,$(TOP_LOGS)/5_fix.log,$(TOP_TIMES))
 
-$(TOP_OUT)/6_final.odb: $(TOP_OUT)/5_fix.odb $(TOP_STAMPS)/finish
+# Hold, repaired again on the fix stage's extraction
+$(TOP_OUT)/5_hold.odb: $(TOP_OUT)/5_fix.odb $(TOP_STAMPS)/hold
+	$(call run_stage,$(OPENROAD_RUN) flow/top/eco_hold.tcl,$(TOP_LOGS)/5_hold.log,$(TOP_TIMES))
+
+$(TOP_OUT)/6_final.odb: $(TOP_OUT)/5_hold.odb $(TOP_STAMPS)/finish
 	$(call run_stage,$(OPENROAD_RUN) flow/top/finish.tcl,$(TOP_LOGS)/6_finish.log,$(TOP_TIMES))
 
 # One session a corner, then the stream with the tile and kit cells
@@ -91,7 +96,7 @@ $(TOP_OUT)/views/serow_mxu.lef: $(TOP_OUT)/6_final.odb $(TOP_STAMPS)/views | $(K
 # Targets
 # ----------------------------------------------------------------------------
 
-.PHONY: top top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-fix top-views top-clean
+.PHONY: top top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-fix top-hold top-views top-clean
 
 top-synth:     $(TOP_OUT)/synth.v
 top-floorplan: $(TOP_OUT)/2_2_pdn.odb
@@ -101,6 +106,7 @@ top-grt:       $(TOP_OUT)/5_1_grt.odb
 top-route:     $(TOP_OUT)/5_route.odb
 top-eco:       $(TOP_OUT)/5_eco.odb
 top-fix:       $(TOP_OUT)/5_fix.odb
+top-hold:      $(TOP_OUT)/5_hold.odb
 top-views:     $(TOP_OUT)/views/serow_mxu.lef
 top:           top-views
 
