@@ -36,6 +36,7 @@ $(eval $(call content_stamp,$(TOP_STAMPS)/route,flow/top/route.tcl $(TOP_COMMON)
 $(eval $(call content_stamp,$(TOP_STAMPS)/eco,flow/top/eco.tcl $(TOP_COMMON) $(TOP_SDC)))
 $(eval $(call content_stamp,$(TOP_STAMPS)/fix,flow/top/eco_fix.tcl $(TOP_COMMON) $(TOP_SDC)))
 $(eval $(call content_stamp,$(TOP_STAMPS)/hold,flow/top/eco_hold.tcl $(TOP_COMMON) $(TOP_SDC)))
+$(eval $(call content_stamp,$(TOP_STAMPS)/trim,flow/top/eco_trim.tcl $(TOP_COMMON) $(TOP_SDC)))
 $(eval $(call content_stamp,$(TOP_STAMPS)/finish,flow/top/finish.tcl $(TOP_COMMON)))
 $(eval $(call content_stamp,$(TOP_STAMPS)/views,flow/top/views.tcl flow/top/stream.py $(TOP_COMMON) $(TOP_SDC)))
 
@@ -81,7 +82,11 @@ $(TOP_OUT)/5_fix.odb: $(TOP_OUT)/5_eco.odb $(TOP_STAMPS)/fix
 $(TOP_OUT)/5_hold.odb: $(TOP_OUT)/5_fix.odb $(TOP_STAMPS)/hold
 	$(call run_stage,$(OPENROAD_RUN) flow/top/eco_hold.tcl,$(TOP_LOGS)/5_hold.log,$(TOP_TIMES))
 
-$(TOP_OUT)/6_final.odb: $(TOP_OUT)/5_hold.odb $(TOP_STAMPS)/finish
+# Port-register clocks trimmed by Vt swaps, nothing routed
+$(TOP_OUT)/5_trim.odb: $(TOP_OUT)/5_hold.odb $(TOP_STAMPS)/trim
+	$(call run_stage,$(OPENROAD_RUN) flow/top/eco_trim.tcl,$(TOP_LOGS)/5_trim.log,$(TOP_TIMES))
+
+$(TOP_OUT)/6_final.odb: $(TOP_OUT)/5_trim.odb $(TOP_STAMPS)/finish
 	$(call run_stage,$(OPENROAD_RUN) flow/top/finish.tcl,$(TOP_LOGS)/6_finish.log,$(TOP_TIMES))
 
 # One session a corner, then the stream with the tile and kit cells
@@ -96,7 +101,7 @@ $(TOP_OUT)/views/serow_mxu.lef: $(TOP_OUT)/6_final.odb $(TOP_STAMPS)/views | $(K
 # Targets
 # ----------------------------------------------------------------------------
 
-.PHONY: top top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-fix top-hold top-views top-clean
+.PHONY: top top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-fix top-hold top-trim top-views top-clean
 
 top-synth:     $(TOP_OUT)/synth.v
 top-floorplan: $(TOP_OUT)/2_2_pdn.odb
@@ -107,6 +112,7 @@ top-route:     $(TOP_OUT)/5_route.odb
 top-eco:       $(TOP_OUT)/5_eco.odb
 top-fix:       $(TOP_OUT)/5_fix.odb
 top-hold:      $(TOP_OUT)/5_hold.odb
+top-trim:      $(TOP_OUT)/5_trim.odb
 top-views:     $(TOP_OUT)/views/serow_mxu.lef
 top:           top-views
 
