@@ -26,9 +26,13 @@ top_read_sdc func
 
 set trim_lead 45.0
 
-# Clock arrival at a pin at SS, timing updated first after any swap
+# Clock arrival at a pin at SS; after a swap the timing is updated first
+set trim_dirty 0
 proc trim_arrival {pin} {
-  sta::find_timing_paths -path_delay max -group_path_count 1
+  if {$::trim_dirty} {
+    sta::find_timing_paths -path_delay max -group_path_count 1
+    set ::trim_dirty 0
+  }
   set arrival [::clock_arrival::at_vertex [lindex [[get_pins $pin] vertices] 0] rise]
   return [sta::time_sta_ui [dict get $arrival clk ss]]
 }
@@ -108,6 +112,7 @@ dict for {name inst} $port_registers {
       $driver setDoNotTouch 0
       replace_cell [string map {\\ {}} [$driver getName]] [$target getName]
       $driver setDoNotTouch $held
+      set ::trim_dirty 1
       incr swapped
       set now [trim_arrival $clock_pin]
       lappend lines [format "  %s: %s %s -> %s" [string map {\\ {}} $name] [$driver getName] $master [$target getName]]
