@@ -50,6 +50,10 @@ e9    788e835  grt       grid, split clock nets, channel repeaters   -83.8   -24
 e9    788e835  routed    full route after grt repair                 -101.0  -11500.4  -63.1    --        0    61911      top_e9.rst
 e9    788e835  eco       pads trimmed to the port-skew limit, merged -2.6    -2.6      -0.7     --        382  62027      top_e9.rst
 e9    788e835  signoff   sign-off of e9 (SIGNOFF FAIL, 24 passed)    -2.6    -2.6      +2.1     --        0    62027      serow_mxu_signoff_e9.txt
+e10   788e835  fix       first fix stage: 141 strip nets rerouted    -76.8   -238.3    -4.2     --        0    62045      top_e10.rst
+e10   788e835  fix       in-place inverter resizes, no reroute       +11.1   0         -2.8     --        0    62033      top_e10.rst
+e10   788e835  hold      155 hold buffers on 5_fix's extraction      +9.5    0         +2.0     --        0    62044      top_e10.rst
+e10   788e835  trim      port-register leaf swapped to SLVT          +9.5    0         +2.0     --        --   62044      top_e10.rst
 ====  =======  ========  ==========================================  ======  ========  =======  ========  ===  =========  =====================
 
 Rows e7 and e8 "routed" are the flow's report on the detailed route's

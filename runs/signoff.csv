@@ -16,17 +16,17 @@ mxu_tile,timed_endpoints,3082
 mxu_tile,wire_length_um,52721.2
 serow_mxu,bench_macs_per_cycle,512
 serow_mxu,bench_tile_columns,4
-serow_mxu,cell_area_um2,8457.27
+serow_mxu,cell_area_um2,8473.94
 serow_mxu,core_area_um2,87456.3
 serow_mxu,die_area_um2,88709.6
 serow_mxu,excepted_endpoints,1247
 serow_mxu,exceptions,21
-serow_mxu,hold_slack_ns,0.002056
+serow_mxu,hold_slack_ns,0.003884
 serow_mxu,macs_per_cycle_shortfall,0
 serow_mxu,max_delays_ns,1
 serow_mxu,period_ns,1
-serow_mxu,power_mw,46.3831
-serow_mxu,setup_slack_ns,-0.002616
+serow_mxu,power_mw,46.3088
+serow_mxu,setup_slack_ns,0.010445
 serow_mxu,synth_cells,34680
 serow_mxu,timed_endpoints,49695
-serow_mxu,wire_length_um,1.04478e+06
+serow_mxu,wire_length_um,1.04585e+06
