@@ -638,8 +638,8 @@ from its own parasitics.
 ====================
 
 The figures below come from the runs recorded in runs/runs.rst: the tile's
-from run t8 (RTL 788e835, signed off), the engine's from run e9 and its
-sign-off (not signed off; runs/top_e9.rst). A figure that rests on
+from run t8 (RTL 788e835, signed off), the engine's from run e10 and its
+sign-off (signed off; runs/top_e10.rst). A figure that rests on
 the typical SRAM model is marked as an estimate.
 
 ==============================================  ==========  ==================================
@@ -651,19 +651,19 @@ tile die                                        60% outline 56.16 um, 154.7 um^2
 tile WNS at SS / hold at FF, sign-off           >= 0        +68.5 / +13.9 ps (t8)
 tile stage slack mul / tree / acc at SS         >= 0        63.0 / 134.9 / 101.9 ps (t8, flow)
 static IR drop, tile                            0.4%        0.087% VDD, 0.075% VSS (t8)
-engine outline                                  95,000 um2  268.866 x 329.940 um, 88,710 um^2 (e9)
+engine outline                                  95,000 um2  268.866 x 329.940 um, 88,710 um^2 (e10)
 engine channels                                 <= 12 um    10.03 to 10.27 um (e9)
-engine cells, flat                              --          302,383 (16 x 14,699 + 67,199, e9)
-engine WNS at SS, routed / after the ECO        >= 0        -101.0 (flow) / -2.6 ps (sign-off, e9)
-engine hold, sign-off                           >= 0        met in both modes, +2.1 ps at FF (e9)
-flat stage table mul / tree / acc, spread       >= 0, <120  -51.4 / +201.8 / +101.9, 253.2 ps (e9)
-flat setup at SS / hold at FF, func             >= 0        -51.4 / -0.7 ps (e9)
-clock insertion / skew at SS, flat              590 / 100   649.5 / 155.2 ps (e9)
-clock insertion / skew at SS, flow's report     590 / 100   603.4 / 144.0 ps (e9)
-static IR drop, engine                          1.6%        VSS 1.33%, VDD 1.10%, estimate (e9)
-SLVT share of cells                             <= 28%      10.43% over all levels (t8, e9)
-largest register load count                     <= 24       24 (e9)
-MAC per cycle, sustained workload               >= 384      512 (bench, sign-off of t8 and e9)
+engine cells, flat                              --          302,612 (16 x 14,699 + 67,428, e10)
+engine WNS at SS, routed / final                >= 0        -101.0 (flow, e9) / +10.4 ps (sign-off, e10)
+engine hold, sign-off                           >= 0        met in both modes, +3.9 ps at FF (e10)
+flat stage table mul / tree / acc, spread       >= 0, <120  -34.1 / +201.8 / +101.9, 235.8 ps (e10)
+flat setup at SS / hold at FF, func             >= 0        -34.1 / -0.7 ps (e10)
+clock insertion / skew at SS, flat              590 / 100   633.1 / 140.9 ps (e10)
+clock insertion / skew at SS, flow's report     590 / 100   585.0 / 127.5 ps (e10)
+static IR drop, engine                          1.6%        VSS 1.33%, VDD 1.10%, estimate (e10)
+SLVT share of cells                             <= 28%      10.43% over all levels (t8, e10)
+largest register load count                     <= 24       24 (e10)
+MAC per cycle, sustained workload               >= 384      512 (bench, sign-off of t8 and e10)
 ==============================================  ==========  ==================================
 
 12 RTL freeze

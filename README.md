@@ -16,43 +16,37 @@ in [doc/interface.rst](doc/interface.rst) and what chip integration needs in
 
 <img src="runs/serow_mxu.png" width="320" alt="routed serow_mxu, metal layers M1 to M7">
 
-*The routed engine (run e9, 268.9 x 329.9 um), M1 to M7: sixteen tiles, the
+*The routed engine (run e10, 268.9 x 329.9 um), M1 to M7: sixteen tiles, the
 broadcast on M6 and M7 over the tiles, the channels, and the south band
 with its four SRAMs. The tile alone is runs/mxu_tile.png (run t8).*
 
 ## Status
 
-**The tile is signed off; the engine is not.**
+**Both levels are signed off by `signoff`; the project's own flat checks
+are not all met.**
 
 - `mxu_tile` gave **SIGNOFF PASS** (27 checks) in run t8: RTL 788e835, flow
   and bench of commit 310b328, record in runs/signoff.csv and
   [runs/mxu_tile_signoff_t8.txt](runs/mxu_tile_signoff_t8.txt).
-- `serow_mxu` run e9 (RTL 788e835, flow 1b66ae8, the tile of t8) is routed
-  to GDS and gave **SIGNOFF FAIL** with two real misses, both small:
-  setup -2.6 ps at SS on one drain path, and slew on 17 pins at SS (worst
-  388 ps against 320, the strip driver to the channel repeater) and one
-  clock-split buffer input at TT and FF (327 ps). Every other measured
-  check passes, among them slack in hold at every corner and mode, clocks
-  (port skew 49.2 ps, clock-pin slew 47.7 ps at TT), IR drop (VDD 1.10%,
-  VSS 1.33%), DRC, routing, LVS and parasitics. The remaining failures of
-  ir, drc and clocks in that run are only its pending rows, written for e8,
-  under which nothing failed any more; they are removed. Record in
-  runs/signoff.csv, [runs/serow_mxu_signoff_e9.txt](runs/serow_mxu_signoff_e9.txt)
-  and [runs/top_e9.rst](runs/top_e9.rst) (causes of e8's misses, the
-  changes, figures at every stage). Every open item is listed with its
-  figure and cause in [signoff/pending](signoff/pending); the runs that
-  decided something are in [runs/runs.rst](runs/runs.rst).
-- The project's own checks on e9: register loads, floorplan and chains,
-  and Vt mix pass; the flat stage table (mul -51.4 ps, spread 253.2 ps),
-  flat clock (insertion 649.5 ps, skew 155.2 ps at SS) and flat timing
-  (setup -51.4 ps at SS, hold -0.7 ps at FF, func) fail. Scan shift and
-  four-state simulation were not rerun on e9.
-- No release is tagged: `signoff run --release` needs both levels signed
-  off.
-- `make handoff` built every view of both levels from t8 and e9 into
-  build/handoff (GDS, LEF, Liberty SS/TT/FF, netlist, SPEF, SDC per mode,
-  with a MANIFEST); the engine's views are those of a database that is not
-  signed off.
+- `serow_mxu` gave **SIGNOFF PASS** (29 checks) in run e10: RTL 788e835,
+  run e9's database up to its ECO stage (flow 1b66ae8), then the fix,
+  hold ECO and port-register trim stages of flow ccd6911, the tile of t8.
+  Margins are thin: setup +10.4 ps at SS, hold +3.9 ps at FF, worst slew
+  319.4 ps against 320, port-register skew 48.9 ps against 50. Record in
+  runs/signoff.csv, [runs/serow_mxu_signoff_e10.txt](runs/serow_mxu_signoff_e10.txt)
+  and [runs/top_e10.rst](runs/top_e10.rst) (causes read on e9, a first fix
+  stage that rerouted and came out worse, the stages that closed it).
+- Open, the project's own checks on e10 (listed in
+  [signoff/pending](signoff/pending) with their figures and causes): the
+  flat stage table (mul -34.1 ps, spread 235.8 ps against 120), flat
+  clock insertion and skew (633.1 and 140.9 ps at SS against 590 and
+  100) and flat timing (setup -34.1 ps at SS, hold -0.7 ps at FF, func).
+  Sign-off times the tiles through their Liberty views and finds these
+  paths met; the flat figures read the tiles' own netlists and parasitics.
+  Register loads, floorplan and chains, and Vt mix pass.
+- Release: see the section below.
+- `make handoff` builds every view of both levels into build/handoff (GDS,
+  LEF, Liberty SS/TT/FF, netlist, SPEF, SDC per mode, with a MANIFEST).
 
 The RTL is frozen at commit 788e835 (specification, section 12).
 
@@ -63,52 +57,58 @@ run t8 is RTL 788e835 with the flow and bench of 310b328; run e8 is RTL
 788e835, placement and clock tree of run e7 (flow 12899be), global route,
 route and ECO of flow ee85aa6; run e8b is e8's route with the ECO stage of
 369d7a3, checked by `signoff run --only routing,lvs,parasitics,slack`; run
-e9 is RTL 788e835 with flow 1b66ae8, rebuilt from the power grid on,
-signed off by `signoff run signoff/serow_mxu.toml -j 8 --record`. Figures
+e9 is RTL 788e835 with flow 1b66ae8, rebuilt from the power grid on; run
+e10 is e9's ECO database taken through the fix, hold and trim stages of
+flow ccd6911, signed off by `signoff run signoff/serow_mxu.toml -j 8
+--record`. Figures
 that rest on the SRAM's typical-only
 Liberty view (engine timing through the SRAMs, the SRAMs' current) are
 estimates.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Throughput, sustained workload | 512 MAC/cycle (384 accepted) | 512 MAC/cycle, 4 tile columns | bench `+test=workload` in the sign-off of t8 and e9 | met |
+| Throughput, sustained workload | 512 MAC/cycle (384 accepted) | 512 MAC/cycle, 4 tile columns | bench `+test=workload` in the sign-off of t8 and e10 | met |
 | Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | t8 | met |
 | Tile setup at SS / hold at FF | >= 0 | +68.5 / +13.9 ps (sign-off) | t8 | met |
 | Tile outline | die within the 60% outline | 56.16 um side, 154.7 um^2 under the goal | t8 | met |
 | Tile static IR drop | 0.4% | VDD 0.087%, VSS 0.075% | t8 | met |
-| Engine sign-off | SIGNOFF PASS | SIGNOFF FAIL: slack (setup -2.6 ps), electrical (slew, 17 pins); ir, drc and clocks only on their stale pending rows | e9 | open |
-| Engine outline | <= 95,000 um^2 | 88,710 um^2 (268.866 x 329.940 um) | e9 | met |
-| Channels between tiles | <= 12 um | 10.03 to 10.27 um | e9 (`make check-floorplan-top`) | met |
-| Engine setup at SS, func | >= 0 | -2.6 ps (1 of 24,676 endpoints, a drain path); -101.0 ps routed before the ECO stage | sign-off of e9 | open |
-| Engine hold | >= 0 | met at every corner in both modes (worst +2.1 ps at FF, func) | sign-off of e9 | met |
-| Stage table, flat, at SS | every stage meets, spread < 120 ps | in +92.1, mul -51.4, tree +201.8, acc +101.9 ps; spread 253.2 ps | `make check-stages-top` on e9 ([runs/serow_mxu_stages.txt](runs/serow_mxu_stages.txt)) | open |
-| Flat timing, tiles included | >= 0 | func: setup -51.4 ps at SS, hold -0.7 ps at FF; shift passes | `make check-flat-timing` on e9 | open |
-| Clock insertion, engine pin to any flop | <= 590 ps | 603.4 ps at SS (flow's report after the ECO); flat 649.5 ps over 19,817 flops (`make check-flat-clock`) | e9 | open |
-| Clock skew, tiles included | <= 100 ps | 144.0 ps at SS (flow's report); flat 155.2 ps | e9 | open |
-| Clock pin slew at TT | <= 60 ps | 47.7 ps (0 of 8,683 pins over) | sign-off of e9 | met |
-| Port register skew | <= 50 ps from the mean | 49.2 ps at SS (0 of 3,340 over) | sign-off of e9 | met |
-| Slew, capacitance, fan-out | within the kit's limits | slew: 17 pins over at SS, worst 388 ps (strip driver to channel repeater); 1 pin at TT and FF (clk_split_8/A, 327 ps); capacitance passes | sign-off of e9 | open |
-| Engine static IR drop | 1.6% per rail | VDD 1.10%, VSS 1.33% (the SRAMs' current is an estimate) | sign-off of e9 | met |
-| Engine routing, DRC, LVS | clean | routing, DRC (258 rules, 0 markers), LVS and parasitics pass; the router's own report after the ECO stage listed 382 violations that the deck does not find | sign-off of e9 | met |
-| Register loads | <= 24 | pass: 1,536 copies and 1,652 input registers at 24 at most | `make check-loads` on e9 ([runs/serow_mxu_clones.txt](runs/serow_mxu_clones.txt)) | met |
-| SLVT share over all levels | <= 28% | 10.43% of 302,383 cells (t8 and e9's 6_final.odb) | `make check-vt CHECK_TOP_PLACED=build/serow_mxu/6_final.odb` | met |
+| Engine sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (e9: FAIL on setup -2.6 ps and 17 slew pins) | e10 | met |
+| Engine outline | <= 95,000 um^2 | 88,710 um^2 (268.866 x 329.940 um) | e10 | met |
+| Channels between tiles | <= 12 um | 10.03 to 10.27 um | e9 and e10, one placement (`make check-floorplan-top`) | met |
+| Engine setup at SS, func | >= 0 | +10.4 ps (strip register into tile (0, 3)); e9 -2.6 ps | sign-off of e10 | met |
+| Engine hold | >= 0 | met at every corner in both modes (worst +3.9 ps at FF, func) | sign-off of e10 | met |
+| Stage table, flat, at SS | every stage meets, spread < 120 ps | in +93.8, mul -34.1, tree +201.8, acc +101.9 ps; spread 235.8 ps | `make check-stages-top` on e10 ([runs/serow_mxu_stages.txt](runs/serow_mxu_stages.txt)) | open |
+| Flat timing, tiles included | >= 0 | func: setup -34.1 ps at SS, hold -0.7 ps at FF; shift passes | `make check-flat-timing` on e10 | open |
+| Clock insertion, engine pin to any flop | <= 590 ps | 585.0 ps at SS (flow's report); flat 633.1 ps over 19,817 flops (`make check-flat-clock`) | e10 | open |
+| Clock skew, tiles included | <= 100 ps | 127.5 ps at SS (flow's report); flat 140.9 ps | e10 | open |
+| Clock pin slew at TT | <= 60 ps | 47.7 ps (0 of 8,683 pins over) | sign-off of e10 | met |
+| Port register skew | <= 50 ps from the mean | 48.9 ps at SS (0 of 3,340 over) | sign-off of e10 | met |
+| Slew, capacitance, fan-out | within the kit's limits | 0 pins over at every corner; worst slew 319.4 ps at SS against 320 | sign-off of e10 | met |
+| Engine static IR drop | 1.6% per rail | VDD 1.10%, VSS 1.33% (the SRAMs' current is an estimate) | sign-off of e10 | met |
+| Engine routing, DRC, LVS | clean | routing, DRC, LVS and parasitics pass; the fix and hold stages' routes ended with 0 router violations | sign-off of e10 | met |
+| Register loads | <= 24 | pass: 1,536 copies and 1,652 input registers at 24 at most | `make check-loads` on e10 ([runs/serow_mxu_clones.txt](runs/serow_mxu_clones.txt)) | met |
+| SLVT share over all levels | <= 28% | 10.43% of 302,612 cells (t8 and e10's 6_final.odb) | `make check-vt CHECK_TOP_PLACED=build/serow_mxu/6_final.odb` | met |
 | Scan enable, floorplan, chains | every scan flop on scan_en and a chain | pass; scan_en reaches the top's 8,679 scan flops through repeater chains up to 132 deep (e8: 8,555 and 144) | `make check-floorplan-top` on e9's 3_place.odb | met (chain depth listed as a weakness) |
 | Scan shift, four-state simulation | pass | tile 2 chains, engine 20 chains shift; four-state passes | `make scan-shift-tile scan-shift-top four-state` on t8, e8 (not rerun on e9) | met on e8 |
 
 The tile has 13,095 cells after synthesis and 14,699 placed (no taps or
 fill), against the plan's estimate of 24,000; the engine is therefore
-302,383 cells flat in run e9 (16 x 14,699 + 67,199), not 400,000. `COLUMNS` is at its
+302,612 cells flat in run e10 (16 x 14,699 + 67,428), not 400,000. `COLUMNS` is at its
 largest value of 4, and nothing was added or removed to reach a size.
 
 Known weaknesses beyond the sign-off items: the scan enable is a chain of
-up to 132 repair buffers (e9) rather than a tree; the clock tree's balance rests
-on placement estimates and BUFx2 delay pads, so it widens when routed
-(skew 83.0 ps placed, 139.7 routed, 144.0 after the ECO in e9), and the
-strip registers' pads are trimmed afterwards on extracted parasitics; port
-skew passes by 0.8 ps; the tile's Liberty model reads the broadcast into
-the far tile about 50 ps kinder than flat timing does; the ECO stage's
-route restarts from every dirty net when the router meets a pin without an
-access point (103 minutes in e9).
+up to 132 repair buffers (e9) rather than a tree; the clock tree's balance
+rests on placement estimates and BUFx2 delay pads, so it widens when routed
+(skew 83.0 ps placed, 139.7 routed, 127.5 after the last stages in e10),
+and the strip registers' pads are trimmed afterwards on extracted
+parasitics; the sign-off margins of e10 are thin (slew 0.6 ps, port skew
+1.1 ps, hold 3.9 ps); the tree stage left three split clock buffers with no
+load, which the fix stage takes out rather than the tree stage itself;
+the detailed router takes the strip segments round the crowded M6 and M7
+over the west strip (up to three times their length), so the engine is
+closed by resizing in place rather than rerouting; the tile's Liberty model
+reads the broadcast into the far tile kinder than flat timing does (mul
+-34.1 ps flat).
 
 ## Tools
 
