@@ -186,3 +186,22 @@ clock-pin slew, TT          47.7 ps                                     47.7 ps
 IR drop                     VDD 1.10%, VSS 1.33%                        VDD 1.10%, VSS 1.33%
 DRC, LVS, routing           met                                         met (3, 7 and 6 items)
 ==========================  ==========================================  ==========================================
+
+8 The project's own checks on e10
+=================================
+
+- Loads (``make check-loads``): pass, 24 loads at most; Vt mix with e10's
+  6_final.odb: 10.43% SLVT of 302,612 cells, pass. Floorplan and chains
+  (3_place.odb, the placement of e9 and e10): pass.
+- Stage table (``make check-stages-top``, flat on the sign-off parasitics
+  of t8 and e10): in +93.8, mul -34.1, tree +201.8, acc +101.9 ps, spread
+  235.8 ps (e9: mul -51.4, spread 253.2). Open.
+- Flat clock at SS: insertion 633.1 ps, skew 140.9 ps over 19,817 flops
+  (e9: 649.5 and 155.2); FF: 406.5 and 111.7 ps, reported. Open.
+- Flat timing: func setup -34.1 ps at SS (the mul stage), hold -0.66 ps at
+  FF at ``u_drain.d1_result[111]_reg/D`` from a tile output, met by the
+  tile's Liberty view; shift passes (setup +98.1 / +466.9, hold +27.4 /
+  +7.2 ps at SS / FF). Open.
+- ``make scan-shift-top``: 20 chains shift, 20,423 flops on chains (4
+  asynchronous reset synchronizer flops excepted), pass.
+  ``make four-state``: pass.

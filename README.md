@@ -88,8 +88,8 @@ estimates.
 | Engine routing, DRC, LVS | clean | routing, DRC, LVS and parasitics pass; the fix and hold stages' routes ended with 0 router violations | sign-off of e10 | met |
 | Register loads | <= 24 | pass: 1,536 copies and 1,652 input registers at 24 at most | `make check-loads` on e10 ([runs/serow_mxu_clones.txt](runs/serow_mxu_clones.txt)) | met |
 | SLVT share over all levels | <= 28% | 10.43% of 302,612 cells (t8 and e10's 6_final.odb) | `make check-vt CHECK_TOP_PLACED=build/serow_mxu/6_final.odb` | met |
-| Scan enable, floorplan, chains | every scan flop on scan_en and a chain | pass; scan_en reaches the top's 8,679 scan flops through repeater chains up to 132 deep (e8: 8,555 and 144) | `make check-floorplan-top` on e9's 3_place.odb | met (chain depth listed as a weakness) |
-| Scan shift, four-state simulation | pass | tile 2 chains, engine 20 chains shift; four-state passes | `make scan-shift-tile scan-shift-top four-state` on t8, e8 (not rerun on e9) | met on e8 |
+| Scan enable, floorplan, chains | every scan flop on scan_en and a chain | pass; scan_en reaches the top's 8,679 scan flops through repeater chains up to 132 deep (e8: 8,555 and 144) | `make check-floorplan-top` on the 3_place.odb of e9 and e10 (one placement) | met (chain depth listed as a weakness) |
+| Scan shift, four-state simulation | pass | tile 2 chains, engine 20 chains shift; four-state passes | `make scan-shift-tile scan-shift-top four-state` on t8 and e10 | met |
 
 The tile has 13,095 cells after synthesis and 14,699 placed (no taps or
 fill), against the plan's estimate of 24,000; the engine is therefore
