@@ -114,8 +114,9 @@ set strip_resized {}
 # length (act_data_q[987]: 206 um for 66). Routed again, such a net is
 # a lottery: a first version of this stage resized 141 strip drivers and
 # repaired slew with buffers, and the new routes came out longer still
-# (627 ps at SS where e9 had 320). Here an inverter whose net sees more
-# than 90% of the slew limit (288 of 320 ps at SS) is resized to the
+# (627 ps at SS at act_data_q[987]'s repeater, under 320 in e9). Here an
+# inverter whose net sees more than 90% of the slew limit (288 of 320 ps
+# at SS) is resized to the
 # largest of x8, x6, x5 and x4 of its Vt that keeps its wires: the same
 # orientation (N or FS), its origin where it was or moved left by up to
 # its growth in sites, free sites under it, and every via and M1 shape of
