@@ -54,6 +54,7 @@ e10   788e835  fix       first fix stage: 141 strip nets rerouted    -76.8   -23
 e10   788e835  fix       in-place inverter resizes, no reroute       +11.1   0         -2.8     --        0    62033      top_e10.rst
 e10   788e835  hold      155 hold buffers on 5_fix's extraction      +9.5    0         +2.0     --        0    62044      top_e10.rst
 e10   788e835  trim      port-register leaf swapped to SLVT          +9.5    0         +2.0     --        --   62044      top_e10.rst
+e10   788e835  signoff   sign-off of e10 (SIGNOFF PASS, 29 checks)   +10.4   0         +3.9     --        0    62044      serow_mxu_signoff_e10.txt
 ====  =======  ========  ==========================================  ======  ========  =======  ========  ===  =========  =====================
 
 Rows e7 and e8 "routed" are the flow's report on the detailed route's
@@ -65,3 +66,8 @@ Run e9's rows are the flow's own reports (RTL 788e835, flow 1b66ae8);
 its "eco" row's DRC column counts the router's violations left after the
 ECO stage's route; its "signoff" row is sign-off's (setup in func at SS,
 hold at FF, deck DRC markers), recorded in top_e9.rst.
+Run e10's rows (flow ccd6911 on e9's ECO database) are the flow's own
+reports of the fix, hold and trim stages; the first "fix" row is the
+first version of the fix stage (commit 8c61a94), replaced before the run
+went on; the "signoff" row is sign-off's (setup in func at SS, hold at FF,
+deck DRC markers), recorded in top_e10.rst.

@@ -205,3 +205,19 @@ DRC, LVS, routing           met                                         met (3, 
 - ``make scan-shift-top``: 20 chains shift, 20,423 flops on chains (4
   asynchronous reset synchronizer flops excepted), pass.
   ``make four-state``: pass.
+
+9 Notes on the run
+==================
+
+- Nothing before 5_eco was run again; e10 shares e9's placement, tree and
+  route. ``make`` from a clean checkout runs e9's stages and then these.
+- The grt stage's content stamp had been rewritten after e9's database
+  (a comment edited and taken back in the previous session), so make
+  would have run the stage again; its date was set back by hand, since
+  the stage's content is the one that built e9. The fix stage's comment
+  was corrected after the run (commit e5786f8, comment only) and its
+  stamp renewed the same way.
+- A first release run of both levels and a CI run, started side by side
+  after the sign-off, stopped when the disk filled (``No space left on
+  device``); scratch folders of earlier sessions were removed and the
+  runs started again.
