@@ -44,7 +44,7 @@ are not all met.**
   Sign-off times the tiles through their Liberty views and finds these
   paths met; the flat figures read the tiles' own netlists and parasitics.
   Register loads, floorplan and chains, and Vt mix pass.
-- Release: see the section below.
+- Release: none yet, no `v1.0` tag; see Release below.
 - `make handoff` builds every view of both levels into build/handoff (GDS,
   LEF, Liberty SS/TT/FF, netlist, SPEF, SDC per mode, with a MANIFEST).
 
@@ -109,6 +109,19 @@ over the west strip (up to three times their length), so the engine is
 closed by resizing in place rather than rerouting; the tile's Liberty model
 reads the broadcast into the far tile kinder than flat timing does (mul
 -34.1 ps flat).
+
+## Release
+
+No release is tagged. Both levels are signed off (t8 and e10), but
+`signoff run --release` has not completed for either level: the first
+attempts, run side by side with CI after e10's sign-off, stopped when the
+disk filled, and the second ones when memory ran out (the engine's run
+was ended by the kernel's out-of-memory killer, the tile's was stopped to
+let CI finish). The release, when it is made, comes from run e10's
+database and the tile of t8, and leaves open the project's own flat
+checks listed in signoff/pending. A release from a clean checkout
+(`make signoff`) has not been run: the engine's flow takes about five
+hours from RTL.
 
 ## Tools
 
