@@ -221,3 +221,8 @@ DRC, LVS, routing           met                                         met (3, 
   after the sign-off, stopped when the disk filled (``No space left on
   device``); scratch folders of earlier sessions were removed and the
   runs started again.
+- The release runs were then made one level at a time:
+  ``signoff run signoff/serow_mxu.toml --release -j 8`` gave SIGNOFF PASS,
+  30 checks (runs/serow_mxu_release_e10.txt), and
+  ``signoff run signoff/mxu_tile.toml --release -j 2`` on t8's database
+  gave SIGNOFF PASS, 28 checks (runs/mxu_tile_release_t8.txt).

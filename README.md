@@ -44,7 +44,8 @@ are not all met.**
   Sign-off times the tiles through their Liberty views and finds these
   paths met; the flat figures read the tiles' own netlists and parasitics.
   Register loads, floorplan and chains, and Vt mix pass.
-- Release: none yet, no `v1.0` tag; see Release below.
+- Release 1.0, tagged `v1.0`: `signoff run --release` passes at both
+  levels; see Release below.
 - `make handoff` builds every view of both levels into build/handoff (GDS,
   LEF, Liberty SS/TT/FF, netlist, SPEF, SDC per mode, with a MANIFEST).
 
@@ -112,16 +113,26 @@ reads the broadcast into the far tile kinder than flat timing does (mul
 
 ## Release
 
-No release is tagged. Both levels are signed off (t8 and e10), but
-`signoff run --release` has not completed for either level: the first
-attempts, run side by side with CI after e10's sign-off, stopped when the
-disk filled, and the second ones when memory ran out (the engine's run
-was ended by the kernel's out-of-memory killer, the tile's was stopped to
-let CI finish). The release, when it is made, comes from run e10's
-database and the tile of t8, and leaves open the project's own flat
-checks listed in signoff/pending. A release from a clean checkout
-(`make signoff`) has not been run: the engine's flow takes about five
-hours from RTL.
+**Release 1.0** is tagged `v1.0` on the commit that adds its record. It is
+run e10 of the engine (RTL 788e835, e9's database through its ECO stage
+with flow 1b66ae8, then the fix, hold and trim stages of flow ccd6911) and
+run t8 of the tile (flow and bench of 310b328). `signoff run --release`
+gave **SIGNOFF PASS** at both levels: `serow_mxu` 30 checks passed
+([runs/serow_mxu_release_e10.txt](runs/serow_mxu_release_e10.txt)),
+`mxu_tile` 28 passed ([runs/mxu_tile_release_t8.txt](runs/mxu_tile_release_t8.txt)).
+CI (`.ci/run`) passed from a fresh clone of e5786f8 with an empty HOME
+(10 passed, 0 failed); the commits after it change records only.
+
+What stays open in the release, with its figure and reason (also in
+signoff/pending): the project's own flat checks of the engine, that is
+the stage table (mul -34.1 ps, spread 235.8 ps against 120), flat clock
+insertion and skew (633.1 and 140.9 ps at SS against 590 and 100) and
+flat timing (setup -34.1 ps at SS, hold -0.7 ps at FF); sign-off, which
+times the tiles through their Liberty views, finds those paths met. The
+release runs read the databases built in the build folder; a release
+from a clean checkout (`make signoff`, about five hours for the engine)
+was not run. The first release attempts stopped on a full disk and on
+memory (runs/top_e10.rst, section 9) and were run again one at a time.
 
 ## Tools
 
