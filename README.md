@@ -113,7 +113,7 @@ reads the broadcast into the far tile kinder than flat timing does (mul
 
 ## Release
 
-**Release 1.0** is tagged `v1.0` on the commit that adds its record. It is
+**Release 1.0** is tagged `v1.0` on commit ecefb89, which adds its record. It is
 run e10 of the engine (RTL 788e835, e9's database through its ECO stage
 with flow 1b66ae8, then the fix, hold and trim stages of flow ccd6911) and
 run t8 of the tile (flow and bench of 310b328). `signoff run --release`
