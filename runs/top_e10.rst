@@ -226,3 +226,10 @@ DRC, LVS, routing           met                                         met (3, 
   30 checks (runs/serow_mxu_release_e10.txt), and
   ``signoff run signoff/mxu_tile.toml --release -j 2`` on t8's database
   gave SIGNOFF PASS, 28 checks (runs/mxu_tile_release_t8.txt).
+- After the release, a read of the trim stage found that it skipped, without
+  a word, any register whose clock arrival it could not read. It now leaves
+  out only registers with no ``clk`` arrival (317, the configuration
+  ring's on ``ring_clk`` among them), counts them in its report, and stops
+  on any other failure. Rerun in a scratch session on 5_hold, it made the
+  same single swap (550.4 to 541.5 ps). The stage's stamp was renewed by
+  hand rather than rebuilding e10's final database.

@@ -11,8 +11,9 @@
 # long wire. Here each port register later than the mean by more than
 # 45 ps at SS gets the clock buffers that drive it directly swapped to
 # SLVT, nearest first, at most two and only buffers that drive four
-# clock pins or fewer, so that the mean and other registers barely move. A Vt swap keeps the footprint and pins, so nothing is
-# routed again and the extracted parasitics stay valid.
+# clock pins or fewer, so that the mean and other registers barely move.
+# A Vt swap keeps the footprint and pins, so nothing is routed again and
+# the extracted parasitics stay valid.
 
 source flow/top/session.tcl
 set_thread_count $kit_threads
@@ -34,6 +35,9 @@ proc trim_arrival {pin} {
     set ::trim_dirty 0
   }
   set arrival [::clock_arrival::at_vertex [lindex [[get_pins $pin] vertices] 0] rise]
+  if {![dict exists $arrival clk ss]} {
+    return ""
+  }
   return [sta::time_sta_ui [dict get $arrival clk ss]]
 }
 
@@ -85,9 +89,17 @@ if {[dict size $port_registers] < 1000} {
 set mean [mean_clock_arrival clk ss]
 set lines [list [format "mean clock arrival at SS %.1f ps, %d registers on port paths" $mean [dict size $port_registers]]]
 set swapped 0
+# Registers with no clk arrival (the configuration ring's, on ring_clk)
+# are counted and left out; any other failure to read an arrival stops
+# the stage
+set other_clock 0
 dict for {name inst} $port_registers {
   set clock_pin "[string map {\\ {}} $name]/CLK"
-  if {[catch {trim_arrival $clock_pin} before]} continue
+  set before [trim_arrival $clock_pin]
+  if {$before eq ""} {
+    incr other_clock
+    continue
+  }
   if {$before - $mean <= $trim_lead} continue
   set iterm [$inst findITerm CLK]
   set now $before
@@ -122,6 +134,7 @@ dict for {name inst} $port_registers {
   lappend lines [format "%s: %.1f -> %.1f ps (mean %.1f)" [string map {\\ {}} $name] $before $now $mean]
 }
 set mean_after [mean_clock_arrival clk ss]
+lappend lines [format "%d registers on port paths without a clk arrival, left out" $other_clock]
 lappend lines [format "%d buffers swapped to SLVT; mean now %.1f ps" $swapped $mean_after]
 lappend lines [format "func: setup %.1f ps (ss), hold %.1f ps (ss), %.1f ps (ff)" \
   [worst_slack -max -corner ss] [worst_slack -min -corner ss] [worst_slack -min -corner ff]]
