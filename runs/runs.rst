@@ -55,6 +55,7 @@ e10   788e835  fix       in-place inverter resizes, no reroute       +11.1   0  
 e10   788e835  hold      155 hold buffers on 5_fix's extraction      +9.5    0         +2.0     --        0    62044      top_e10.rst
 e10   788e835  trim      port-register leaf swapped to SLVT          +9.5    0         +2.0     --        --   62044      top_e10.rst
 e10   788e835  signoff   sign-off of e10 (SIGNOFF PASS, 29 checks)   +10.4   0         +3.9     --        0    62044      serow_mxu_signoff_e10.txt
+e10   788e835  release   signoff --release (SIGNOFF PASS, 30)        +10.4   0         +3.9     --        0    62044      serow_mxu_release_e10.txt
 ====  =======  ========  ==========================================  ======  ========  =======  ========  ===  =========  =====================
 
 Rows e7 and e8 "routed" are the flow's report on the detailed route's
@@ -70,4 +71,8 @@ Run e10's rows (flow ccd6911 on e9's ECO database) are the flow's own
 reports of the fix, hold and trim stages; the first "fix" row is the
 first version of the fix stage (commit 8c61a94), replaced before the run
 went on; the "signoff" row is sign-off's (setup in func at SS, hold at FF,
-deck DRC markers), recorded in top_e10.rst.
+deck DRC markers), recorded in top_e10.rst; its "release" row is
+``signoff run --release`` on the same database (figures as sign-off's).
+The tile's release run on t8's database (SIGNOFF PASS, 28 checks) is in
+mxu_tile_release_t8.txt; two earlier release attempts of both levels
+stopped on a full disk and on memory (top_e10.rst, section 9).
