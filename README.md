@@ -121,7 +121,7 @@ gave **SIGNOFF PASS** at both levels: `serow_mxu` 30 checks passed
 ([runs/serow_mxu_release_e10.txt](runs/serow_mxu_release_e10.txt)),
 `mxu_tile` 28 passed ([runs/mxu_tile_release_t8.txt](runs/mxu_tile_release_t8.txt)).
 CI (`.ci/run`) passed from a fresh clone of e5786f8 with an empty HOME
-(10 passed, 0 failed), and again at 07dfc55, after the tag, whose trim stage
+(10 passed, 0 failed), and again at 095174f, after the tag, whose trim stage
 reports registers it leaves out instead of skipping them silently.
 
 What stays open in the release, with its figure and reason (also in
