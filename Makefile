@@ -122,8 +122,12 @@ tile-clean:
 
 .PHONY: signoff signoff-tile signoff-top own-checks
 
+# Parallel checks of one sign-off run; `make signoff` gives the tile's run 4
+# while the engine's flow takes 8 threads beside it
+SIGNOFF_JOBS ?= 8
+
 signoff-tile: tile
-	signoff run signoff/mxu_tile.toml -j 8 --record --out build/signoff/mxu_tile
+	signoff run signoff/mxu_tile.toml -j $(SIGNOFF_JOBS) --record --out build/signoff/mxu_tile
 
 signoff-top: top
 	signoff run signoff/serow_mxu.toml -j 8 --record --out build/signoff/serow_mxu
@@ -134,11 +138,15 @@ own-checks: tile top
 	  scan-shift-tile scan-shift-top four-state
 
 # Every level and every check runs, whatever an earlier one gave. The tile
-# is judged first: the top's levels check reads the tile's finished run,
-# which a run side by side had emptied (run e6).
-signoff: tile top
+# is judged while the engine is built (its flow reads only the tile's views,
+# and -k keeps the engine going if the tile's run fails), and always before
+# the engine's sign-off: the top's levels check reads the tile's finished
+# run, which a sign-off run side by side had emptied (run e6). The engine's
+# flow pins its own thread count, so its results do not depend on this.
+signoff:
 	@status=0; \
-	$(MAKE) signoff-tile || status=1; \
+	$(MAKE) tile || status=1; \
+	$(MAKE) -k -j 2 SIGNOFF_JOBS=4 signoff-tile top || status=1; \
 	$(MAKE) signoff-top || status=1; \
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status

@@ -188,7 +188,7 @@ packages among them and fails when another is missing.
 | `bash .ci/run` | the test command: model self-test, tile unit test, sign-off lock, design, bench, coverage and mutants at both levels, tile flow through global placement with its floorplan check, early sign-off of both levels |
 | `make tile` | tile from RTL to routed database, GDS, LEF and Liberty at SS, TT and FF |
 | `make top` | engine from RTL to its views, with the tile views |
-| `make signoff` | both levels from a clean checkout, `signoff` on each, then the project's own checks |
+| `make signoff` | both levels from a clean checkout: the tile, then its `signoff` beside the engine's flow, the engine's `signoff`, then the project's own checks |
 | `make checks` | floorplan, Vt mix, register loads, stage table, scan inputs |
 | `make handoff` | every hand-off view of both levels into build/handoff (GDS, LEF, Liberty SS/TT/FF, netlist, SPEF, SDC per mode) |
 | `make check-flat-timing check-flat-clock` | flat timing in both modes at SS and FF, insertion and skew to every flop (after both sign-off runs) |
