@@ -49,11 +49,20 @@ proc master_size {name} {
 lassign [master_size mxu_tile] tile_width tile_height
 lassign [master_size fakeram_256x64] sram_width sram_height
 
-set channel_x   [snap_up 10.0 $site_width]
+# The channels between tile columns are 12 um, the plan's most (11.988 um
+# on the site grid). At 10 um, run e15's detailed route took the first
+# broadcast segments, strip to channel 1, up to 270 um for about 72 (one
+# net 65 um on M2 and 71 um on M3, 7.5 kohm): each tile row brings 544
+# broadcast nets down from M6 to their channel 1 repeaters, 544 repeater
+# outputs leave it, and every via stack must stand in the channel, since
+# the tiles block M1 to M5. The far segments then reached 620 ps of slew at
+# SS against 320. The west strip is widened from 11 to 14 um for the same
+# reason: it holds 544 drivers a tile row beside the tiles' M4 pins.
+set channel_x   [snap 12.0 $site_width]
 set channel_y   [snap_up 10.0 $row_height]
 set pitch_x     [snap_up [expr {$tile_width + $channel_x}] $site_width]
 set pitch_y     [snap_up [expr {$tile_height + $channel_y}] $row_height]
-set west_strip  [snap_up 11.0 $site_width]
+set west_strip  [snap_up 14.0 $site_width]
 set east_margin [snap_up 1.0 $site_width]
 set north_strip [snap_up 9.0 $row_height]
 set south_band  [snap_up [expr {$sram_height + 21.0}] $row_height]
