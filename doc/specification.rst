@@ -394,30 +394,35 @@ follows the data flow, as shown below.
     output and ring pins, clock pin between tile columns 1 and 2
 
 flow/top/floorplan.tcl reads the tile and SRAM sizes from their LEFs and
-rounds every strip and channel up to the site width (0.054 um) or the row
-height (0.27 um). With the 56.16 um tile of runs t8 and e10 it gives the
-sizes below (build/serow_mxu/logs/2_1_floorplan.log).
+rounds every strip and channel to the site width (0.054 um) or up to the
+row height (0.27 um). With the 59.40 um tile of run t10 it gives the sizes
+below (build/serow_mxu/logs/2_1_floorplan.log of run e16).
 
 .. code-block:: text
 
-   channels      10 um, up to the grid                       =  10.044 x 10.260 um
-   tile pitch    56.16 + 10.044, 56.16 + 10.260              =  66.204 x 66.420 um
-   grid          3 x pitch + 56.16 um                        = 254.772 x 255.420 um
-   west strip    11 um, up to the site width                 =  11.016 um
+   channels      12 um to the site grid (x), 10 um up (y)    =  11.988 x 10.260 um
+   tile pitch    59.40 + 11.988, 59.40 + 10.260              =  71.388 x 69.660 um
+   grid          3 x pitch + 59.40 um                        = 273.564 x 268.380 um
+   west strip    14 um, up to the site width                 =  14.040 um
    east margin   1 um, up to the site width                  =   1.026 um
    north strip   9 um, up to the row height                  =   9.180 um
    south band    42 um SRAM height + 21 um, up to a row      =  63.180 um
-   core          11.016 + 254.772 + 1.026, up to a site      = 266.814 um wide
-                 63.180 + 255.420 + 9.180                    = 327.780 um high
-   die           core + 2 x 1.026 um, core + 2 x 1.080 um    = 268.866 x 329.940 um
+   core          14.040 + 273.564 + 1.026                    = 288.630 um wide
+                 63.180 + 268.380 + 9.180                    = 340.740 um high
+   die           core + 2 x 1.026 um, core + 2 x 1.080 um    = 290.682 x 342.900 um
 
-The die of 88,710 um^2 stays under the outline goal of 95,000 um^2. The
-same rules, worked by hand for the 59.40 um tile of the current cut, give
-a tile pitch of 69.444 x 69.660 um and a die of 281.826 x 342.900 um
-(96,638 um^2), which is 1,638 um^2 over the goal. The script reads the
-tile's size from its LEF, so the engine follows the new tile without an
-edit, but its outline has to be settled against the goal before the
-engine is placed. The engine runs with the new tile are pending. The
+The die of 99,675 um^2 is 4.9% over the outline goal of 95,000 um^2,
+which is listed in signoff/pending. Two things set it. The tile grew from
+56.16 um (runs t8 and e10, die 88,710 um^2 with 10 um channels and an
+11 um strip) to 59.40 um with the mul/tree cut (run t10), and the height
+alone (342.900 um) then leaves 277 um of width for the goal. Run e15, at
+10 um channels and an 11 um strip (281.826 x 342.900 um, 96,638 um^2),
+routed the first broadcast segments, from the strip to the repeaters in
+channel 1, up to 270 um long for about 72 um, and they reached 620 ps
+of slew at SS (runs/top_e11_e15.rst, section 8). The channels between
+tile columns were therefore widened to the plan's most, 12 um, and the
+west strip, which holds 544 drivers a tile row beside the tiles' M4
+pins, to 14 um. The
 south band is 21 um taller than the SRAMs: with 3 um the drain and
 requantizer spilled into the channels beside tile row 3 (run e5).
 

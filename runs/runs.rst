@@ -78,6 +78,10 @@ e15   3f691a2  cts       e13's flow by make (f6a6ec9)                +3.5    0  
 e15   3f691a2  grt       global route and repair (5_2_grt)           -61.4   -233.9    -63.0    31        --   68027      top_e11_e15.rst
 e15   3f691a2  routed    detailed route, 0 violations                -89.2   -470.1    -29.1    --        0    68027      top_e11_e15.rst
 e15   3f691a2  eco       ECO stage, run again alone after OOM        -9.8    -129.0    -2.9     --        0    68221      top_e11_e15.rst
+e15   3f691a2  fix       stopped: 77 slew misses, worst 621 ps       --      --        --       --        --   --         top_e11_e15.rst
+e16   3f691a2  placed    12 um channels, 14 um strip (e04bd38)       -42.1   -317.9    -38.0    --        --   66715      top_e16.rst
+e16   3f691a2  cts       tree stage, clean make signoff              +2.2    0         +4.7     --        --   67990      top_e16.rst
+e16   3f691a2  grt       global route and repair (5_2_grt)           -52.4   -199.8    -35.0    30        --   68036      top_e16.rst
 ====  =======  ========  ==========================================  ======  ========  =======  ========  ===  =========  =====================
 
 Rows e7 and e8 "routed" are the flow's report on the detailed route's

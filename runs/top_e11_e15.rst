@@ -281,6 +281,28 @@ The routed tile t10 is mxu_tile_t10.png.
   and trim stages had not finished when this record was written. No engine with tile t10 was
   signed off within this record, and e10's figures in signoff/pending
   stand for the release.
+- The fix stage, started once more alone in the next session, read 77
+  slew misses at SS on the ECO stage's extraction
+  (``reports/5_fix_electrical_before.txt``), the worst 621.5 ps at
+  ``act_data_q[981]_reg_channel_1/A`` against 320. Its in-place resizes
+  (136 inverters, mostly INVx3 to SLVT) left the worst of them at 572 ps,
+  so e15 could not pass sign-off's slew check, and the stage was stopped
+  in its detailed route. Read from ``5_eco.odb`` (a probe script, not
+  kept): the first segment of ``act_data_q[981]``, strip driver at
+  (3.4, 99.9) um to the tile (3, 0) pin at (12.0, 100.2) and the channel 1
+  repeater at (74.6, 98.6), is routed over x 1.8 to 93.7 and y 59.3 to
+  130.0 um: 64.6 um on M2, 71.0 on M3, 23.2 on M4, 8.7 on M5, 34.7 on M6
+  and 69.4 on M7, 100 vias, 51 fF and 7.55 kohm of segment resistance in
+  the SPEF, against about 72 um straight. ``act_data_q[1011]`` is the
+  same (67 um M2, 78 um M3). The capacitance of these nets is the same in
+  ``5_route.spef`` and ``5_eco.spef`` (51.6 and 51.0 fF), so the detour is
+  the route stage's, not the ECO's. The global route's overflow
+  (``reports/5_congestion_final.rpt``) lies at the east edge of tile
+  column 0 (gcells of capacity 3 at x 69.5 to 70.7 um) and in the
+  channel row and north strip above tile row 0, all of it these
+  segments: every via down to a channel repeater must stand in the 10 um
+  channel, beside 544 repeaters a tile row. Run e16 widens those channels
+  to the plan's 12 um and the west strip to 14 um (runs/top_e16.rst).
 - The clock nets are not routed ahead of the signal nets with a
   non-default rule, and the balance is not computed on routed clock nets.
 - The flat hold miss of e10 into ``u_drain.d1_result[111]_reg`` was not
