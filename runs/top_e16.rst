@@ -75,3 +75,26 @@ router, not the detailed router, sends tile row 0's first segments round
 through the north strip. ``act_data_q[700]_reg_drive_out`` (tile row 2)
 is routed as planned: up 15 um on M5 in the strip, straight across the
 tile on M6, down to its repeater.
+
+5 Hold buffers by class
+=======================
+
+``scripts/checks/hold_classes.tcl`` on e16's ``4_cts.odb`` (the tree
+stage, which inserts nearly all of them):
+
+===========  =======
+Class        Buffers
+===========  =======
+port         6,111
+broadcast    0
+tile output  0
+top to top   1,227
+scan         4,877
+into tiles   0
+total        12,215 of 74,185 cells
+===========  =======
+
+The port and scan classes are those of e15 (about 6,000 and 5,000),
+traced there to the strips' clock at FF against the port's reference
+register with 5% OCV and no common-path credit, and not fixed: it would
+need the strips about 55 ps early at SS, outside the 50 ps port window.
