@@ -98,3 +98,68 @@ The port and scan classes are those of e15 (about 6,000 and 5,000),
 traced there to the strips' clock at FF against the port's reference
 register with 5% OCV and no common-path credit, and not fixed: it would
 need the strips about 55 ps early at SS, outside the 50 ps port window.
+
+6 Why the first segments leave the tiles
+========================================
+
+The detailed route of e16 still took most first segments round the
+tiles. Counted on ``5_route.odb`` (wires of every net crossing x = 44.8 um,
+the middle of tile column 0; probe script, not kept): only 69, 106, 85 and
+23 act nets cross tiles (0, 0) to (3, 0) on M6, of 544 a tile row; the
+rest cross in the channel rows between tile rows, in the north strip and
+at the top of the south band, on M2, M4 and M6. The route stage's
+extraction (``report_check_types`` at SS on ``5_route.spef``) gives 63
+slew misses, all of them channel 1 repeater inputs but one, the worst
+520.8 ps against 320 (e15 after its ECO stage: 77, worst 621.5 ps).
+
+The global router makes that choice, and makes it without any other net
+present. Scratch runs of ``global_route`` on e16's ``4_cts.odb`` (probe
+scripts, not kept), with every net but the 2,048 first segments removed:
+
+=================================================  ==========================
+Variant                                            M6 over the tiles / elsewhere
+=================================================  ==========================
+flow's settings (M2-M5 0.25, M6-M7 0.10)           187 / 1,880
+special wires (the supply grid) removed            329 / not counted
+M6-M7 adjustment 0                                 488 / 1,567
+M6-M7 0, M2-M5 0.60                                596 / 1,614
+=================================================  ==========================
+
+(counts are nets a 10 um band of y, summed over the bands, so a net may
+count in more than one.) The routing resources analysis explains it: with
+the tiles in place the global router gives M6 1,848,168 track-gcells, and
+with the sixteen tile instances removed 2,695,212. The tiles take 847,044
+of M6's capacity, 55% of what lies over them, although their abstract
+obstructs only M1 to M5; M7 keeps all of it (2,718,489 both ways). Over a
+tile the router therefore sees about 4 M6 tracks a 0.57 um gcell instead
+of 8.9, 3 after the 10% adjustment (the "capacity:3" gcells of the
+congestion reports), against 544 first segments for 104 gcell rows a tile
+row; it sends the rest through the channels and strips, where M2 and M4
+add their tracks, and the detailed router follows its guides. The
+supply grid's M6 landings over a tile (168 of 0.054 x 0.21 um) are not
+the cause. Why the router takes the tiles' M6 was not found in this run.
+
+7 No reserve on M6 and M7
+=========================
+
+A full global route of e16's ``4_cts.odb`` with the flow's settings but no
+reserve on M6 and M7 (``set_global_routing_layer_adjustment M6-M7 0``;
+scratch script, 4 threads, outside the flow) gave:
+
+===========================================  ===============  ==================
+Figure                                       e16 (0.10)       no reserve (0)
+===========================================  ===============  ==================
+overflow after ten congestion rounds         30               0
+first segments on M6 over tile column 0      about 280        1,083 of 2,048
+channel 1 inputs over 320 ps (estimates)     --               3, worst 371 ps
+setup / hold, global-route estimates         -53.1 / -33.9    -43.7 / -17.5
+===========================================  ===============  ==================
+
+(e16's count is read from its ``5_1_grt.odb`` guides, M2, M4 or M6 guides
+over the middle of tile column 0 inside each tile row: 271.) A further
+trial that also took 60% of M2 and M4 away in the gaps between tile rows
+and in the north strip pushed 1,479 segments over the tiles but left 31
+channel 1 inputs over 320 ps and setup -114.7 ps, since the channel rows'
+own nets then detoured, and was not taken. The flow now sets
+the reserve to 0 in grt.tcl and in the ECO stages' incremental routes (commit after e16's record).
+This was decided at global route only; no engine with it has been routed.

@@ -20,7 +20,7 @@ kit_set_rc
 top_dont_use
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M5 0.25
-set_global_routing_layer_adjustment M6-M7 0.10
+set_global_routing_layer_adjustment M6-M7 0.0   ;# as grt.tcl: no reserve on M6 and M7
 read_spef $top_out/5_eco.spef
 
 # The merged mode that the ECO stage wrote (func without the false path

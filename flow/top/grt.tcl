@@ -25,12 +25,22 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 # M1 carries the cell pins and the rails, M8 and M9 the supply mesh
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-# M6 and M7 keep a tenth of their tracks in reserve, not a quarter. They
-# carry no cell pins and cross the tiles and SRAMs, where M6 is the only
-# horizontal layer. With a quarter, ten congestion rounds left 945
-# overflows; with a tenth, 188.
+# M6 and M7 keep no tracks in reserve. They carry no cell pins and cross
+# the tiles and SRAMs, where M6 is the only horizontal layer. The global
+# router already takes 55% of M6 over each tile (1,848,168 track-gcells
+# with the tiles placed, 2,695,212 without; M7 keeps all of its), though
+# the tile's abstract obstructs only M1 to M5, so it sees about 4 M6
+# tracks a gcell there instead of 8.9, and 3 after a 10% reserve. With that
+# reserve, run e16 sent about seven of eight first broadcast segments round
+# the tiles through the channel rows on M2 and M4, and they reached 520 ps
+# of slew at SS after the detailed route. Without it (a global route of
+# e16's tree stage, records runs/top_e16.rst section 7) 1,083 of the 2,048
+# cross tile column 0 on M6, the overflow falls from 30 to 0, three
+# channel-1 inputs stay over 320 ps on global-route estimates (worst 371),
+# and setup and hold read -43.7 and -17.5 ps against -53.1 and -33.9. (A
+# quarter had left 945 overflows after ten congestion rounds, a tenth 188.)
 set_global_routing_layer_adjustment M2-M5 0.25
-set_global_routing_layer_adjustment M6-M7 0.10
+set_global_routing_layer_adjustment M6-M7 0.0
 
 # The tree builder's double-spaced rules come off the clock nets. With them,
 # seven rounds of about a minute each had not cleared the overflow.
