@@ -422,7 +422,10 @@ channel 1, up to 270 um long for about 72 um, and they reached 620 ps
 of slew at SS (runs/top_e11_e15.rst, section 8). The channels between
 tile columns were therefore widened to the plan's most, 12 um, and the
 west strip, which holds 544 drivers a tile row beside the tiles' M4
-pins, to 14 um. The
+pins, to 14 um. Run e16 showed that most of the detour comes from the
+global router, which takes 55% of M6 over each tile and sends the first
+segments through the channel rows; flow/top/grt.tcl now keeps no reserve
+on M6 and M7 (runs/top_e16.rst, sections 6 and 7). The
 south band is 21 um taller than the SRAMs: with 3 um the drain and
 requantizer spilled into the channels beside tile row 3 (run e5).
 

@@ -302,7 +302,10 @@ The routed tile t10 is mxu_tile_t10.png.
   channel row and north strip above tile row 0, all of it these
   segments: every via down to a channel repeater must stand in the 10 um
   channel, beside 544 repeaters a tile row. Run e16 widens those channels
-  to the plan's 12 um and the west strip to 14 um (runs/top_e16.rst).
+  to the plan's 12 um and the west strip to 14 um (runs/top_e16.rst),
+  and found the larger cause there: the global router takes 55% of M6
+  over each tile and so sends most first segments through the channel
+  rows between tile rows (top_e16.rst, section 6).
 - The clock nets are not routed ahead of the signal nets with a
   non-default rule, and the balance is not computed on routed clock nets.
 - The flat hold miss of e10 into ``u_drain.d1_result[111]_reg`` was not

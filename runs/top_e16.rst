@@ -62,8 +62,8 @@ Overflow fell from 87 (e15's 5_1_grt) to 30, and the gcells of capacity 3
 at the east edge of tile column 0 are gone from the final report; 30
 gcells of overflow 1 remain, nearly all on first broadcast segments, in
 the north strip above tile row 0 (y 335 to 341 um), in the channel rows
-above and below tile rows 1 and 2, and in one row of gcells under an M8
-strap's via stacks inside tile (2, 0).
+above and below tile rows 1 and 2, and in a row of gcells over tile
+(2, 0), where the router sees only 3 M6 tracks a gcell (section 6).
 
 The worst path at 5_2_grt (-52.4 ps) is ``act_data_q[103]_reg_strip_1``
 into tile (0, 3). Its first segment's repeater in channel 1 takes 239 ps.
@@ -160,6 +160,6 @@ over the middle of tile column 0 inside each tile row: 271.) A further
 trial that also took 60% of M2 and M4 away in the gaps between tile rows
 and in the north strip pushed 1,479 segments over the tiles but left 31
 channel 1 inputs over 320 ps and setup -114.7 ps, since the channel rows'
-own nets then detoured, and was not taken. The flow now sets
-the reserve to 0 in grt.tcl and in the ECO stages' incremental routes (commit after e16's record).
+own nets then detoured, and was not taken. Commit 2efa803 sets the
+reserve to 0 in grt.tcl and in the ECO stages' incremental routes.
 This was decided at global route only; no engine with it has been routed.
