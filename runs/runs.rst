@@ -82,6 +82,10 @@ e15   3f691a2  fix       stopped: 77 slew misses, worst 621 ps       --      -- 
 e16   3f691a2  placed    12 um channels, 14 um strip (e04bd38)       -42.1   -317.9    -38.0    --        --   66715      top_e16.rst
 e16   3f691a2  cts       tree stage, clean make signoff              +2.2    0         +4.7     --        --   67990      top_e16.rst
 e16   3f691a2  grt       global route and repair (5_2_grt)           -52.4   -199.8    -35.0    30        --   68036      top_e16.rst
+e16   3f691a2  routed    detailed route, 0 violations                -36.3   -125.5    -36.4    --        0    68036      top_e16.rst
+e16   3f691a2  eco       ECO stage                                   +0.1    0         +3.1     --        --   68140      top_e16.rst
+e17   3f691a2  grt       no M6/M7 reserve (2efa803), e16 tree        -43.7   -552.4    -17.5    0         --   67990      top_e16.rst
+e17   3f691a2  grt       global route and repair (5_2_grt)           -1.6    -1.9      -19.8    0         --   68004      top_e16.rst
 ====  =======  ========  ==========================================  ======  ========  =======  ========  ===  =========  =====================
 
 Rows e7 and e8 "routed" are the flow's report on the detailed route's

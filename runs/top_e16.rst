@@ -162,4 +162,20 @@ and in the north strip pushed 1,479 segments over the tiles but left 31
 channel 1 inputs over 320 ps and setup -114.7 ps, since the channel rows'
 own nets then detoured, and was not taken. Commit 2efa803 sets the
 reserve to 0 in grt.tcl and in the ECO stages' incremental routes.
-This was decided at global route only; no engine with it has been routed.
+This was decided at global route only.
+
+Run e17 is that flow's global-route stage (``make`` with commit 2efa803,
+``-o`` on e16's stages up to the tree stage, whose inputs are the same at
+both commits), in the project's main build folder beside e16:
+
+===========  ========  ========  =======  =========  ========  ==================
+Stage        WNS (ps)  TNS (ps)  Hold FF  Cell area  Overflow  Clock (SS, late)
+===========  ========  ========  =======  =========  ========  ==================
+5_1_grt      -43.7     -552.4    -17.5    67990      0         577.8 / 98.0 ps
+5_2_grt      -1.6      -1.9      -19.8    68004      0         577.9 / 98.1 ps
+===========  ========  ========  =======  =========  ========  ==================
+
+against e16's -52.4 ps at 5_2_grt, where the far broadcast was the worst
+path; e17's worst paths after repair are in the output queue, the ring
+and the requantizer (-6.8 ps and less). e17 was not routed: its detailed
+route (about 28 GB) could not run beside e16's ECO stages and sign-off.
