@@ -66,25 +66,43 @@ Since release 1.0:
   crosses, strip registers balanced before the flat mean, a scan-enable
   tree of at most 24 loads a stage, clock feed lines through the channels,
   a clock table and hold buffers by class in the run records. Runs e11 to
-  e14 reached global route only
-  ([runs/top_e11_e15.rst](runs/top_e11_e15.rst)); the best clock at global
-  route is e13's (flow 7a4e64d), 600.5 ps of insertion and 118.3 ps of skew
-  (flow's table, against 590 and 100). Run e15 (flow f6a6ec9, RTL 3f691a2,
-  tile t10) was routed with
-  0 router violations; before its ECO stages, flat on a scratch extraction
-  it read clock 643.6 and 158.7 ps, stage table mul -69.5 ps (spread
-  166.3 ps) and setup -89.2 ps, the flow's own figures agreeing with flat
-  (record section 7, [runs/serow_mxu_e15_route.png](runs/serow_mxu_e15_route.png)).
-  Its ECO stage then read setup -9.8 ps and hold -2.9 ps (flow's report,
-  0 router violations); the fix, hold and trim stages had not finished at
-  this commit, and no engine with tile t10 has been signed off.
+  e15 are in [runs/top_e11_e15.rst](runs/top_e11_e15.rst). Run e15 (flow
+  f6a6ec9, tile t10, 10 um channels) was routed with 0 router violations,
+  but its first broadcast segments (strip to channel 1) were routed up to
+  270 um long for about 72 and reached 621 ps of slew at SS against 320,
+  so it could not pass sign-off; it was stopped in its fix stage.
+- Run e16 is `make signoff` of commit e04bd38 in a fresh clone, with
+  channels of 12 um between tile columns (the plan's most) and a 14 um
+  west strip ([runs/top_e16.rst](runs/top_e16.rst)). The tile rebuilt to
+  t10 byte for byte and gave **SIGNOFF PASS** (27 checks) again. The
+  engine (290.682 x 342.900 um) was routed with 0 violations: setup
+  -36.3 ps at the route, +0.1 ps after the ECO stage and -21.4 ps after
+  the fix stage's route (requantizer fan-out copies), with 48 slew misses
+  left at the channel 1 repeaters (worst 520 ps), so e16 cannot pass
+  sign-off either. Its hold stage, sign-off and own checks were still
+  running at this commit.
+- The cause of the detours, found on e16: the global router takes 55% of
+  M6 over each tile (the tiles' abstract blocks only M1 to M5) and, with
+  a 10% reserve, sees 3 M6 tracks a gcell there, so it sends about seven
+  of eight first segments through the channel rows on M2 and M4. Commit
+  2efa803 keeps no reserve on M6 and M7. Run e17, that flow's global
+  route on e16's tree stage, reads overflow 0 (e16: 30), 1,083 of 2,048
+  first segments over the tiles on M6 (e16: about 280), setup -1.6 ps and
+  hold -19.8 ps after repair (e16: -52.4 and -35.0), clock 577.9 and
+  98.1 ps (flow's table). e17 has not been routed.
+- No engine with tile t10 has been signed off. The next step is a clean
+  `make signoff` of the current commit.
 - CI (`.ci/run`) passed from a fresh clone of 76f86b8 with an empty HOME
-  (10 passed, 0 failed), and earlier at 492a545 and cf00e65.
+  (10 passed, 0 failed), and earlier at 492a545 and cf00e65. The later
+  commits change the `make signoff` recipe, the engine's floorplan and
+  global-route scripts, documents and records, none of which CI runs;
+  CI was not run again.
 - Open, with figures in [signoff/pending](signoff/pending): the engine's
-  die area, 96,638 um2 against 95,000, since the tile grew to 59.40 um;
-  flat clock; the port hold buffers (about 6,000 at the tree stage, traced
-  to the strips' clock at FF, top_e11_e15.rst section 3); the tile views'
-  output hold, up to 7.8 ps optimistic.
+  die area, 99,675 um2 against 95,000 (the 59.40 um tile alone leaves
+  277 um of width at the engine's height); flat clock, flat timing and
+  the stage table (e10's and e15's figures); the port hold buffers
+  (6,111 at e16's tree stage, traced to the strips' clock at FF); the tile
+  views' output hold, up to 7.8 ps optimistic.
 
 ## Targets and results
 
