@@ -48,7 +48,23 @@ Stage          WNS (ps)  TNS (ps)   Hold FF  Cell area  Clock (SS, late)
 4_cts          +2.2      0          +4.7     67990      628.5 / 128.9 ps
 5_1_grt        -53.1     -1055.7    -33.9    67990      600.5 / 114.3 ps
 5_2_grt        -52.4     -199.8     -35.0    68036      583.7 / 97.4 ps
+5_route        -36.3     -125.5     -36.4    68036      606.7 / 132.6 ps
+5_eco          +0.1      0          +3.1     68140      --
+5_fix          -21.4     -319.9     -30.5    68138      --
 =============  ========  =========  =======  =========  ======================
+
+The detailed route ended with 0 violations (65 minutes). The ECO stage
+closed setup and hold on the route's extraction (+0.1 and +3.1 ps). The
+fix stage then found 48 slew misses at SS (``5_fix_electrical_before.txt``,
+worst 520.4 ps at ``act_data_q[1005]_reg_channel_1/A``), resized 95
+inverters in place (the worst left at 465 ps, ``act_data_q[991]``'s), and
+after its own route and extraction read setup -21.4 ps (requantizer fan-out
+copies behind ``column_scale_upper[0]_reg``) and hold -30.5 ps (requantizer
+into ``out_data[105]_reg``, output queue): its route moved wires that the
+ECO stage had timed. The hold stage inserted 118 hold buffers (hold +5.0 ps
+at FF before its route), and its route stopped on a pin without access
+(DRT-1231, ``u_requantizer.r3_saturate_neg[5]_reg/D``); the stage cleared
+that cell's nets, one of them a scan-enable branch, and routed again.
 
 The clock column is the flow's clock table (insertion and skew over every
 flop, tiles at their pin plus the view's tree). e15 at the same stages:
