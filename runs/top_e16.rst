@@ -64,7 +64,16 @@ into ``out_data[105]_reg``, output queue): its route moved wires that the
 ECO stage had timed. The hold stage inserted 118 hold buffers (hold +5.0 ps
 at FF before its route), and its route stopped on a pin without access
 (DRT-1231, ``u_requantizer.r3_saturate_neg[5]_reg/D``); the stage cleared
-that cell's nets, one of them a scan-enable branch, and routed again.
+that cell's nets, one of them a scan-enable branch, and routed again. That
+second route started from 20,322 violations, as a full route does, and
+would have ended about an hour later, with the engine's sign-off (about 50
+minutes) and the own checks (about 30) still to come. Since e16 could not
+pass sign-off (48 slew misses, setup -21.4 ps after the fix stage) and the
+session's time would not have covered them, ``make signoff`` was stopped
+there, 4 hours 55 minutes after it started, and the machine was given to
+e17's detailed route. e16 therefore has no engine sign-off and no own
+checks; its tile part (SIGNOFF PASS, 27 checks) and its stages up to the
+fix stage are complete.
 
 The clock column is the flow's clock table (insertion and skew over every
 flop, tiles at their pin plus the view's tree). e15 at the same stages:

@@ -79,8 +79,10 @@ Since release 1.0:
   -36.3 ps at the route, +0.1 ps after the ECO stage and -21.4 ps after
   the fix stage's route (requantizer fan-out copies), with 48 slew misses
   left at the channel 1 repeaters (worst 520 ps), so e16 cannot pass
-  sign-off either. Its hold stage, sign-off and own checks were still
-  running at this commit.
+  sign-off either. `make signoff` was stopped in the hold stage's second
+  route (a pin without access point had cleared a scan-enable branch),
+  after 4 hours 55 minutes, so e16 has no engine sign-off and no own
+  checks; the machine went to e17's detailed route.
 - The cause of the detours, found on e16: the global router takes 55% of
   M6 over each tile (the tiles' abstract blocks only M1 to M5) and, with
   a 10% reserve, sees 3 M6 tracks a gcell there, so it sends about seven
