@@ -204,3 +204,20 @@ against e16's -52.4 ps at 5_2_grt, where the far broadcast was the worst
 path; e17's worst paths after repair are in the output queue, the ring
 and the requantizer (-6.8 ps and less). e17 was not routed: its detailed
 route (about 28 GB) could not run beside e16's ECO stages and sign-off.
+
+8 Not done, and next
+====================
+
+- No engine with tile t10 has been signed off, and no clean ``make
+  signoff`` has run to its end since release 1.0. The next one is of the
+  current commit (no M6 and M7 reserve), about five and a half hours with
+  the tile's sign-off beside the engine's flow.
+- The fix stage's own route cost 21.5 ps of setup and 33.6 ps of hold on
+  paths the ECO stage had met (section 3), and the hold stage's clearing
+  after a pin without access point cleared a scan-enable branch and
+  started its route again from 20,322 violations. Both repeat code of the
+  ECO stage and were not changed.
+- The die area goal stays open (section 1); with no reserve on M6, the
+  channels might go back to 10 um, which was not tried.
+- Why the global router takes 55% of M6 over a block whose abstract
+  stops at M5 was not found.
