@@ -88,6 +88,7 @@ e16   3f691a2  fix       48 slew misses left, worst 465 ps           -21.4   -31
 e16   3f691a2  hold      118 buffers; stopped in its second route    --      --        +5.0     --        --   --         top_e16.rst
 e17   3f691a2  grt       no M6/M7 reserve (2efa803), e16 tree        -43.7   -552.4    -17.5    0         --   67990      top_e16.rst
 e17   3f691a2  grt       global route and repair (5_2_grt)           -1.6    -1.9      -19.8    0         --   68004      top_e16.rst
+e17   3f691a2  routed    detailed route, 10 slew misses (337 ps)     -30.3   -553.4    -19.5    --        0    68004      top_e16.rst
 ====  =======  ========  ==========================================  ======  ========  =======  ========  ===  =========  =====================
 
 Rows e7 and e8 "routed" are the flow's report on the detailed route's

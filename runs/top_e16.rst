@@ -202,8 +202,31 @@ Stage        WNS (ps)  TNS (ps)  Hold FF  Cell area  Overflow  Clock (SS, late)
 
 against e16's -52.4 ps at 5_2_grt, where the far broadcast was the worst
 path; e17's worst paths after repair are in the output queue, the ring
-and the requantizer (-6.8 ps and less). e17 was not routed: its detailed
-route (about 28 GB) could not run beside e16's ECO stages and sign-off.
+and the requantizer (-6.8 ps and less). Once e16 was stopped (section 3), e17's detailed route ran alone
+(``make`` with ``-o`` on the stages before it; 57 minutes, 0 violations,
+16,828 violations after the first pass against e16's 20,010):
+
+=====================================  ====================  ====================
+Figure, at SS on the route's SPEF      e16                   e17
+=====================================  ====================  ====================
+setup WNS / TNS                        -36.3 / -125.5 ps     -30.3 / -553.4 ps
+hold WNS at FF                         -36.4 ps              -19.5 ps
+slew misses (limit 320 ps)             63, worst 520.8 ps    10, worst 337.0 ps
+clock, flow's table (late)             606.7 / 132.6 ps      605.9 / 128.7 ps
+=====================================  ====================  ====================
+
+The slew figures are ``report_check_types -max_slew -violators`` on each
+route's extraction (probe script, not kept). e17's ten misses are three
+channel 1 inputs (``act_data_q[103]``, ``[79]`` and ``[89]``, 325 to 337
+ps) and seven fan-out copies of ``u_requantizer.g_shift[10].total[4]``
+and ``[5]`` (320.1 to 325.9 ps), all of a size that the fix stage's
+in-place resizes have mended before. e17's worst setup paths run from the
+requantizer's rounding registers into the output queue (-30.3 ps), not
+through the broadcast, which no longer appears among the worst paths.
+``serow_mxu_e17_route.png`` is e17's route, M1 to M7 (scripts/layout_png.py
+on a stream of the route's DEF, cells left empty): M6 (violet) now runs
+across the tiles. e17's ECO stages were not run: CI took the machine next,
+and the session's time would not have covered them and the sign-off.
 
 8 Not done, and next
 ====================

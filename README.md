@@ -91,7 +91,11 @@ Since release 1.0:
   route on e16's tree stage, reads overflow 0 (e16: 30), 1,083 of 2,048
   first segments over the tiles on M6 (e16: about 280), setup -1.6 ps and
   hold -19.8 ps after repair (e16: -52.4 and -35.0), clock 577.9 and
-  98.1 ps (flow's table). e17 has not been routed.
+  98.1 ps (flow's table). e17's detailed route (0 violations) reads 10
+  slew misses, worst 337 ps (e16: 63, worst 521 ps), setup -30.3 ps in
+  the requantizer and output queue, hold -19.5 ps, clock 605.9 and
+  128.7 ps ([runs/serow_mxu_e17_route.png](runs/serow_mxu_e17_route.png));
+  its ECO stages and sign-off were not run.
 - No engine with tile t10 has been signed off. The next step is a clean
   `make signoff` of the current commit.
 - CI (`.ci/run`) passed from a fresh clone of 76f86b8 with an empty HOME
