@@ -19,7 +19,7 @@ in [doc/interface.rst](doc/interface.rst) and what chip integration needs in
 *The routed engine (run e10, 268.9 x 329.9 um), M1 to M7: sixteen tiles, the
 broadcast on M6 and M7 over the tiles, the channels, and the south band
 with its four SRAMs. The tile alone is runs/mxu_tile.png (run t8); the latest pictures are
-runs/mxu_tile_t10.png and runs/serow_mxu_e15_route.png (e15's route).*
+runs/mxu_tile_t10.png and runs/serow_mxu_e17_route.png (e17's route, not signed off).*
 
 ## Status
 
