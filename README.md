@@ -98,11 +98,10 @@ Since release 1.0:
   its ECO stages and sign-off were not run.
 - No engine with tile t10 has been signed off. The next step is a clean
   `make signoff` of the current commit.
-- CI (`.ci/run`) passed from a fresh clone of 76f86b8 with an empty HOME
-  (10 passed, 0 failed), and earlier at 492a545 and cf00e65. The later
-  commits change the `make signoff` recipe, the engine's floorplan and
-  global-route scripts, documents and records, none of which CI runs;
-  CI was not run again.
+- CI (`.ci/run`) passed from a fresh clone of e33ba51 with an empty HOME
+  (10 passed, 0 failed, about 25 minutes), and earlier at 76f86b8,
+  492a545 and cf00e65. The commits after e33ba51 change only README.md
+  and runs/.
 - Open, with figures in [signoff/pending](signoff/pending): the engine's
   die area, 99,675 um2 against 95,000 (the 59.40 um tile alone leaves
   277 um of width at the engine's height); flat clock, flat timing and
