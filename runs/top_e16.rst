@@ -225,8 +225,10 @@ requantizer's rounding registers into the output queue (-30.3 ps), not
 through the broadcast, which no longer appears among the worst paths.
 ``serow_mxu_e17_route.png`` is e17's route, M1 to M7 (scripts/layout_png.py
 on a stream of the route's DEF, cells left empty): M6 (violet) now runs
-across the tiles. e17's ECO stages were not run: CI took the machine next,
-and the session's time would not have covered them and the sign-off.
+across the tiles. After CI, e17's ECO stage was started in the session's
+last hour; it had not finished when this record was written, and its
+result is not recorded here. The fix and hold stages and the sign-off
+were not run.
 
 8 Not done, and next
 ====================

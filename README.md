@@ -95,7 +95,8 @@ Since release 1.0:
   slew misses, worst 337 ps (e16: 63, worst 521 ps), setup -30.3 ps in
   the requantizer and output queue, hold -19.5 ps, clock 605.9 and
   128.7 ps ([runs/serow_mxu_e17_route.png](runs/serow_mxu_e17_route.png));
-  its ECO stages and sign-off were not run.
+  its ECO stage was started last and had not finished at this commit;
+  its fix and hold stages and sign-off were not run.
 - No engine with tile t10 has been signed off. The next step is a clean
   `make signoff` of the current commit.
 - CI (`.ci/run`) passed from a fresh clone of e33ba51 with an empty HOME
