@@ -84,7 +84,7 @@ e16   3f691a2  cts       tree stage, clean make signoff              +2.2    0  
 e16   3f691a2  grt       global route and repair (5_2_grt)           -52.4   -199.8    -35.0    30        --   68036      top_e16.rst
 e16   3f691a2  routed    detailed route, 0 violations                -36.3   -125.5    -36.4    --        0    68036      top_e16.rst
 e16   3f691a2  eco       ECO stage                                   +0.1    0         +3.1     --        --   68140      top_e16.rst
-e16   3f691a2  fix       48 slew misses left, worst 465 ps           -21.4   -319.9    -30.5    --        --   68138      top_e16.rst
+e16   3f691a2  fix       24 slew misses left, worst 487 ps           -21.4   -319.9    -30.5    --        --   68138      top_e16.rst
 e16   3f691a2  hold      118 buffers; stopped in its second route    --      --        +5.0     --        --   --         top_e16.rst
 e17   3f691a2  grt       no M6/M7 reserve (2efa803), e16 tree        -43.7   -552.4    -17.5    0         --   67990      top_e16.rst
 e17   3f691a2  grt       global route and repair (5_2_grt)           -1.6    -1.9      -19.8    0         --   68004      top_e16.rst

@@ -59,7 +59,8 @@ fix stage then found 48 slew misses at SS (``5_fix_electrical_before.txt``,
 worst 520.4 ps at ``act_data_q[1005]_reg_channel_1/A``), resized 95
 inverters in place (the worst left at 465 ps, ``act_data_q[991]``'s), and
 after its own route and extraction read setup -21.4 ps (requantizer fan-out
-copies behind ``column_scale_upper[0]_reg``) and hold -30.5 ps (requantizer
+copies behind ``column_scale_upper[0]_reg``), 24 slew misses (worst 487.5 ps at
+``act_data_q[1017]_reg_channel_1/A``, ``5_fix_electrical.txt``) and hold -30.5 ps (requantizer
 into ``out_data[105]_reg``, output queue): its route moved wires that the
 ECO stage had timed. The hold stage inserted 118 hold buffers (hold +5.0 ps
 at FF before its route), and its route stopped on a pin without access
@@ -68,7 +69,7 @@ that cell's nets, one of them a scan-enable branch, and routed again. That
 second route started from 20,322 violations, as a full route does, and
 would have ended about an hour later, with the engine's sign-off (about 50
 minutes) and the own checks (about 30) still to come. Since e16 could not
-pass sign-off (48 slew misses, setup -21.4 ps after the fix stage) and the
+pass sign-off (24 slew misses, setup -21.4 ps after the fix stage) and the
 session's time would not have covered them, ``make signoff`` was stopped
 there, 4 hours 55 minutes after it started, and the machine was given to
 e17's detailed route. e16 therefore has no engine sign-off and no own

@@ -77,8 +77,8 @@ Since release 1.0:
   t10 byte for byte and gave **SIGNOFF PASS** (27 checks) again. The
   engine (290.682 x 342.900 um) was routed with 0 violations: setup
   -36.3 ps at the route, +0.1 ps after the ECO stage and -21.4 ps after
-  the fix stage's route (requantizer fan-out copies), with 48 slew misses
-  left at the channel 1 repeaters (worst 520 ps), so e16 cannot pass
+  the fix stage's route (requantizer fan-out copies), with 24 slew misses
+  left at SS after it (worst 487.5 ps, a channel 1 repeater), so e16 cannot pass
   sign-off either. `make signoff` was stopped in the hold stage's second
   route (a pin without access point had cleared a scan-enable branch),
   after 4 hours 55 minutes, so e16 has no engine sign-off and no own
