@@ -31,6 +31,7 @@ t9a   3f691a2  placed    mul ends after product compression          +10.8   0  
 t9b   --       placed    mul ends after the 4:2's first full adder   +7.6    0      -2.3     --        --   1947       tile_cut.rst
 t10   3f691a2  routed    cut A, views over a transition grid         +64.0   0      +9.3     0         0    2022       top_e11_e15.rst
 t10   3f691a2  signoff   sign-off of t10 (SIGNOFF PASS, 27 checks)   +67.5   0      +12.2    --        0    2022       mxu_tile_signoff_t10.txt
+t10   3f691a2  signoff   rebuilt, signed off in e18 (PASS, 27)       +67.5   0      +12.2    --        0    2022       top_e18.rst
 ====  =======  ========  ==========================================  ======  =====  =======  ========  ===  =========  =====================
 
 Engine (``serow_mxu``)
@@ -89,6 +90,9 @@ e16   3f691a2  hold      118 buffers; stopped in its second route    --      -- 
 e17   3f691a2  grt       no M6/M7 reserve (2efa803), e16 tree        -43.7   -552.4    -17.5    0         --   67990      top_e16.rst
 e17   3f691a2  grt       global route and repair (5_2_grt)           -1.6    -1.9      -19.8    0         --   68004      top_e16.rst
 e17   3f691a2  routed    detailed route, 10 slew misses (337 ps)     -30.3   -553.4    -19.5    --        0    68004      top_e16.rst
+e18   3f691a2  cts       make signoff of 8bacfe5, empty build        +2.2    0         +4.7     --        --   67990      top_e18.rst
+e18   3f691a2  grt       global route and repair (5_2_grt)           -1.6    -1.9      -19.8    0         --   68004      top_e18.rst
+e18   3f691a2  routed    detailed route, 0 violations (as e17)       -30.3   -553.4    -19.5    --        0    68004      top_e18.rst
 ====  =======  ========  ==========================================  ======  ========  =======  ========  ===  =========  =====================
 
 Rows e7 and e8 "routed" are the flow's report on the detailed route's
