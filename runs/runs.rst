@@ -94,6 +94,7 @@ e18   3f691a2  cts       make signoff of 8bacfe5, empty build        +2.2    0  
 e18   3f691a2  grt       global route and repair (5_2_grt)           -1.6    -1.9      -19.8    0         --   68004      top_e18.rst
 e18   3f691a2  routed    detailed route, 0 violations (as e17)       -30.3   -553.4    -19.5    --        0    68004      top_e18.rst
 e18   3f691a2  eco       983 cells; route left 497 violations        +6.2    0         +2.1     --        497  68075      top_e18.rst
+e18   3f691a2  fix       11 in-place resizes; 0 slew misses left     +14.1   0         -14.7    --        0    68079      top_e18.rst
 ====  =======  ========  ==========================================  ======  ========  =======  ========  ===  =========  =====================
 
 Rows e7 and e8 "routed" are the flow's report on the detailed route's
