@@ -95,6 +95,8 @@ e18   3f691a2  grt       global route and repair (5_2_grt)           -1.6    -1.
 e18   3f691a2  routed    detailed route, 0 violations (as e17)       -30.3   -553.4    -19.5    --        0    68004      top_e18.rst
 e18   3f691a2  eco       983 cells; route left 497 violations        +6.2    0         +2.1     --        497  68075      top_e18.rst
 e18   3f691a2  fix       11 in-place resizes; 0 slew misses left     +14.1   0         -14.7    --        0    68079      top_e18.rst
+e18   3f691a2  hold      311 hold buffers, route clean               +11.6   0         +1.7     --        0    68102      top_e18.rst
+e18   3f691a2  trim      one port-register leaf to SLVT              +11.6   0         +1.7     --        --   68102      top_e18.rst
 ====  =======  ========  ==========================================  ======  ========  =======  ========  ===  =========  =====================
 
 Rows e7 and e8 "routed" are the flow's report on the detailed route's
