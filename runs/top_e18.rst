@@ -83,3 +83,60 @@ can do with the router as installed: over a tile the router then sees
 half of M6's tracks, 4 a gcell, instead of 3. Splitting the abstract's
 M5 obstruction into pieces of one gcell would escape the rule, but makes
 the abstract serve one router's arithmetic and was not done.
+
+4 Engine stages
+===============
+
+=============  ========  ========  =======  =========  ======  ===========  ======================
+Stage          WNS (ps)  TNS (ps)  Hold FF  Cell area  Router  Stage time   Clock (SS, late)
+=============  ========  ========  =======  =========  ======  ===========  ======================
+3_place        -42.1     -317.9    -38.0    66715      --      77 s         --
+4_cts          +2.2      0         +4.7     67990      --      423 s        628.5 / 128.9 ps
+5_1_grt        -43.7     -552.4    -17.5    67990      ovf 0   1026 s       577.8 / 98.0 ps
+5_2_grt        -1.6      -1.9      -19.8    68004      ovf 0   (in 5_1)     577.9 / 98.1 ps
+5_route        -30.3     -553.4    -19.5    68004      0       3592 s       605.9 / 128.7 ps
+5_eco          +6.2      0         +2.1     68075      497     4057 s       602.4 / 125.1 ps
+5_fix          +14.1     0         -14.7    68079      0       2362 s       591.3 / 117.9 ps
+5_hold         +11.6     0         +1.7     68102      0       2355 s       591.3 / 117.8 ps
+5_trim         +11.6     0         +1.7     68102      --      65 s         --
+=============  ========  ========  =======  =========  ======  ===========  ======================
+
+"Router" is the global route's overflow or the detailed route's violations
+left at the stage's end. The clock column is the flow's clock table
+(insertion and skew over every flop, tiles at their pin plus the view's
+tree). Every stage up to the detailed route gave e17's figures to the
+tenth of a picosecond, so the flow is repeatable at 8 threads from an
+empty build folder.
+
+- ECO stage. It inserted 979 cells and resized 4 (setup -143.5 ps and hold
+  -47.4 ps in the merged mode before, +6.2 and +2.1 ps in func after).
+  Its first detailed route stopped on a pin without access point
+  (DRT-1231, ``u_sequencer.next_group[3]_reg/SE``); the stage cleared
+  that cell's nets, among them a scan-enable tree net
+  (``scan_enable_tree_0_51_net``), and routed again from 17,625
+  violations after the first pass. That route stalled at 497 violations
+  from its 15th to its 20th pass (252 shorts, 174 end-of-line keep-outs,
+  42 spacing, on M2 and M3 mostly, in the south band below y = 100 um
+  where the ECO's cells went), so the stage's database is not clean.
+- Fix stage. Three slew misses at SS on the ECO stage's extraction
+  (``5_fix_electrical_before.txt``: channel 1 inputs of act_data_q[89],
+  [103] and [79], 320.6 to 335.9 ps), mended with ten other drivers over
+  288 ps by 11 in-place resizes (ten to SLVT, one to x4). It took out 13
+  clock buffers that drove nothing after the tree stage's balance, added
+  102 cells, and its route ended with 0 violations: the ECO stage's 497
+  were cleared there. After its route: no slew, capacitance or fanout
+  miss at SS or FF (``5_fix_electrical.txt`` is empty), setup +14.1 ps,
+  hold -14.7 ps at FF (strip register ``act_data_q[224]_reg``, clocked
+  from the early chain, into tile (0, 0)).
+- Hold stage. 311 hold buffers on the fix stage's extraction (+5.0 ps at
+  FF before its route); its route ended with 0 violations and no pin
+  without access. After it: setup +11.6 ps at SS, hold +3.7 ps at SS and
+  +1.7 ps at FF, no electrical miss (``5_hold_electrical.txt`` empty).
+- Trim stage. One port-register leaf (``clk_split_97``, feeding
+  ``act_hdr_valid_q_reg``) swapped to SLVT, 547.7 to 539.7 ps against a
+  port-register mean of 497.2 ps.
+
+The fix stage's removal of the 13 idle clock buffers rerouted their feed
+nets and made tile column 0's clock pins later (tile (1, 0): 379.4 ps at
+the route, 397.9 ps after the fix stage), which sets the flow's insertion
+figure of 591.3 ps.
