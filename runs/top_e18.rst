@@ -120,8 +120,9 @@ empty build folder.
   where the ECO's cells went), so the stage's database is not clean.
 - Fix stage. Three slew misses at SS on the ECO stage's extraction
   (``5_fix_electrical_before.txt``: channel 1 inputs of act_data_q[89],
-  [103] and [79], 320.6 to 335.9 ps), mended with ten other drivers over
-  288 ps by 11 in-place resizes (ten to SLVT, one to x4). It took out 13
+  [103] and [79], 320.6 to 335.9 ps), mended, with eight other drivers
+  over the stage's 288 ps margin, by 11 in-place resizes (ten to SLVT,
+  one to x4). It took out 13
   clock buffers that drove nothing after the tree stage's balance, added
   102 cells, and its route ended with 0 violations: the ECO stage's 497
   were cleared there. After its route: no slew, capacitance or fanout
