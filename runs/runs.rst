@@ -97,6 +97,7 @@ e18   3f691a2  eco       983 cells; route left 497 violations        +6.2    0  
 e18   3f691a2  fix       11 in-place resizes; 0 slew misses left     +14.1   0         -14.7    --        0    68079      top_e18.rst
 e18   3f691a2  hold      311 hold buffers, route clean               +11.6   0         +1.7     --        0    68102      top_e18.rst
 e18   3f691a2  trim      one port-register leaf to SLVT              +11.6   0         +1.7     --        --   68102      top_e18.rst
+e18   3f691a2  signoff   SIGNOFF FAIL: clocks (port skew, TT slew)   +11.6   0         +0.3     --        0    68102      serow_mxu_signoff_e18.txt
 ====  =======  ========  ==========================================  ======  ========  =======  ========  ===  =========  =====================
 
 Rows e7 and e8 "routed" are the flow's report on the detailed route's

@@ -141,3 +141,125 @@ The fix stage's removal of the 13 idle clock buffers rerouted their feed
 nets and made tile column 0's clock pins later (tile (1, 0): 379.4 ps at
 the route, 397.9 ps after the fix stage), which sets the flow's insertion
 figure of 591.3 ps.
+
+5 Engine sign-off
+=================
+
+``signoff run signoff/serow_mxu.toml -j 8 --record`` on e18's final
+database gave **SIGNOFF FAIL**: 27 checks passed, ``clocks`` failed and
+``goals`` is open (the die area, already in signoff/pending); excerpt in
+``serow_mxu_signoff_e18.txt``. Setup +11.6 ps at SS (requantizer), hold
++0.27 ps at FF (``u_output_queue.read_pointer[0]_reg_fanout_17`` into
+``out_data[89]_reg``), no slew, capacitance or fan-out miss, IR drop
+1.32% (VDD) and 1.28% (VSS) against 1.6% (the SRAMs' current is an
+estimate), DRC, LVS, routing, equivalence, bench, coverage and mutants
+pass. The two failed items of ``clocks``:
+
+- Port-register skew at SS: 58.2 ps against 50. All 264 registers over
+  are the activation strip behind gate ``u_input_stage.g_act[1]`` (128
+  ``act_data_q[*]_reg``, 128 of their ``_strip_1`` copies and 8
+  ``act_block_exp`` bits), at 439 to 443 ps against a port-register mean
+  of 497.2 ps. That gate was advanced to 455.6 ps at the tree stage
+  (``htree_advance`` in the tree stage's log) and read 442.7 ps on the
+  route's parasitics in the ECO stage, 10 to 40 ps ahead of the other
+  eleven strip gates (453.7 to 482.3 ps); the ECO stage's strip balance
+  can only take delay pads out, so it left it there. The flow's trim
+  stage looks only for late port registers. At TT and FF the same skew
+  is within the limit (45.9 and 40.6 ps).
+- Clock pin slew at TT: 107.0 ps against 60 at 13 pins, the 13
+  read-pointer fan-out copies of the output queue
+  (``u_output_queue.read_pointer[0]_reg_fanout_12`` to ``_21`` and
+  ``read_pointer[1]_reg_fanout_6`` to ``_10``), all on one leaf net,
+  ``clknet_2_0__leaf_clk_free_south_east_clk_regs``. Its driver,
+  ``clkbuf_2_0__f_clk_free_south_east_clk_regs`` (BUFx12f), stands at
+  (151.3, 114.2) um and its 13 flops at y = 4.3 to 18.9 um, about 100 um
+  away (read from ``6_final.odb`` with a probe script, not kept). The
+  flow's electrical reports judge the 320 ps data limit only, not the
+  60 ps clock-pin limit at TT, so no stage saw it.
+
+Sign-off's record (``--record``) rewrote the engine's rows of
+runs/signoff.csv with e18's figures; since e18 is not signed off, that
+change was not committed, and the file keeps release 1.0's figures.
+
+6 Own checks
+============
+
+``make -k own-checks`` ran after the engine's sign-off, on both sign-off
+runs' netlists and parasitics:
+
+==========================  ======  ============================================================
+Check                       Result  Figure
+==========================  ======  ============================================================
+stage table, tile           pass    mul +64.0, tree +76.8, acc +96.9 ps, spread 32.9 ps
+stage table, engine (flat)  pass    in +165.9, mul +65.7, tree +76.8, acc +96.8 ps, spread 31.1 ps
+flat timing, func, SS       pass    setup +11.6 ps, hold +3.7 ps, 54,082 endpoints
+flat timing, func, FF       pass    setup +230.0 ps, hold +0.3 ps
+flat timing, shift, SS      pass    setup +24.7 ps, hold +27.3 ps
+flat timing, shift, FF      pass    setup +411.4 ps, hold +6.1 ps
+flat clock, SS              fail    insertion 590.6 ps against 590, skew 117.1 ps against 100
+flat clock, FF              pass    insertion 375.4 ps, skew 90.6 ps
+loads and clone list        pass    1,632 registers cloned, worst QN slack after cloning +12.2 ps
+tile model                  pass    every difference within 5.0 ps at SS and FF
+Vt mix                      pass    SLVT 2.68% of 312,127 cells (final databases)
+floorplan, tile             pass
+floorplan, engine           fail    a tile channel of 12.024 um, above 12 um (10.248 to 12.024)
+scan inputs                 pass
+tests of the flat checks    pass    each bad input fails as expected, the unknown register too
+==========================  ======  ============================================================
+
+The stage table and flat timing pass for the first time on an engine:
+the far broadcast (mul -34.1 ps flat in e10) is +65.7 ps, with the
+tile's cut (t10) and the broadcast over M6. The clone list's test with an
+unknown register (``no_such_reg``) now ran and failed as it must. The
+flat clock's earliest flop is ``act_data_q[185]_reg`` (473.5 ps, the
+early strip above) and its latest a flop of tile (1, 0) (590.6 ps). Tile
+column 0's clock pins moved later in the fix stage (section 4). The
+floorplan's channel of 12.024 um comes from ``place_macro``, which puts
+the tiles on its own grid: the script's nominal channel of 11.988 um
+leaves no room for that. Scan shift (tile and engine) and the four-state
+simulation are in section 7.
+
+7 Scan shift and four-state
+===========================
+
+SCAN_PLACEHOLDER
+
+8 What e18 gives, and next
+==========================
+
+e18 is the first engine with tile t10 taken through every stage and
+signed off from an empty build folder by one ``make signoff``, in 5 hours
+10 minutes to the end of the engine's sign-off (10:15 to 15:25 UTC). It
+is not signed off: ``clocks`` fails on two items, and the die-area goal
+stays open. The operand path is closed: the flat stage table and flat
+timing pass in both modes at SS and FF. The signoff/pending rows for the
+stage table and flat timing were removed, since nothing under them fails
+at this commit; release 1.0 (e10) still misses both, as the README's
+release section says.
+
+After the run, rows for the two failed ``clocks`` items and for the
+floorplan's channel were added to signoff/pending, and the flat clock's
+row carries e18's figures. With them, a sign-off run of e18's database
+would end SIGNOFF OPEN, not PASS; that run was not made.
+
+The next run, in this order of cause:
+
+- The floorplan: a nominal channel that stays at most 12 um after
+  ``place_macro``'s grid (one site less, 11.934 um), or the channel read
+  back after placing the tiles.
+- The early strip gate: the ECO stage's strip balance adds a delay pad
+  where a strip gate is more than the port-skew limit less a margin
+  before the port-register mean, not only takes pads out; the trim
+  stage judges early port registers as well as late ones.
+- The far leaf driver: a check in the flow of clock-pin slew at TT
+  against 60 ps, and the leaf buffer placed at its flops (the tree
+  builder or a later move left it 100 um away).
+- Tile column 0's clock pins: the fix stage's removal of idle clock
+  buffers reroutes their feed nets; taking them out at the tree stage,
+  before the route, keeps the route's balance.
+- The ECO stage's route stalled at 497 violations in the south band
+  after a DRT-1231 restart; the fix stage's route cleared them. Both the
+  restart (clearing a scan-enable tree net) and the stall cost time
+  (67 minutes for the ECO stage).
+
+None of these were tried in this session.
