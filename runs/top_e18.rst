@@ -173,9 +173,12 @@ pass. The two failed items of ``clocks``:
   ``clknet_2_0__leaf_clk_free_south_east_clk_regs``. Its driver,
   ``clkbuf_2_0__f_clk_free_south_east_clk_regs`` (BUFx12f), stands at
   (151.3, 114.2) um and its 13 flops at y = 4.3 to 18.9 um, about 100 um
-  away (read from ``6_final.odb`` with a probe script, not kept). The
-  flow's electrical reports judge the 320 ps data limit only, not the
-  60 ps clock-pin limit at TT, so no stage saw it.
+  away (read from ``6_final.odb`` with a probe script, not kept). It
+  stood there already in ``4_cts.odb``, with the same 13 flops: the tree
+  builder placed this level-2 buffer of the ``clk_free_south_east``
+  tree at its branch point, not at its flops. The flow's electrical
+  reports judge the 320 ps data limit only, not the 60 ps clock-pin
+  limit at TT, so no stage saw it.
 
 Sign-off's record (``--record``) rewrote the engine's rows of
 runs/signoff.csv with e18's figures; since e18 is not signed off, that
@@ -206,6 +209,9 @@ floorplan, engine           fail    a tile channel of 12.024 um, above 12 um (10
 scan inputs                 pass
 tests of the flat checks    pass    each bad input fails as expected, the unknown register too
 ==========================  ======  ============================================================
+
+The checks rewrote runs/serow_mxu_stages.txt and runs/serow_mxu_clones.txt
+(generated files, each naming its script) with e18's figures.
 
 The stage table and flat timing pass for the first time on an engine:
 the far broadcast (mul -34.1 ps flat in e10) is +65.7 ps, with the
@@ -252,8 +258,8 @@ The next run, in this order of cause:
   before the port-register mean, not only takes pads out; the trim
   stage judges early port registers as well as late ones.
 - The far leaf driver: a check in the flow of clock-pin slew at TT
-  against 60 ps, and the leaf buffer placed at its flops (the tree
-  builder or a later move left it 100 um away).
+  against 60 ps, and the leaf buffer moved to its flops at the tree
+  stage (the tree builder left it 100 um away).
 - Tile column 0's clock pins: the fix stage's removal of idle clock
   buffers reroutes their feed nets; taking them out at the tree stage,
   before the route, keeps the route's balance.
