@@ -228,7 +228,14 @@ simulation are in section 7.
 7 Scan shift and four-state
 ===========================
 
-SCAN_PLACEHOLDER
+``make scan-shift-tile`` passed: both of the tile's chains (553 flops
+each) traced and shifted, 256 bits compared a chain, 0 errors. ``make
+four-state`` passed (``out_active`` rose 6 clock edges after ``rst_n``).
+``make scan-shift-top`` traced all 20 of the engine's chains (26,375
+flops, lengths 608 to 2,212; the four reset-synchronizer flops are off
+the chains) and was still simulating, in Icarus, 36 minutes after it
+started, when this record was written. Its result is not in this
+record.
 
 8 What e18 gives, and next
 ==========================

@@ -54,10 +54,9 @@ SIGNOFF FAIL on two clock items.**
 - Runs e11 to e17, toward release 1.1, are in
   [runs/top_e11_e15.rst](runs/top_e11_e15.rst) and
   [runs/top_e16.rst](runs/top_e16.rst).
-- CI (`.ci/run`) passed from a fresh clone of e33ba51 with an empty HOME
-  (10 passed, 0 failed, about 25 minutes). The commits since change only
-  README.md, runs/, signoff/pending and scripts/probes/, which CI does
-  not run; CI reads signoff/pending through `signoff`'s early runs.
+- CI (`.ci/run`) passed from a fresh clone of dd8e834 with an empty HOME
+  (10 passed, 0 failed, about 25 minutes), with this commit's flow and
+  signoff/pending; the commits after it change only README.md and runs/.
 
 ## Targets and results
 
@@ -97,7 +96,7 @@ current) are estimates.
 | Register loads | <= 24 | pass: 1,632 registers cloned, worst slack at QN after cloning +12.2 ps (sign-off netlist) | `make check-loads` on e18 | met |
 | SLVT share over all levels | <= 28% | 2.68% of 312,127 cells (e18's final databases) | `make check-vt` | met |
 | Scan enable and chains | every scan flop on scan_en and a chain | pass: 8,679 scan flops, scan_en through a tree, deepest 9 repeaters | `make check-floorplan-top` on e18's 3_place.odb | met |
-| Scan shift, four-state simulation | pass | SCAN_RESULT | `make scan-shift-tile scan-shift-top four-state` on t10 and e18 | SCAN_STATE |
+| Scan shift, four-state simulation | pass | tile: 2 chains shift, 0 errors; four-state passes; engine: 20 chains traced (26,375 flops), the shift simulation had not ended when this was written | `make scan-shift-tile scan-shift-top four-state` on t10 and e18 | open (engine shift not yet seen) |
 
 The tile (t10) has 15,451 placed cells (no taps or fill), against the
 plan's estimate of 24,000; the engine is therefore 312,127 cells flat in
