@@ -40,13 +40,16 @@ SIGNOFF FAIL on two clock items.**
   activation strip gate early), and clock-pin slew 107 ps against 60 at
   TT on 13 flops of one leaf net whose driver stands 100 um away. Both
   have their cause in the run record and a row in
-  [signoff/pending](signoff/pending); neither was fixed in this session.
+  [signoff/pending](signoff/pending); neither is fixed at this commit.
 - The operand path closes flat for the first time: stage table mul +65.7,
   tree +76.8, acc +96.8 ps, spread 31.1 ps; flat timing passes in both
   modes at SS and FF (release 1.0 missed both).
 - Still open: flat clock 590.6 ps and 117.1 ps against 590 and 100; a
   tile channel of 12.024 um against 12 (`make check-floorplan-top`); the
-  die area, 99,675 um2 against 95,000. All are in signoff/pending.
+  die area, 99,675 um2 against 95,000. All are in signoff/pending. The
+  engine's scan shift simulation (`make scan-shift-top`) had not ended
+  when e18 was recorded; the tile's scan shift and the four-state
+  simulation pass.
 - The global router's loss of M6 over the tiles (release 1.1 work, run
   e16) has its cause: the router's transition-layer rule halves M6 over
   the tiles' full M5 obstruction. `scripts/probes/grt_capacity.sh` shows
