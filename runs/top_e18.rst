@@ -275,4 +275,4 @@ The next run, in this order of cause:
   restart (clearing a scan-enable tree net) and the stall cost time
   (67 minutes for the ECO stage).
 
-None of these were tried in this session.
+None of these was tried before this record was written.
