@@ -233,9 +233,11 @@ each) traced and shifted, 256 bits compared a chain, 0 errors. ``make
 four-state`` passed (``out_active`` rose 6 clock edges after ``rst_n``).
 ``make scan-shift-top`` traced all 20 of the engine's chains (26,375
 flops, lengths 608 to 2,212; the four reset-synchronizer flops are off
-the chains) and was still simulating, in Icarus, 36 minutes after it
-started, when this record was written. Its result is not in this
-record.
+the chains) and passed: every chain shifted with 0 errors (256 to 1,860
+bits compared a chain), after 49 minutes of Icarus simulation (15:30 to
+16:19 UTC). ``make signoff`` ended there, at 16:18:41, 6 hours 3 minutes
+after it started, with exit status 2 from three failed targets: the
+engine's sign-off, ``check-floorplan-top`` and ``check-flat-clock``.
 
 8 What e18 gives, and next
 ==========================

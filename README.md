@@ -46,10 +46,9 @@ SIGNOFF FAIL on two clock items.**
   modes at SS and FF (release 1.0 missed both).
 - Still open: flat clock 590.6 ps and 117.1 ps against 590 and 100; a
   tile channel of 12.024 um against 12 (`make check-floorplan-top`); the
-  die area, 99,675 um2 against 95,000. All are in signoff/pending. The
-  engine's scan shift simulation (`make scan-shift-top`) had not ended
-  when e18 was recorded; the tile's scan shift and the four-state
-  simulation pass.
+  die area, 99,675 um2 against 95,000. All are in signoff/pending. Scan
+  shift through every chain of both levels and the four-state simulation
+  pass. `make signoff` took 6 hours 3 minutes in all.
 - The global router's loss of M6 over the tiles (release 1.1 work, run
   e16) has its cause: the router's transition-layer rule halves M6 over
   the tiles' full M5 obstruction. `scripts/probes/grt_capacity.sh` shows
@@ -99,7 +98,7 @@ current) are estimates.
 | Register loads | <= 24 | pass: 1,632 registers cloned, worst slack at QN after cloning +12.2 ps (sign-off netlist) | `make check-loads` on e18 | met |
 | SLVT share over all levels | <= 28% | 2.68% of 312,127 cells (e18's final databases) | `make check-vt` | met |
 | Scan enable and chains | every scan flop on scan_en and a chain | pass: 8,679 scan flops, scan_en through a tree, deepest 9 repeaters | `make check-floorplan-top` on e18's 3_place.odb | met |
-| Scan shift, four-state simulation | pass | tile: 2 chains shift, 0 errors; four-state passes; engine: 20 chains traced (26,375 flops), the shift simulation had not ended when this was written | `make scan-shift-tile scan-shift-top four-state` on t10 and e18 | open (engine shift not yet seen) |
+| Scan shift, four-state simulation | pass | tile 2 chains and engine 20 chains (26,375 flops) shift with 0 errors; four-state passes | `make scan-shift-tile scan-shift-top four-state` on t10 and e18 | met |
 
 The tile (t10) has 15,451 placed cells (no taps or fill), against the
 plan's estimate of 24,000; the engine is therefore 312,127 cells flat in
