@@ -104,9 +104,10 @@ Stage          WNS (ps)  TNS (ps)  Hold FF  Cell area  Router  Stage time   Cloc
 "Router" is the global route's overflow or the detailed route's violations
 left at the stage's end. The clock column is the flow's clock table
 (insertion and skew over every flop, tiles at their pin plus the view's
-tree). Every stage up to the detailed route gave e17's figures to the
-tenth of a picosecond, so the flow is repeatable at 8 threads from an
-empty build folder.
+tree). The placement and tree stages gave e16's figures, and the global
+and detailed routes e17's (which ran on e16's tree stage), to the tenth
+of a picosecond, so the flow is repeatable at 8 threads from an empty
+build folder.
 
 - ECO stage. It inserted 979 cells and resized 4 (setup -143.5 ps and hold
   -47.4 ps in the merged mode before, +6.2 and +2.1 ps in func after).

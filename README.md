@@ -49,6 +49,10 @@ SIGNOFF FAIL on two clock items.**
   die area, 99,675 um2 against 95,000. All are in signoff/pending. Scan
   shift through every chain of both levels and the four-state simulation
   pass. `make signoff` took 6 hours 3 minutes in all.
+- Weaknesses carried from earlier runs and not rechecked on e18: the port
+  hold buffers (6,111 at e16's tree stage, traced to the strips' clock at
+  FF, not fixed) and the tile views' output hold, up to 7.8 ps
+  optimistic against flat timing.
 - The global router's loss of M6 over the tiles (release 1.1 work, run
   e16) has its cause: the router's transition-layer rule halves M6 over
   the tiles' full M5 obstruction. `scripts/probes/grt_capacity.sh` shows
@@ -135,8 +139,9 @@ CI (`.ci/run`) passed from a fresh clone of e5786f8 with an empty HOME
 (10 passed, 0 failed), and again at 095174f, after the tag, whose trim stage
 reports registers it leaves out instead of skipping them silently.
 
-What stays open in the release, with its figure and reason (also in
-signoff/pending): the project's own flat checks of the engine, that is
+What stays open in the release, with its figure and reason (recorded in
+runs/top_e10.rst; signoff/pending now lists the open items of the current
+commit, run e18, under which the stage table and flat timing pass): the project's own flat checks of the engine, that is
 the stage table (mul -34.1 ps, spread 235.8 ps against 120), flat clock
 insertion and skew (633.1 and 140.9 ps at SS against 590 and 100) and
 flat timing (setup -34.1 ps at SS, hold -0.7 ps at FF); sign-off, which
