@@ -133,9 +133,10 @@ signoff-top: top
 	signoff run signoff/serow_mxu.toml -j 8 --record --out build/signoff/serow_mxu
 
 # The flat checks read the parasitics that both sign-off runs extract
+OWN_CHECKS := checks check-stages-tile check-stages-top check-flat-timing check-flat-clock checks-test-flat \
+  check-tile-model scan-shift-tile four-state
 own-checks: tile top
-	$(MAKE) -k -j 4 checks check-stages-tile check-stages-top check-flat-timing check-flat-clock checks-test-flat check-tile-model \
-	  scan-shift-tile scan-shift-top four-state
+	$(MAKE) -k -j 4 $(OWN_CHECKS) scan-shift-top
 
 # Every level and every check runs, whatever an earlier one gave. The tile
 # is judged while the engine is built (its flow reads only the tile's views,
@@ -143,10 +144,13 @@ own-checks: tile top
 # the engine's sign-off: the top's levels check reads the tile's finished
 # run, which a sign-off run side by side had emptied (run e6). The engine's
 # flow pins its own thread count, so its results do not depend on this.
+# The engine's scan shift (about 50 minutes of one-thread simulation in
+# run e18) reads only the final database, so it runs beside the engine's
+# sign-off; the other own checks read sign-off's parasitics and follow it.
 signoff:
 	@status=0; \
 	$(MAKE) tile || status=1; \
 	$(MAKE) -k -j 2 SIGNOFF_JOBS=4 signoff-tile top || status=1; \
-	$(MAKE) signoff-top || status=1; \
-	$(MAKE) -k own-checks || status=1; \
+	$(MAKE) -k -j 2 signoff-top scan-shift-top || status=1; \
+	$(MAKE) -k -j 4 $(OWN_CHECKS) || status=1; \
 	exit $$status
