@@ -1,5 +1,6 @@
 # ============================================================================
-# eco_trim.tcl     serow_mxu port-register clock trim by Vt, no routing
+# eco_trim.tcl     serow_mxu port-register clock trim by Vt, then a last
+#                  hold round where the hold stage's route left a miss
 # ============================================================================
 #
 # Sign-off holds each register on a port path within 50 ps (5% of the
@@ -22,8 +23,21 @@ set block [ord::get_db_block]
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 kit_set_rc
+top_dont_use
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M5 0.25
+set_global_routing_layer_adjustment M6-M7 0.0   ;# as grt.tcl: no reserve on M6 and M7
 read_spef $top_out/5_hold.spef
-top_read_sdc func
+
+# The merged mode of the ECO stage (func without the false path from the
+# compute scan inputs, scan_en and test_mode free), so that the hold round
+# below sees the scan paths too; the functional mode is read for the
+# summary at the end, since a false path cannot be taken back
+if {![file readable $top_out/eco_merged.sdc]} {
+  error "eco_trim: $top_out/eco_merged.sdc, written by the ECO stage, is missing"
+}
+source $top_out/eco_merged.sdc
+unset_case_analysis [get_ports {scan_en test_mode}]
 
 set trim_lead 45.0
 
@@ -136,6 +150,143 @@ dict for {name inst} $port_registers {
 set mean_after [mean_clock_arrival clk ss]
 lappend lines [format "%d registers on port paths without a clk arrival, left out" $other_clock]
 lappend lines [format "%d buffers swapped to SLVT; mean now %.1f ps" $swapped $mean_after]
+
+# ----------------------------------------------------------------------------
+# Last hold round
+# ----------------------------------------------------------------------------
+
+# The hold stage repairs hold to a 5 ps margin at FF on the fix stage's
+# parasitics, then routes its buffers, and that route moves the paths
+# again: by 3.3 ps in run e18 (+1.7 ps after it) and by 10.5 ps in run
+# e19 (-5.5 ps at FF, u_output_queue.read_pointer[0]_reg_fanout_20 into
+# out_data[112]_reg, whose capture clock comes 82 ps after the launch at
+# FF). A trim by Vt alone, each data-path cell of the worst hold paths
+# swapped to a slower Vt, was tried on e19 outside the flow and helped no
+# endpoint: those paths are RVT already. So where the hold stage's
+# extraction, after the trim above, shows less than 1 ps of hold at FF or
+# SS, hold is repaired again here with buffers (5 ps margin) and the new
+# cells are routed; otherwise nothing is routed and the hold stage's
+# parasitics stay.
+set hold_floor 1.0
+set hold_before_ff [worst_slack -min -corner ff]
+set hold_before_ss [worst_slack -min -corner ss]
+lappend lines [format "merged mode before the hold round: setup %.1f ps (ss), hold %.1f ps (ss), %.1f ps (ff)" \
+  [worst_slack -max -corner ss] $hold_before_ss $hold_before_ff]
+set routed 0
+set added 0
+if {min($hold_before_ff, $hold_before_ss) < $hold_floor} {
+  remove_fillers
+  global_route -start_incremental
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [[$inst getMaster] getName]
+  }
+  catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 1} message
+  puts $message
+  lappend lines [format "merged mode after hold repair: setup %.1f ps (ss), hold %.1f ps (ss), %.1f ps (ff)" \
+    [worst_slack -max -corner ss] [worst_slack -min -corner ss] [worst_slack -min -corner ff]]
+
+  # New cells and cells resized to another footprint move and are routed;
+  # every other cell is locked and keeps its wires
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {![dict exists $before $name]} {
+      lappend changed $inst
+      incr added
+      continue
+    }
+    set old [dict get $before $name]
+    if {[regsub {_(R|L|SL)$} $old {}] ne [regsub {_(R|L|SL)$} $master {}]} {
+      lappend changed $inst
+      continue
+    }
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  lappend lines "hold round: $added new cells, [expr {[llength $changed] - $added}] resized to another footprint"
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  global_route -end_incremental -allow_congestion
+
+  # On DRT-1231 (a pin without an access point), the nets on the named
+  # pin's cell lose their wires and the route runs again, as in the fix
+  # and hold stages
+  proc trim_unreachable_pins {log} {
+    set pins {}
+    if {![file readable $log]} {
+      return $pins
+    }
+    set stream [open $log r]
+    foreach line [split [read $stream] "\n"] {
+      if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin]} {
+        lappend pins $pin
+      }
+    }
+    close $stream
+    return [lsort -unique $pins]
+  }
+  set trim_log $top_out/logs/5_trim.log
+  set cleared {}
+  for {set attempt 1} {1} {incr attempt} {
+    if {![catch {detailed_route -output_drc $top_out/reports/5_trim_drc.rpt -verbose 1 -droute_end_iter 20} message]} {
+      break
+    }
+    set pins [lmap pin [trim_unreachable_pins $trim_log] {
+      if {[lsearch -exact $cleared $pin] >= 0} continue
+      set pin
+    }]
+    if {$attempt >= 4 || ![string match "*DRT-1231*" $message] || ![llength $pins]} {
+      error "eco_trim: detailed route failed on attempt $attempt: $message"
+    }
+    foreach pin $pins {
+      lappend cleared $pin
+      set iterm [sta::sta_to_db_pin [get_pins $pin]]
+      foreach other [[$iterm getInst] getITerms] {
+        set other_net [$other getNet]
+        if {$other_net ne "NULL" && [$other_net getSigType] eq "SIGNAL" && [$other_net getWire] ne "NULL"} {
+          puts "eco_trim: attempt $attempt, pin $pin without access, wires of [$other_net getName] removed"
+          odb::dbWire_destroy [$other_net getWire]
+        }
+      }
+    }
+    global_route -start_incremental
+    global_route -end_incremental -allow_congestion
+  }
+  filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R
+    FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+  global_connect
+  check_placement
+  set routed 1
+} else {
+  lappend lines [format "hold round: not needed (at least %.1f ps at FF and SS)" $hold_floor]
+}
+
+write_db $top_out/5_trim.odb
+if {$routed} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+  write_spef $top_out/5_trim.spef
+  read_spef $top_out/5_trim.spef
+} else {
+  file copy -force $top_out/5_hold.spef $top_out/5_trim.spef
+}
+
+top_read_sdc func
 lappend lines [format "func: setup %.1f ps (ss), hold %.1f ps (ss), %.1f ps (ff)" \
   [worst_slack -max -corner ss] [worst_slack -min -corner ss] [worst_slack -min -corner ff]]
 foreach line $lines {
@@ -144,6 +295,9 @@ foreach line $lines {
 set file [open $top_out/reports/5_trim.txt w]
 puts $file [join $lines \n]
 close $file
-
-write_db $top_out/5_trim.odb
-file copy -force $top_out/5_hold.spef $top_out/5_trim.spef
+report_check_types -max_slew -max_capacitance -max_fanout -violators -corner ss \
+  > $top_out/reports/5_trim_electrical.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators -corner ff \
+  >> $top_out/reports/5_trim_electrical.txt
+top_report 5_trim
+top_clock_report $top_out/reports/5_trim_clock.txt

@@ -85,7 +85,8 @@ $(TOP_OUT)/5_fix.odb: $(TOP_OUT)/5_eco.odb $(TOP_STAMPS)/fix
 $(TOP_OUT)/5_hold.odb: $(TOP_OUT)/5_fix.odb $(TOP_STAMPS)/hold
 	$(call run_stage,$(OPENROAD_RUN) flow/top/eco_hold.tcl,$(TOP_LOGS)/5_hold.log,$(TOP_TIMES))
 
-# Port-register clocks trimmed by Vt swaps, nothing routed
+# Port-register clocks trimmed by Vt swaps, then a last hold round with its
+# own route where the hold stage's route left less than 1 ps of hold
 $(TOP_OUT)/5_trim.odb: $(TOP_OUT)/5_hold.odb $(TOP_STAMPS)/trim
 	$(call run_stage,$(OPENROAD_RUN) flow/top/eco_trim.tcl,$(TOP_LOGS)/5_trim.log,$(TOP_TIMES))
 

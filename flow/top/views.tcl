@@ -28,6 +28,36 @@ set_propagated_clock [all_clocks]
 
 write_timing_model -library_name serow_mxu_$corner -cell_name serow_mxu $top_out/views/serow_mxu_$corner.lib
 
+# Clock-pin slew at TT, which sign-off holds to 60 ps and the flow's other
+# sessions (SS and FF) do not read: run e18's sign-off was the first to see
+# 13 register pins at 107 ps. Reported for the run record; sign-off judges.
+if {$corner eq "tt"} {
+  set clock_slew_limit 60.0
+  set slews {}
+  foreach pin [all_registers -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if {$slew eq ""} {
+      error "views: no slew at clock pin [get_full_name $pin]"
+    }
+    lappend slews [list $slew [get_full_name $pin]]
+  }
+  set slews [lsort -real -decreasing -index 0 $slews]
+  set over 0
+  foreach entry $slews {
+    if {[lindex $entry 0] > $clock_slew_limit} {
+      incr over
+    }
+  }
+  set report [open $top_out/reports/6_clock_slew_tt.txt w]
+  puts $report [format "clock pins %d, over %.0f ps at TT: %d" [llength $slews] $clock_slew_limit $over]
+  foreach entry [lrange $slews 0 9] {
+    puts $report [format "  %7.1f ps  %s" {*}$entry]
+  }
+  close $report
+  puts [format "views: %d of %d clock pins over %.0f ps at TT, worst %.1f ps" $over [llength $slews] \
+    $clock_slew_limit [lindex $slews 0 0]]
+}
+
 # Abstract, netlist, parasitics and the constraints as resolved on this
 # layout, once
 if {$corner eq "ss"} {
