@@ -58,7 +58,10 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators -corner ss 
 # other taps. A split buffer whose only sinks moved is left driving
 # nothing: in run e9 clk_split_8 stood about 240 um from its feed, and the
 # wire to it was the pin over the slew limit at TT and FF (327 ps). Such
-# buffers are taken out, with the wire of the net that fed them.
+# buffers are taken out, with the wire of the net that fed them. The tree
+# stage now takes them out before any wire is routed (in run e18 this
+# stage found 13, and the reroute of their feed nets made tile column 0's
+# clock up to 19 ps later), so this stays as a guard and should find none.
 remove_fillers
 global_route -start_incremental
 

@@ -58,7 +58,12 @@ lassign [master_size fakeram_256x64] sram_width sram_height
 # the tiles block M1 to M5. The far segments then reached 620 ps of slew at
 # SS against 320. The west strip is widened from 11 to 14 um for the same
 # reason: it holds 544 drivers a tile row beside the tiles' M4 pins.
-set channel_x   [snap 12.0 $site_width]
+#
+# place_macro moves each tile by a few tens of nanometres onto its own
+# grid: run e18's nominal 11.988 um gave channels of up to 12.024 um, over
+# the plan's 12. The nominal channel is therefore one site under 12 um,
+# and the channels are read back once the tiles stand (below).
+set channel_x   [expr {[snap 12.0 $site_width] - $site_width}]
 set channel_y   [snap_up 10.0 $row_height]
 set pitch_x     [snap_up [expr {$tile_width + $channel_x}] $site_width]
 set pitch_y     [snap_up [expr {$tile_height + $channel_y}] $row_height]
@@ -134,6 +139,26 @@ for {set r 0} {$r < 4} {incr r} {
     set inst [tile_instance $r $c]
     place_macro -macro_name [$inst getName] -location [tile_origin $r $c] -orientation R0
   }
+}
+
+# The channels as placed: none may pass 12 um
+set placed_channels {}
+for {set r 0} {$r < 4} {incr r} {
+  for {set c 0} {$c < 4} {incr c} {
+    set box [[tile_instance $r $c] getBBox]
+    if {$c < 3} {
+      lappend placed_channels [expr {double([[[tile_instance $r [expr {$c + 1}]] getBBox] xMin] - [$box xMax]) / $dbu}]
+    }
+    if {$r < 3} {
+      lappend placed_channels [expr {double([$box yMin] - [[[tile_instance [expr {$r + 1}] $c] getBBox] yMax]) / $dbu}]
+    }
+  }
+}
+set placed_min [tcl::mathfunc::min {*}$placed_channels]
+set placed_max [tcl::mathfunc::max {*}$placed_channels]
+puts [format "tile channels as placed %.3f to %.3f um" $placed_min $placed_max]
+if {$placed_max > 12.0 + 1e-6} {
+  error [format "floorplan: a tile channel of %.3f um after place_macro, above 12 um" $placed_max]
 }
 
 # ----------------------------------------------------------------------------
