@@ -32,6 +32,7 @@ t9b   --       placed    mul ends after the 4:2's first full adder   +7.6    0  
 t10   3f691a2  routed    cut A, views over a transition grid         +64.0   0      +9.3     0         0    2022       top_e11_e15.rst
 t10   3f691a2  signoff   sign-off of t10 (SIGNOFF PASS, 27 checks)   +67.5   0      +12.2    --        0    2022       mxu_tile_signoff_t10.txt
 t10   3f691a2  signoff   rebuilt, signed off in e18 (PASS, 27)       +67.5   0      +12.2    --        0    2022       top_e18.rst
+t10   3f691a2  signoff   signed off again in e20 (PASS, 27)          +67.5   0      +12.2    --        0    2022       top_e19_e20.rst
 ====  =======  ========  ==========================================  ======  =====  =======  ========  ===  =========  =====================
 
 Engine (``serow_mxu``)
@@ -52,10 +53,10 @@ e6    0a1397f  routed    taller south band, repeated early feeds     -315.9  -52
 e7    788e835  routed    strip registers, copies per tile pair       -129.9  -4177.2   -80.0    --        0    61769      top_broadcast.rst
 e8    788e835  routed    resistance-aware route, repeaters kept      -94.4   -4092.5   -45.9    60        0    61771      top_broadcast.rst
 e8    788e835  eco       strip clock pads out, hold and setup ECO    -34.9   -38.2     -67.5    --        78   61919      serow_mxu_signoff_e8.txt
-e8b   788e835  eco       ECO rerun, incremental route from the start -34.2   -38.3     -67.2    --        --   61919      top_broadcast.rst
+e8b   788e835  eco       ECO rerun, incremental route from start     -34.2   -38.3     -67.2    --        --   61919      top_broadcast.rst
 e9    788e835  grt       grid, split clock nets, channel repeaters   -83.8   -2474.2   -47.1    210       --   61911      top_e9.rst
 e9    788e835  routed    full route after grt repair                 -101.0  -11500.4  -63.1    --        0    61911      top_e9.rst
-e9    788e835  eco       pads trimmed to the port-skew limit, merged -2.6    -2.6      -0.7     --        382  62027      top_e9.rst
+e9    788e835  eco       pads trimmed to port-skew limit, merged     -2.6    -2.6      -0.7     --        382  62027      top_e9.rst
 e9    788e835  signoff   sign-off of e9 (SIGNOFF FAIL, 24 passed)    -2.6    -2.6      +2.1     --        0    62027      serow_mxu_signoff_e9.txt
 e10   788e835  fix       first fix stage: 141 strip nets rerouted    -76.8   -238.3    -4.2     --        0    62045      top_e10.rst
 e10   788e835  fix       in-place inverter resizes, no reroute       +11.1   0         -2.8     --        0    62033      top_e10.rst
@@ -98,6 +99,9 @@ e18   3f691a2  fix       11 in-place resizes; 0 slew misses left     +14.1   0  
 e18   3f691a2  hold      311 hold buffers, route clean               +11.6   0         +1.7     --        0    68102      top_e18.rst
 e18   3f691a2  trim      one port-register leaf to SLVT              +11.6   0         +1.7     --        --   68102      top_e18.rst
 e18   3f691a2  signoff   SIGNOFF FAIL: clocks (port skew, TT slew)   +11.6   0         +0.3     --        0    68102      serow_mxu_signoff_e18.txt
+e19   3f691a2  hold      clock corrections (97ef012), e18 build      +11.5   0         -5.5     --        0    68100      top_e19_e20.rst
+e20   3f691a2  trim      hold round (eff33ad): 89 buffers, routed    +11.5   0         +3.0     --        0    68107      top_e19_e20.rst
+e20   3f691a2  signoff   FAIL only on 2 stale pending rows; goals    +11.5   0         +1.9     --        0    68107      serow_mxu_signoff_e20.txt
 ====  =======  ========  ==========================================  ======  ========  =======  ========  ===  =========  =====================
 
 Rows e7 and e8 "routed" are the flow's report on the detailed route's
@@ -136,3 +140,11 @@ Runs e13 and e14 ran the tree and global-route scripts by hand in a
 second checkout on e12's placement; e15 is ``make top`` on the same
 placement, whose stage inputs had not changed. Run t10 is the tile that e12 to e14
 use; its figures are the flow's final report.
+Runs e19 and e20 are ``make signoff`` of 97ef012 and eff33ad in a second
+checkout whose build folder was e18's, so make started at the hold stage
+(e19) and at the trim stage (e20) and reused every earlier stage of e18;
+neither is a clean build. e19 was stopped after its views stage, before
+sign-off, on its hold miss at FF; its row is the hold stage's report on
+its own extraction. e20's "trim" row is that stage's report after its
+hold round and route; its "signoff" row is sign-off's (setup in func at
+SS, hold at FF). Both runs are recorded in top_e19_e20.rst.
