@@ -122,8 +122,8 @@ tile-clean:
 
 .PHONY: signoff signoff-tile signoff-top own-checks
 
-# Parallel checks of one sign-off run; `make signoff` gives the tile's run 4
-# while the engine's flow takes 8 threads beside it
+# Parallel checks of one sign-off run; `make signoff` gives the tile's run 3
+# while the engine's flow takes 12 threads beside it (top_threads)
 SIGNOFF_JOBS ?= 8
 
 signoff-tile: tile
@@ -150,7 +150,7 @@ own-checks: tile top
 signoff:
 	@status=0; \
 	$(MAKE) tile || status=1; \
-	$(MAKE) -k -j 2 SIGNOFF_JOBS=4 signoff-tile top || status=1; \
+	$(MAKE) -k -j 2 SIGNOFF_JOBS=3 signoff-tile top || status=1; \
 	$(MAKE) -k -j 2 signoff-top scan-shift-top || status=1; \
 	$(MAKE) -k -j 4 $(OWN_CHECKS) || status=1; \
 	exit $$status

@@ -11,7 +11,7 @@
 # margins for the next route, and routes the changes.
 
 source flow/top/session.tcl
-set_thread_count $kit_threads
+set_thread_count $top_threads
 top_open 5_eco
 set block [ord::get_db_block]
 set ::clock_tree_built 1

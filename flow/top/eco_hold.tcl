@@ -14,7 +14,7 @@
 # cells' nets.
 
 source flow/top/session.tcl
-set_thread_count $kit_threads
+set_thread_count $top_threads
 top_open 5_fix
 set block [ord::get_db_block]
 set ::clock_tree_built 1

@@ -3,7 +3,7 @@
 # ============================================================================
 
 source flow/top/session.tcl
-set_thread_count $kit_threads
+set_thread_count $top_threads
 source flow/top/htree.tcl
 top_open 4_cts
 set block [ord::get_db_block]

@@ -6,6 +6,15 @@ source flow/common/kit.tcl
 
 set_thread_count 4
 
+# Thread count of the engine's routing and repair stages. At the kit's 8,
+# run e18's five detailed routes (route, ECO, fix, hold) took about 3.5 of
+# its 6 hours, and run e20 added a sixth (the trim stage's hold round).
+# The machine has 15 cores; during the engine's flow only the tile's
+# sign-off (3 jobs) runs beside it, and at 8 threads the detailed router
+# held 29 GB of the 47. The count is pinned, since results repeat only at
+# a fixed count.
+set top_threads 12
+
 set top_out build/serow_mxu
 
 # Tile views: the hardened tile once it exists, else the provisional abstract

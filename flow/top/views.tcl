@@ -3,7 +3,7 @@
 # ============================================================================
 
 source flow/top/session.tcl
-set_thread_count $kit_threads
+set_thread_count $top_threads
 
 # One corner a session: with several loaded, the fast model would get the
 # slow clock-to-output and hide hold misses above the engine
