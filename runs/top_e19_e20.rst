@@ -173,3 +173,67 @@ strips launch later), and still meets with 49.0 ps. ``make signoff``
 ended at 20:39 UTC, 2 hours 7 minutes after it started, with exit
 status 2 from the engine's sign-off (the two stale pending rows) and
 ``check-floorplan-top``.
+
+6 Committed for the next clean build, not yet in a full run
+===========================================================
+
+e19 and e20 reuse e18's stages up to the fix stage, so two of e18's
+misses lie in stages they did not rerun. Commit 027d20f changes those
+stages, and commit e372616 the engine's thread count; each change was run
+alone, outside the build folder, on e18's or e19's inputs:
+
+- Floorplan: the nominal channel between tile columns is one site under
+  12 um (11.934 um), and the stage reads the channels back after
+  ``place_macro`` and stops if one passes 12 um. Alone on e18's
+  synthesis and tile views: outline 290.520 x 342.900 um (99,619 um2),
+  channels 10.248 to 11.976 um.
+- Tree stage: the clock buffers that the balance leaves driving nothing
+  are taken out there, before any wire is routed. Alone on e18's
+  placement it took out the same 13 buffers that e18's fix stage removed
+  after the route, and its clock table read the west tiles' pins 1.3 to
+  3.0 ps earlier than e18's tree stage (insertion 622.5 ps against 628.5
+  ps, both on placement estimates before the tree stage's repair). In
+  e18, taking them out in the fix stage rerouted the west H-tree leaves
+  (``clk_leaf_north_west_clk`` and ``clk_leaf_south_west_clk``), whose
+  70 um runs went from M6 to M4 (read from the ECO stage's and the fix
+  stage's databases), and tile (1, 0)'s clock pin came 19.3 ps later.
+  The fix stage keeps its own removal as a guard.
+- Thread count (commit e372616): the engine's stages run at 12 threads
+  instead of the kit's 8, and the tile's sign-off beside them at 3 jobs.
+  e20's trim stage, run again at 12 threads on e19's hold stage outside
+  the build folder, took 31.1 minutes against 42.0 (detailed route 24.5
+  against 34.9), its detailed router peaked at 30.9 GB against 29.8
+  (31.7 GB for the whole stage at 12 threads), and it gave the same
+  figures (89 buffers, setup +11.5 ps, hold +5.3 ps at SS and +3.0 ps at
+  FF, 0 violations).
+
+The flat clock's and the sign-off's clock items now pass on e20, whose
+west leaves still run on M4: the SLVT swap ahead of tile (1, 0) made up
+for it there.
+
+7 What e19 and e20 give, and next
+=================================
+
+On e18's floorplan, placement, tree and routes, the new hold and trim
+stages close every sign-off item of the engine but the die-area goal,
+and every own check but the floorplan's channel, which the floorplan
+stage of 027d20f corrects. This is not release 1.1: the database was not
+built by one ``make signoff`` from an empty build folder, and the
+floorplan and tree-stage changes have run only alone.
+
+Next, in this order:
+
+- One clean ``make signoff`` of the latest commit from an empty build
+  folder, started at the beginning of a session. By e18's stage times,
+  with the scan shift beside the sign-off, the trim stage's hold round
+  and 12 threads, it should take about five and a half hours; none of
+  that estimate has been measured as a whole. Its tree stage no longer
+  reroutes the west H-tree leaves later, so the tile corrections of the
+  hold stage may find nothing to do, and the strip pads and the far leaf
+  will be decided on that run's own routes.
+- The die-area goal (99,619 um2 by 027d20f's floorplan against 95,000):
+  10 um channels with M6 now used were not tried.
+- The sign-off hold margin at FF is 1.9 ps, on the output queue's
+  read-pointer copies into ``out_data``, whose capture comes 82 ps after
+  the launch at FF; the trim stage's round repaired it with buffers, not
+  at that skew.
