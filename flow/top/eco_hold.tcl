@@ -11,7 +11,8 @@
 # g_scale[22].entry_q[0]_reg/SI, launched through clk_split_4 and
 # captured through clk_split_3). This stage repairs hold on that
 # extraction, with hold buffers only, checks setup, and routes the new
-# cells' nets.
+# cells' nets. Ahead of the repair it corrects three clock faults that
+# only the routed database shows (see "Clock corrections" below).
 
 source flow/top/session.tcl
 set_thread_count $top_threads

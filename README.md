@@ -64,8 +64,10 @@ last fixes.**
   after `place_macro` (alone on e18's inputs: 10.248 to 11.976 um); the
   tree stage, rather than the fix stage, takes out idle clock buffers
   (e18's late removal put the west H-tree leaves on M4 and made tile
-  column 0 up to 19 ps later); the engine's scan shift runs beside its
-  sign-off in `make signoff`.
+  column 0 up to 19 ps later); the engine's stages at 12 threads (e20's
+  trim stage alone: 31.1 minutes against 42.0 at 8, same figures). Since
+  97ef012, `make signoff` runs the engine's scan shift beside its
+  sign-off (as in e20).
 - Weaknesses carried from earlier runs and not rechecked on e20: the port
   hold buffers (6,111 at e16's tree stage, traced to the strips' clock at
   FF, not fixed) and the tile views' output hold, up to 7.8 ps optimistic
@@ -80,9 +82,9 @@ last fixes.**
 - Runs e11 to e17, toward release 1.1, are in
   [runs/top_e11_e15.rst](runs/top_e11_e15.rst) and
   [runs/top_e16.rst](runs/top_e16.rst).
-- CI (`.ci/run`) passed from a fresh clone of dd8e834 with an empty HOME
-  (10 passed, 0 failed, about 25 minutes); see the closing lines of this
-  section's latest commit for a later run.
+- CI (`.ci/run`) passed from a fresh clone of e372616 with an empty HOME
+  (10 passed, 0 failed, about 31 minutes); the commits after it change
+  only README.md, runs/ and a comment in flow/top/eco_hold.tcl.
 
 ## Targets and results
 
@@ -190,7 +192,7 @@ packages among them and fails when another is missing.
 | `bash .ci/run` | the test command: model self-test, tile unit test, sign-off lock, design, bench, coverage and mutants at both levels, tile flow through global placement with its floorplan check, early sign-off of both levels |
 | `make tile` | tile from RTL to routed database, GDS, LEF and Liberty at SS, TT and FF |
 | `make top` | engine from RTL to its views, with the tile views |
-| `make signoff` | both levels from a clean checkout: the tile, then its `signoff` beside the engine's flow, the engine's `signoff`, then the project's own checks |
+| `make signoff` | both levels from a clean checkout: the tile, then its `signoff` beside the engine's flow, the engine's `signoff` with the engine's scan shift beside it, then the project's other own checks |
 | `make checks` | floorplan, Vt mix, register loads, stage table, scan inputs |
 | `make handoff` | every hand-off view of both levels into build/handoff (GDS, LEF, Liberty SS/TT/FF, netlist, SPEF, SDC per mode) |
 | `make check-flat-timing check-flat-clock` | flat timing in both modes at SS and FF, insertion and skew to every flop (after both sign-off runs) |
