@@ -135,9 +135,13 @@ fan-out miss (worst data slew 311.4 ps at SS against 320), IR drop
 1.32% (VDD) and 1.28% (VSS) against 1.6% (the SRAMs' current is an
 estimate), DRC, LVS, routing, equivalence, bench, coverage and mutants.
 After the run the two rows were taken out of signoff/pending, which
-leaves only the die-area goal open under ``signoff``; a sign-off run
-with the new signoff/pending was not made, so e20's verdict stays as
-recorded above.
+leaves only the die-area goal open under ``signoff``. A full sign-off
+run with the new signoff/pending was not made, so e20's verdict stays as
+recorded above. ``signoff run --only clocks,goals`` (no sign-off by its
+own terms) on e20's database with the new signoff/pending (commit
+a642d7f) gave ``clocks`` PASS, 16 of 16 items; its ``goals`` ended in
+errors, since their figures come from checks that such a run leaves out
+(bench, size), so it says nothing about the goals.
 
 5 Own checks of e20
 ===================
@@ -163,6 +167,11 @@ tile stages and floorplan   pass    also the scan inputs and the flat checks' ow
 scan shift, both levels     pass    tile 2 and engine 20 chains, 0 errors
 four-state                  pass
 ==========================  ======  ============================================================
+
+The generated tables runs/serow_mxu_stages.txt and
+runs/serow_mxu_clones.txt were written again from e20's sign-off data
+(``make check-stages-top check-loads`` in the project's checkout, after
+the run).
 
 The flat clock passes for the first time: its earliest flop is now
 ``ctl_exp_a[0]_reg_fanout_5`` (493.1 ps) and its latest

@@ -45,8 +45,9 @@ last fixes.**
   +11.5 ps, hold +1.9 ps at FF, no slew miss, routing, DRC and LVS clean,
   IR drop 1.32% / 1.28% ([runs/serow_mxu_signoff_e20.txt](runs/serow_mxu_signoff_e20.txt)).
   Open under `signoff`: the die area, 99,675 um2 against 95,000
-  (signoff/pending). A sign-off run with the updated signoff/pending was
-  not made.
+  (signoff/pending). A full sign-off run with the updated signoff/pending
+  was not made; `signoff run --only clocks,goals` on e20 with it passed
+  `clocks` (16 of 16 items), and cannot judge the goals alone.
 - Own checks of e20: the flat clock passes for the first time (587.0 ps
   and 94.0 ps at SS against 590 and 100; e18 590.6 and 117.1), as do
   the flat stage table (mul +49.0 ps, spread 47.9 ps), flat timing in
