@@ -72,10 +72,12 @@ last fixes.**
 - Weaknesses carried from earlier runs and not rechecked on e20: the port
   hold buffers (6,111 at e16's tree stage, traced to the strips' clock at
   FF, not fixed) and the tile views' output hold, up to 7.8 ps optimistic
-  against flat timing. Sign-off margins within 2% of a limit in e20: hold
-  1.9 ps at FF (the output queue's read-pointer copies into `out_data`,
-  whose capture clock comes 82 ps after the launch at FF) and data slew
-  311.4 ps against 320 at SS.
+  against flat timing. Thin margins in e20: sign-off's hold, 1.9 ps at
+  FF (the output queue's read-pointer copies into `out_data`, whose
+  capture clock comes 82 ps after the launch at FF), and data slew,
+  311.4 ps against 320 at SS (2.7% under); the flat clock's insertion,
+  587.0 ps against 590 (0.5% under), set by the sequencer's latest flop
+  `u_sequencer.pending_exp_a[7]_reg`.
 - The global router's loss of M6 over the tiles has its cause: the
   router's transition-layer rule halves M6 over the tiles' full M5
   obstruction (`scripts/probes/grt_capacity.sh`); the flow keeps no M6
