@@ -27,9 +27,10 @@ repository.
     read-pointer copies of the output queue at 100.9 to 111.9 ps at SS,
     107.0 ps at TT in sign-off; every other register pin 35 ps or less).
   - A strip gate whose earliest register leads the flat mean by more than
-    40 ps gets up to three delay pads (BUFx2 in RVT, or in SLVT for a
-    smaller step, each counted at the median delay of the strip pads in
-    place) that bring the lead nearest 35 ps.
+    40 ps gets up to three delay pads, BUFx2 in RVT or, for a smaller
+    step, in SLVT, chosen so that its lead comes closest to 35 ps. Each
+    pad is counted at the median delay of the strip pads that the tree
+    stage built.
   - A tile whose latest flop (pin arrival plus the view's derated tree)
     is later than 580 ps at SS gets up to three clock buffers ahead of
     its pin, each driving ten pins or fewer, swapped to SLVT.
@@ -52,7 +53,7 @@ log (``5_hold.txt``) on the fix stage's extraction, before the repair:
 - The far leaf: ``clkbuf_2_0__f_clk_free_south_east_clk_regs`` (BUFx12f,
   13 clock pins up to 111.7 ps at SS) moved from (151.3, 114.2) to
   (162.3, 11.6) um, the centre of its flops.
-- Strip pads: the RVT pads in place read 26.3 ps (median), the SLVT pad
+- Strip pads: the RVT pads that the tree stage built read 26.3 ps (median), the SLVT pad
   17.3 ps. Ten of the twelve strip gates led the flat mean (512.8 ps
   midway) by 44.4 to 73.9 ps and got pads: ``g_act[1]`` (73.9 ps) two
   SLVT pads, ``g_act[6]`` (59.4 ps) one RVT pad, eight others one SLVT

@@ -92,36 +92,8 @@ detailed_placement
 # Run e18 took them out in the fix stage, after the detailed route: the
 # reroute of their feed nets moved the west H-tree leaves' 70 um runs from
 # M6 to M4, and tile column 0's clock pins came up to 19 ps later.
-set idle_removed {}
-set dangling 1
-while {$dangling} {
-  set dangling 0
-  foreach inst [$block getInsts] {
-    if {![string match clk_* [$inst getName]]} continue
-    set output [$inst findITerm Y]
-    if {$output eq "NULL"} continue
-    set net [$output getNet]
-    set loads 0
-    if {$net ne "NULL"} {
-      foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-          incr loads
-        }
-      }
-      incr loads [llength [$net getBTerms]]
-    }
-    if {$loads} continue
-    $inst setDoNotTouch 0
-    if {$net ne "NULL"} {
-      $net setDoNotTouch 0
-      odb::dbNet_destroy $net
-    }
-    lappend idle_removed [$inst getName]
-    odb::dbInst_destroy $inst
-    set dangling 1
-  }
-}
-puts "cts: [llength $idle_removed] clock buffers without loads taken out: [join $idle_removed {, }]"
+set idle_removed [top_remove_idle_clock_buffers]
+puts "cts: [llength $idle_removed] clock buffers without loads taken out: [join $idle_removed {; }]"
 set_dont_touch [lmap inst [$block getInsts] {
   if {![string match clk_* [$inst getName]]} continue
   $inst setPlacementStatus FIRM

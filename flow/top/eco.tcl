@@ -3,6 +3,7 @@
 # ============================================================================
 
 source flow/top/session.tcl
+source flow/top/eco_route.tcl
 set_thread_count $top_threads
 top_open 5_route
 set block [ord::get_db_block]
@@ -250,97 +251,12 @@ repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_buffer_removal
 # Legalization and incremental route
 # ----------------------------------------------------------------------------
 
-# Only new and resized cells move. Every other cell is locked while the
-# placer legalizes, and its wires stay.
-set changed {}
-set added 0
-set resized 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name]} {
-    lappend changed $inst
-    incr added
-  } elseif {[dict get $before $name] ne [[$inst getMaster] getName]} {
-    lappend changed $inst
-    incr resized
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-  }
-}
-puts "eco: $added new cells, $resized resized"
-
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
-}
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-}
-global_route -end_incremental -allow_congestion
-
-# The router can stop on a pin without an access point (DRT-1231) on a net
-# that the ECO did not touch. The pins it names are read back from this
-# stage's log; their nets lose their wires and the route runs again.
-proc eco_unreachable_pins {log} {
-  set pins {}
-  if {![file readable $log]} {
-    return $pins
-  }
-  set stream [open $log r]
-  foreach line [split [read $stream] "\n"] {
-    if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin]} {
-      lappend pins $pin
-    }
-  }
-  close $stream
-  return [lsort -unique $pins]
-}
-
-set eco_log $top_out/logs/5_eco.log
-set cleared {}
-for {set attempt 1} {1} {incr attempt} {
-  if {![catch {detailed_route -output_drc $top_out/reports/5_eco_drc.rpt -verbose 1 -droute_end_iter 20} message]} {
-    break
-  }
-  set pins [lmap pin [eco_unreachable_pins $eco_log] {
-    if {[lsearch -exact $cleared $pin] >= 0} continue
-    set pin
-  }]
-  if {$attempt >= 4 || ![string match "*DRT-1231*" $message] || ![llength $pins]} {
-    error "eco: detailed route failed on attempt $attempt: $message"
-  }
-  foreach pin $pins {
-    lappend cleared $pin
-    set iterm [sta::sta_to_db_pin [get_pins $pin]]
-    set db_net [$iterm getNet]
-    if {$db_net eq "NULL"} {
-      error "eco: $pin has no net"
-    }
-    puts "eco: attempt $attempt, pin $pin without access, wires of [$db_net getName] removed"
-    foreach iterm [$db_net getITerms] {
-      foreach other [[$iterm getInst] getITerms] {
-        set other_net [$other getNet]
-        if {$other_net ne "NULL" && [$other_net getSigType] eq "SIGNAL" && [$other_net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$other_net getWire]
-        }
-      }
-    }
-  }
-  global_route -start_incremental
-  global_route -end_incremental -allow_congestion
-}
-
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R
-  FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
-global_connect
-check_placement
+# Only new cells and cells resized to another footprint move, and only
+# their nets are routed again (eco_route.tcl)
+set counts [eco_route_legalize $before]
+set changed_count [expr {[dict get $counts added] + [dict get $counts resized]}]
+puts "eco: [dict get $counts added] new cells, [dict get $counts resized] resized to another footprint, [dict get $counts swapped] Vt swaps"
+eco_route_detailed 5_eco
 
 write_db $top_out/5_eco.odb
 
@@ -356,8 +272,8 @@ top_read_sdc func
 
 set file [open $top_out/reports/5_eco.txt w]
 puts $file [format "merged mode, before repair  setup %8.1f ps  hold %8.1f ps" $setup_before $hold_before]
-puts $file [format "func, after repair         setup %8.1f ps  hold %8.1f ps  (%d new cells)" \
-  [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] [llength $changed]]
+puts $file [format "func, after repair         setup %8.1f ps  hold %8.1f ps  (%d new or resized cells)" \
+  [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] $changed_count]
 close $file
 top_report 5_eco
 top_clock_report $top_out/reports/5_eco_clock.txt

@@ -11,6 +11,7 @@
 # margins for the next route, and routes the changes.
 
 source flow/top/session.tcl
+source flow/top/eco_route.tcl
 set_thread_count $top_threads
 top_open 5_eco
 set block [ord::get_db_block]
@@ -65,40 +66,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators -corner ss 
 remove_fillers
 global_route -start_incremental
 
-set removed {}
-set dangling 1
-while {$dangling} {
-  set dangling 0
-  foreach inst [$block getInsts] {
-    if {![string match clk_* [$inst getName]]} continue
-    set output [$inst findITerm Y]
-    if {$output eq "NULL"} continue
-    set net [$output getNet]
-    set loads 0
-    if {$net ne "NULL"} {
-      foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-          incr loads
-        }
-      }
-      incr loads [llength [$net getBTerms]]
-    }
-    if {$loads} continue
-    set input [$inst findITerm A]
-    set feed [$input getNet]
-    $inst setDoNotTouch 0
-    if {$net ne "NULL"} {
-      $net setDoNotTouch 0
-      odb::dbNet_destroy $net
-    }
-    lappend removed "[$inst getName] ([[$inst getMaster] getName] at [join [$inst getLocation] {, }])"
-    odb::dbInst_destroy $inst
-    if {$feed ne "NULL" && [$feed getWire] ne "NULL"} {
-      odb::dbWire_destroy [$feed getWire]
-    }
-    set dangling 1
-  }
-}
+set removed [top_remove_idle_clock_buffers 1]
 puts "eco_fix: [llength $removed] clock buffers without loads taken out: [join $removed {; }]"
 
 # ----------------------------------------------------------------------------
@@ -303,110 +271,19 @@ repair_timing -setup -setup_margin 10 -skip_pin_swap -skip_buffer_removal
 # ----------------------------------------------------------------------------
 
 # Only new cells and cells resized to another footprint move, and only
-# their nets are routed again. Every other cell is locked while the placer
-# legalizes, and keeps its wires: those resized in place above, and those
-# whose Vt alone changed (the same footprint and pins).
+# their nets are routed again (eco_route.tcl). Every other cell keeps its
+# wires: those resized in place above, and those whose Vt alone changed
+# (the same footprint and pins).
 set kept [dict create]
 foreach inst $in_place {
   dict set kept [$inst getName] [[$inst getMaster] getName]
 }
-set changed {}
-set added 0
-set resized 0
-set swapped 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set master [[$inst getMaster] getName]
-  if {![dict exists $before $name]} {
-    lappend changed $inst
-    incr added
-    continue
-  }
-  set old [dict get $before $name]
-  if {$old ne $master && !([dict exists $kept $name] && [dict get $kept $name] eq $master)} {
-    if {[regsub {_(R|L|SL)$} $old {}] eq [regsub {_(R|L|SL)$} $master {}]} {
-      incr swapped
-    } else {
-      lappend changed $inst
-      incr resized
-      continue
-    }
-  }
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-  }
-}
+set counts [eco_route_legalize $before $kept]
+set added   [dict get $counts added]
+set resized [dict get $counts resized]
+set swapped [dict get $counts swapped]
 puts "eco_fix: $added new cells, $resized resized to another footprint, [llength $in_place] resized in place, $swapped Vt swaps"
-
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
-}
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-}
-global_route -end_incremental -allow_congestion
-
-# The router can stop on a pin without an access point (DRT-1231) on a net
-# that the ECO did not touch. The pins it names are read back from this
-# stage's log; the nets on each such pin's cell lose their wires, and the
-# route runs again. Only the named cell's nets are cleared: the ECO stage
-# of run e9 also cleared every net of every cell on the pin's net, a scan
-# enable, and its second route started from 23,109 violations (103 minutes).
-proc fix_unreachable_pins {log} {
-  set pins {}
-  if {![file readable $log]} {
-    return $pins
-  }
-  set stream [open $log r]
-  foreach line [split [read $stream] "\n"] {
-    if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin]} {
-      lappend pins $pin
-    }
-  }
-  close $stream
-  return [lsort -unique $pins]
-}
-
-set fix_log $top_out/logs/5_fix.log
-set cleared {}
-for {set attempt 1} {1} {incr attempt} {
-  if {![catch {detailed_route -output_drc $top_out/reports/5_fix_drc.rpt -verbose 1 -droute_end_iter 20} message]} {
-    break
-  }
-  set pins [lmap pin [fix_unreachable_pins $fix_log] {
-    if {[lsearch -exact $cleared $pin] >= 0} continue
-    set pin
-  }]
-  if {$attempt >= 4 || ![string match "*DRT-1231*" $message] || ![llength $pins]} {
-    error "eco_fix: detailed route failed on attempt $attempt: $message"
-  }
-  foreach pin $pins {
-    lappend cleared $pin
-    set iterm [sta::sta_to_db_pin [get_pins $pin]]
-    foreach other [[$iterm getInst] getITerms] {
-      set other_net [$other getNet]
-      if {$other_net ne "NULL" && [$other_net getSigType] eq "SIGNAL" && [$other_net getWire] ne "NULL"} {
-        puts "eco_fix: attempt $attempt, pin $pin without access, wires of [$other_net getName] removed"
-        odb::dbWire_destroy [$other_net getWire]
-      }
-    }
-  }
-  global_route -start_incremental
-  global_route -end_incremental -allow_congestion
-}
-
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R
-  FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
-global_connect
-check_placement
+eco_route_detailed 5_fix
 
 write_db $top_out/5_fix.odb
 

@@ -15,6 +15,7 @@
 # only the routed database shows (see "Clock corrections" below).
 
 source flow/top/session.tcl
+source flow/top/eco_route.tcl
 set_thread_count $top_threads
 top_open 5_fix
 set block [ord::get_db_block]
@@ -201,13 +202,14 @@ proc hold_flat_mean {} {
   return [list [expr {$total / $count}] $times]
 }
 
-# Strip gates: delay pads of the master that the tree stage used, in its
-# own Vt or in SLVT, placed on the gate. Each kind is counted at the
-# median delay of the strip pads in place, the SLVT one by swapping the
-# median pad to SLVT and back. A gate that leads the flat mean by more
-# than 40 ps gets the pads, at most three, that bring its lead nearest 35
-# ps: the middle of the plan's 30 to 40 ps, and 15 ps inside sign-off's
-# port-register window, whose mean lies about 12 ps before the flat mean.
+# Strip gates get delay pads of the master that the tree stage used, in
+# its own Vt or in SLVT, placed on the gate. Each kind of pad is counted
+# at the median delay of the tree stage's strip pads; the SLVT delay is
+# read by swapping the median pad to SLVT and back. A gate whose lead on
+# the flat mean exceeds 40 ps gets up to three pads, chosen so that its
+# lead comes closest to 35 ps: the middle of the plan's 30 to 40 ps, and
+# 15 ps inside sign-off's port-register window, whose mean lies about
+# 12 ps before the flat mean.
 lassign [hold_flat_mean] mean register_times
 set strip_pads {}
 set gates {}
@@ -355,101 +357,14 @@ lappend summary [hold_summary "func, before route"]
 # Legalization and incremental route
 # ----------------------------------------------------------------------------
 
-# New cells and cells resized to another footprint move and are routed
-# again; every other cell (Vt swaps too) is locked and keeps its wires
-set changed {}
-set added 0
-set resized 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set master [[$inst getMaster] getName]
-  if {![dict exists $before $name]} {
-    lappend changed $inst
-    incr added
-    continue
-  }
-  set old [dict get $before $name]
-  if {[regsub {_(R|L|SL)$} $old {}] ne [regsub {_(R|L|SL)$} $master {}]} {
-    lappend changed $inst
-    incr resized
-    continue
-  }
-  if {[lsearch -exact $clock_moved $inst] >= 0} {
-    lappend changed $inst
-    continue
-  }
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-  }
-}
+# New cells, cells resized to another footprint and the moved clock
+# leaves are routed again; every other cell (Vt swaps too) keeps its
+# wires (eco_route.tcl)
+set counts [eco_route_legalize $before {} $clock_moved]
+set added   [dict get $counts added]
+set resized [dict get $counts resized]
 puts "eco_hold: $added new cells, $resized resized to another footprint, [llength $clock_moved] clock leaves moved"
-
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
-}
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-}
-global_route -end_incremental -allow_congestion
-
-# On DRT-1231 (a pin without an access point), the nets on the named
-# pin's cell lose their wires and the route runs again, as in the fix
-# stage
-proc hold_unreachable_pins {log} {
-  set pins {}
-  if {![file readable $log]} {
-    return $pins
-  }
-  set stream [open $log r]
-  foreach line [split [read $stream] "\n"] {
-    if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin]} {
-      lappend pins $pin
-    }
-  }
-  close $stream
-  return [lsort -unique $pins]
-}
-
-set hold_log $top_out/logs/5_hold.log
-set cleared {}
-for {set attempt 1} {1} {incr attempt} {
-  if {![catch {detailed_route -output_drc $top_out/reports/5_hold_drc.rpt -verbose 1 -droute_end_iter 20} message]} {
-    break
-  }
-  set pins [lmap pin [hold_unreachable_pins $hold_log] {
-    if {[lsearch -exact $cleared $pin] >= 0} continue
-    set pin
-  }]
-  if {$attempt >= 4 || ![string match "*DRT-1231*" $message] || ![llength $pins]} {
-    error "eco_hold: detailed route failed on attempt $attempt: $message"
-  }
-  foreach pin $pins {
-    lappend cleared $pin
-    set iterm [sta::sta_to_db_pin [get_pins $pin]]
-    foreach other [[$iterm getInst] getITerms] {
-      set other_net [$other getNet]
-      if {$other_net ne "NULL" && [$other_net getSigType] eq "SIGNAL" && [$other_net getWire] ne "NULL"} {
-        puts "eco_hold: attempt $attempt, pin $pin without access, wires of [$other_net getName] removed"
-        odb::dbWire_destroy [$other_net getWire]
-      }
-    }
-  }
-  global_route -start_incremental
-  global_route -end_incremental -allow_congestion
-}
-
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R
-  FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
-global_connect
-check_placement
+eco_route_detailed 5_hold
 
 write_db $top_out/5_hold.odb
 

@@ -17,6 +17,7 @@
 # the extracted parasitics stay valid.
 
 source flow/top/session.tcl
+source flow/top/eco_route.tcl
 set_thread_count $top_threads
 top_open 5_hold
 set block [ord::get_db_block]
@@ -173,7 +174,6 @@ set hold_before_ss [worst_slack -min -corner ss]
 lappend lines [format "merged mode before the hold round: setup %.1f ps (ss), hold %.1f ps (ss), %.1f ps (ff)" \
   [worst_slack -max -corner ss] $hold_before_ss $hold_before_ff]
 set routed 0
-set added 0
 if {min($hold_before_ff, $hold_before_ss) < $hold_floor} {
   remove_fillers
   global_route -start_incremental
@@ -186,91 +186,12 @@ if {min($hold_before_ff, $hold_before_ss) < $hold_floor} {
   lappend lines [format "merged mode after hold repair: setup %.1f ps (ss), hold %.1f ps (ss), %.1f ps (ff)" \
     [worst_slack -max -corner ss] [worst_slack -min -corner ss] [worst_slack -min -corner ff]]
 
-  # New cells and cells resized to another footprint move and are routed;
-  # every other cell is locked and keeps its wires
-  set changed {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set master [[$inst getMaster] getName]
-    if {![dict exists $before $name]} {
-      lappend changed $inst
-      incr added
-      continue
-    }
-    set old [dict get $before $name]
-    if {[regsub {_(R|L|SL)$} $old {}] ne [regsub {_(R|L|SL)$} $master {}]} {
-      lappend changed $inst
-      continue
-    }
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-    }
-  }
-  lappend lines "hold round: $added new cells, [expr {[llength $changed] - $added}] resized to another footprint"
-  detailed_placement
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-      $inst setPlacementStatus PLACED
-    }
-  }
-  foreach inst $changed {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-  }
-  global_route -end_incremental -allow_congestion
-
-  # On DRT-1231 (a pin without an access point), the nets on the named
-  # pin's cell lose their wires and the route runs again, as in the fix
-  # and hold stages
-  proc trim_unreachable_pins {log} {
-    set pins {}
-    if {![file readable $log]} {
-      return $pins
-    }
-    set stream [open $log r]
-    foreach line [split [read $stream] "\n"] {
-      if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin]} {
-        lappend pins $pin
-      }
-    }
-    close $stream
-    return [lsort -unique $pins]
-  }
-  set trim_log $top_out/logs/5_trim.log
-  set cleared {}
-  for {set attempt 1} {1} {incr attempt} {
-    if {![catch {detailed_route -output_drc $top_out/reports/5_trim_drc.rpt -verbose 1 -droute_end_iter 20} message]} {
-      break
-    }
-    set pins [lmap pin [trim_unreachable_pins $trim_log] {
-      if {[lsearch -exact $cleared $pin] >= 0} continue
-      set pin
-    }]
-    if {$attempt >= 4 || ![string match "*DRT-1231*" $message] || ![llength $pins]} {
-      error "eco_trim: detailed route failed on attempt $attempt: $message"
-    }
-    foreach pin $pins {
-      lappend cleared $pin
-      set iterm [sta::sta_to_db_pin [get_pins $pin]]
-      foreach other [[$iterm getInst] getITerms] {
-        set other_net [$other getNet]
-        if {$other_net ne "NULL" && [$other_net getSigType] eq "SIGNAL" && [$other_net getWire] ne "NULL"} {
-          puts "eco_trim: attempt $attempt, pin $pin without access, wires of [$other_net getName] removed"
-          odb::dbWire_destroy [$other_net getWire]
-        }
-      }
-    }
-    global_route -start_incremental
-    global_route -end_incremental -allow_congestion
-  }
-  filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R
-    FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
-  global_connect
-  check_placement
+  # New cells and cells resized to another footprint are routed; every
+  # other cell keeps its wires (eco_route.tcl)
+  set counts [eco_route_legalize $before]
+  set added [dict get $counts added]
+  lappend lines "hold round: $added new cells, [dict get $counts resized] resized to another footprint"
+  eco_route_detailed 5_trim
   set routed 1
 } else {
   lappend lines [format "hold round: not needed (at least %.1f ps at FF and SS)" $hold_floor]

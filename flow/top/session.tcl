@@ -160,6 +160,52 @@ proc top_tile_clock_slew {pin} {
 }
 
 # ----------------------------------------------------------------------------
+# Clock buffers that drive nothing
+# ----------------------------------------------------------------------------
+
+# Takes out every H-tree or balance buffer (clk_*) that drives no pin, again
+# until none is left, since taking one out can leave its feed idle too.
+# With destroy_feed_wires, the net that fed each one loses its wire, to be
+# routed again. Returns one "name (master at x, y)" a buffer.
+proc top_remove_idle_clock_buffers {{destroy_feed_wires 0}} {
+  set block [ord::get_db_block]
+  set removed {}
+  set dangling 1
+  while {$dangling} {
+    set dangling 0
+    foreach inst [$block getInsts] {
+      if {![string match clk_* [$inst getName]]} continue
+      set output [$inst findITerm Y]
+      if {$output eq "NULL"} continue
+      set net [$output getNet]
+      set loads 0
+      if {$net ne "NULL"} {
+        foreach iterm [$net getITerms] {
+          if {[$iterm isInputSignal]} {
+            incr loads
+          }
+        }
+        incr loads [llength [$net getBTerms]]
+      }
+      if {$loads} continue
+      set feed [[$inst findITerm A] getNet]
+      $inst setDoNotTouch 0
+      if {$net ne "NULL"} {
+        $net setDoNotTouch 0
+        odb::dbNet_destroy $net
+      }
+      lappend removed "[$inst getName] ([[$inst getMaster] getName] at [join [$inst getLocation] {, }])"
+      odb::dbInst_destroy $inst
+      if {$destroy_feed_wires && $feed ne "NULL" && [$feed getWire] ne "NULL"} {
+        odb::dbWire_destroy [$feed getWire]
+      }
+      set dangling 1
+    }
+  }
+  return $removed
+}
+
+# ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
 

@@ -36,10 +36,10 @@ $(eval $(call content_stamp,$(TOP_STAMPS)/cts,flow/top/cts.tcl flow/top/htree.tc
 $(eval $(call content_stamp,$(TOP_STAMPS)/grt,flow/top/grt.tcl flow/top/htree.tcl \
   $(TOP_COMMON) $(TOP_SDC)))
 $(eval $(call content_stamp,$(TOP_STAMPS)/route,flow/top/route.tcl $(TOP_COMMON) $(TOP_SDC)))
-$(eval $(call content_stamp,$(TOP_STAMPS)/eco,flow/top/eco.tcl $(TOP_COMMON) $(TOP_SDC)))
-$(eval $(call content_stamp,$(TOP_STAMPS)/fix,flow/top/eco_fix.tcl $(TOP_COMMON) $(TOP_SDC)))
-$(eval $(call content_stamp,$(TOP_STAMPS)/hold,flow/top/eco_hold.tcl $(TOP_COMMON) $(TOP_SDC)))
-$(eval $(call content_stamp,$(TOP_STAMPS)/trim,flow/top/eco_trim.tcl $(TOP_COMMON) $(TOP_SDC)))
+$(eval $(call content_stamp,$(TOP_STAMPS)/eco,flow/top/eco.tcl flow/top/eco_route.tcl $(TOP_COMMON) $(TOP_SDC)))
+$(eval $(call content_stamp,$(TOP_STAMPS)/fix,flow/top/eco_fix.tcl flow/top/eco_route.tcl $(TOP_COMMON) $(TOP_SDC)))
+$(eval $(call content_stamp,$(TOP_STAMPS)/hold,flow/top/eco_hold.tcl flow/top/eco_route.tcl $(TOP_COMMON) $(TOP_SDC)))
+$(eval $(call content_stamp,$(TOP_STAMPS)/trim,flow/top/eco_trim.tcl flow/top/eco_route.tcl $(TOP_COMMON) $(TOP_SDC)))
 $(eval $(call content_stamp,$(TOP_STAMPS)/finish,flow/top/finish.tcl $(TOP_COMMON)))
 $(eval $(call content_stamp,$(TOP_STAMPS)/views,flow/top/views.tcl flow/top/stream.py $(TOP_COMMON) $(TOP_SDC)))
 
