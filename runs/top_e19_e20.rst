@@ -217,6 +217,19 @@ alone, outside the build folder, on e18's or e19's inputs:
   figures (89 buffers, setup +11.5 ps, hold +5.3 ps at SS and +3.0 ps at
   FF, 0 violations).
 
+- Shared ECO route (commit 0f28f21): the ECO, fix, hold and trim stages
+  legalize and route through one file (``flow/top/eco_route.tcl``), and
+  the tree and fix stages take out idle clock buffers through one
+  procedure. The ECO stage changes in two ways. A Vt-only swap now keeps
+  its wires, as in the other stages. On DRT-1231 only the named pin's
+  cell loses its nets' wires; the old clearing of every cell on the
+  pin's net took a scan-enable tree net in e18, whose route then
+  restarted from 17,625 violations. Each stage script was run end to end
+  on e18's or e19's inputs with routing, placement, repair and
+  extraction stubbed: no Tcl error, the fix stage found e18's 13 idle
+  buffers, and the hold stage made its 11 pads and one leaf move. No
+  route has run through the shared file yet.
+
 The flat clock's and the sign-off's clock items now pass on e20, whose
 west leaves still run on M4: the SLVT swap ahead of tile (1, 0) made up
 for it there.

@@ -66,7 +66,10 @@ last fixes.**
   tree stage, rather than the fix stage, takes out idle clock buffers
   (e18's late removal put the west H-tree leaves on M4 and made tile
   column 0 up to 19 ps later); the engine's stages at 12 threads (e20's
-  trim stage alone: 31.1 minutes against 42.0 at 8, same figures). Since
+  trim stage alone: 31.1 minutes against 42.0 at 8, same figures); one
+  shared legalize-and-route file for the four ECO stages, whose DRT-1231
+  retry in the ECO stage now clears only the named cell's nets (run with
+  routing stubbed only). Since
   97ef012, `make signoff` runs the engine's scan shift beside its
   sign-off (as in e20).
 - Weaknesses carried from earlier runs and not rechecked on e20: the port
@@ -85,9 +88,9 @@ last fixes.**
 - Runs e11 to e17, toward release 1.1, are in
   [runs/top_e11_e15.rst](runs/top_e11_e15.rst) and
   [runs/top_e16.rst](runs/top_e16.rst).
-- CI (`.ci/run`) passed from a fresh clone of e372616 with an empty HOME
-  (10 passed, 0 failed, about 31 minutes); the commits after it change
-  only README.md, runs/ and a comment in flow/top/eco_hold.tcl.
+- CI (`.ci/run`) passed from a fresh clone of 0f28f21 with an empty HOME
+  (10 passed, 0 failed, about 27 minutes); the commits after it change
+  only README.md and runs/.
 
 ## Targets and results
 
