@@ -260,11 +260,17 @@ foreach line [concat $strip_resized $slew_kept] {
 # Hold in the merged mode, then setup in the functional mode with a
 # margin of 10 ps: the ECO stage's route cost up to 4 ps on paths that its
 # repair had met (u_drain.d1_address[2]_reg, +1.1 ps before, -2.6 after).
+# The setup repair sizes and swaps Vt but inserts no buffer: rebuffering
+# builds each net's tree from its global route, and in run e21 it stopped
+# the stage (RSZ-0074, u_requantizer.g_round[11].fraction_k[15]_reg/QN:
+# "found route to 1 pins, expected 3") on a net whose stored route it
+# could not follow after the ECO stage's detailed route. The repair here
+# is a 10 ps margin on a routed design, 2 endpoints in e21 and 8 in e18.
 catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 2} message
 puts $message
 top_read_sdc func
 lappend summary [fix_summary "func, before setup repair"]
-repair_timing -setup -setup_margin 10 -skip_pin_swap -skip_buffer_removal
+repair_timing -setup -setup_margin 10 -skip_pin_swap -skip_buffer_removal -skip_buffering
 
 # ----------------------------------------------------------------------------
 # Legalization and incremental route
