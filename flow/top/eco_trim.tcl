@@ -1,6 +1,7 @@
 # ============================================================================
 # eco_trim.tcl     serow_mxu port-register clock trim by Vt, then a last
-#                  hold round where the hold stage's route left a miss
+#                  slew repair and hold round where the earlier stages
+#                  left a miss, routed together
 # ============================================================================
 #
 # Sign-off holds each register on a port path within 50 ps (5% of the
@@ -153,6 +154,42 @@ lappend lines [format "%d registers on port paths without a clk arrival, left ou
 lappend lines [format "%d buffers swapped to SLVT; mean now %.1f ps" $swapped $mean_after]
 
 # ----------------------------------------------------------------------------
+# Last slew repair
+# ----------------------------------------------------------------------------
+
+# The fix stage resizes an inverter over 90% of the slew limit in place,
+# and where no larger inverter fits it takes the same inverter in SLVT; it
+# moves an x8 in by the legalizer only where neither is possible. In run
+# e21 that left act_data_q[370]_reg_drive (INVx3 between two other strip
+# drivers, no free site) at 413.6 ps before its SLVT swap, 375.4 ps
+# estimated after it and 366.9 ps at SS on the routed result (330.5 ps at
+# FF), against the limit of 320 ps on the input of its channel repeater.
+# Here any inverter smaller than x8 that still drives a pin over the limit
+# at SS or FF (the tiles' and SRAMs' pins aside, which their views judge)
+# becomes the x8 inverter of the same Vt, placed by the legalizer, and its
+# nets are routed again with the hold round's route below.
+set trim_slew_limit 320.0
+proc trim_worst_slew {sta_name} {
+  set worst 0.0
+  foreach pin [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $sta_name/Y]]] {
+    if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} continue
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
+}
+set slew_drivers {}
+foreach inst [$block getInsts] {
+  if {![regexp {^INVx(\d+)_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> size vt]} continue
+  if {$size >= 8 || [$inst isDoNotTouch]} continue
+  if {[$inst findITerm Y] eq "NULL" || [[$inst findITerm Y] getNet] eq "NULL"} continue
+  set sta_name [string map {\\ {}} [$inst getName]]
+  set worst [trim_worst_slew $sta_name]
+  if {$worst > $trim_slew_limit} {
+    lappend slew_drivers [list $sta_name [[$inst getMaster] getName] INVx8_ASAP7_75t_$vt $worst]
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Last hold round
 # ----------------------------------------------------------------------------
 
@@ -169,32 +206,53 @@ lappend lines [format "%d buffers swapped to SLVT; mean now %.1f ps" $swapped $m
 # cells are routed; otherwise nothing is routed and the hold stage's
 # parasitics stay.
 set hold_floor 1.0
-set hold_before_ff [worst_slack -min -corner ff]
-set hold_before_ss [worst_slack -min -corner ss]
-lappend lines [format "merged mode before the hold round: setup %.1f ps (ss), hold %.1f ps (ss), %.1f ps (ff)" \
-  [worst_slack -max -corner ss] $hold_before_ss $hold_before_ff]
-set routed 0
-if {min($hold_before_ff, $hold_before_ss) < $hold_floor} {
+set editing 0
+proc trim_start_edits {} {
+  global block before editing
   remove_fillers
   global_route -start_incremental
   set before [dict create]
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [[$inst getMaster] getName]
   }
+  set editing 1
+}
+if {[llength $slew_drivers]} {
+  trim_start_edits
+  foreach entry $slew_drivers {
+    lassign $entry sta_name master target worst
+    replace_cell $sta_name $target
+    lappend lines [format "slew: %s %s -> %s, %.1f ps before (limit %.1f), moved by the legalizer and routed again" \
+      $sta_name $master $target $worst $trim_slew_limit]
+  }
+} else {
+  lappend lines [format "slew: no inverter drives a pin over %.1f ps" $trim_slew_limit]
+}
+# Hold is read after the slew repair's resizes, which speed their paths up
+set hold_before_ff [worst_slack -min -corner ff]
+set hold_before_ss [worst_slack -min -corner ss]
+lappend lines [format "merged mode before the hold round: setup %.1f ps (ss), hold %.1f ps (ss), %.1f ps (ff)" \
+  [worst_slack -max -corner ss] $hold_before_ss $hold_before_ff]
+set routed 0
+if {min($hold_before_ff, $hold_before_ss) < $hold_floor} {
+  if {!$editing} {
+    trim_start_edits
+  }
   catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 1} message
   puts $message
   lappend lines [format "merged mode after hold repair: setup %.1f ps (ss), hold %.1f ps (ss), %.1f ps (ff)" \
     [worst_slack -max -corner ss] [worst_slack -min -corner ss] [worst_slack -min -corner ff]]
-
+} else {
+  lappend lines [format "hold round: not needed (at least %.1f ps at FF and SS)" $hold_floor]
+}
+if {$editing} {
   # New cells and cells resized to another footprint are routed; every
   # other cell keeps its wires (eco_route.tcl)
   set counts [eco_route_legalize $before]
   set added [dict get $counts added]
-  lappend lines "hold round: $added new cells, [dict get $counts resized] resized to another footprint"
+  lappend lines "route: $added new cells, [dict get $counts resized] resized to another footprint"
   eco_route_detailed 5_trim
   set routed 1
-} else {
-  lappend lines [format "hold round: not needed (at least %.1f ps at FF and SS)" $hold_floor]
 }
 
 write_db $top_out/5_trim.odb
