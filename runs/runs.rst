@@ -33,6 +33,8 @@ t10   3f691a2  routed    cut A, views over a transition grid         +64.0   0  
 t10   3f691a2  signoff   sign-off of t10 (SIGNOFF PASS, 27 checks)   +67.5   0      +12.2    --        0    2022       mxu_tile_signoff_t10.txt
 t10   3f691a2  signoff   rebuilt, signed off in e18 (PASS, 27)       +67.5   0      +12.2    --        0    2022       top_e18.rst
 t10   3f691a2  signoff   signed off again in e20 (PASS, 27)          +67.5   0      +12.2    --        0    2022       top_e19_e20.rst
+t10   3f691a2  signoff   rebuilt, signed off in e21 (PASS, 27)       +67.5   0      +12.2    --        0    2022       top_e21.rst
+t10   3f691a2  release   release run in e21 (PASS, 28)               +67.5   0      +12.2    --        0    2022       mxu_tile_release_t10.txt
 ====  =======  ========  ==========================================  ======  =====  =======  ========  ===  =========  =====================
 
 Engine (``serow_mxu``)
@@ -102,6 +104,13 @@ e18   3f691a2  signoff   SIGNOFF FAIL: clocks (port skew, TT slew)   +11.6   0  
 e19   3f691a2  hold      clock corrections (97ef012), e18 build      +11.5   0         -5.5     --        0    68100      top_e19_e20.rst
 e20   3f691a2  trim      hold round (eff33ad): 89 buffers, routed    +11.5   0         +3.0     --        0    68107      top_e19_e20.rst
 e20   3f691a2  signoff   FAIL only on 2 stale pending rows; goals    +11.5   0         +1.9     --        0    68107      serow_mxu_signoff_e20.txt
+e21   3f691a2  cts       make signoff of 50aa116, empty build        -4.5    -4.5      +4.8     --        --   67988      top_e21.rst
+e21   3f691a2  grt       global route and repair (5_2_grt)           -1.2    -1.9      -25.5    2         --   68001      top_e21.rst
+e21   3f691a2  routed    detailed route, 0 violations                -0.7    -0.7      -33.0    --        0    68001      top_e21.rst
+e21   3f691a2  eco       1,997 cells; route left 195 violations      +8.7    0         -11.4    --        195  68147      top_e21.rst
+e21   3f691a2  fix       stopped on RSZ-0074; rerun of 0dd3df6       +12.6   0         +5.0     --        0    68153      top_e21.rst
+e21   3f691a2  hold      5 strip pads, 71 hold buffers               +12.6   0         +4.6     --        0    68158      top_e21.rst
+e21   3f691a2  trim      slew repair (bc178ef): one INVx8, routed    +12.7   0         +4.6     --        0    68158      top_e21.rst
 ====  =======  ========  ==========================================  ======  ========  =======  ========  ===  =========  =====================
 
 Rows e7 and e8 "routed" are the flow's report on the detailed route's
