@@ -154,6 +154,58 @@ lappend lines [format "%d registers on port paths without a clk arrival, left ou
 lappend lines [format "%d buffers swapped to SLVT; mean now %.1f ps" $swapped $mean_after]
 
 # ----------------------------------------------------------------------------
+# The reset port's paths as sign-off times them
+# ----------------------------------------------------------------------------
+
+# rst_n has a max delay of 1000 ps from the port (-ignore_clock_latency),
+# and its input delay is set against the mean clock arrival
+# (at_mean_arrival), which launches it at the late clock arrival of the
+# register nearest the mean (538.4 ps at SS in run e21). In the shift
+# mode, test_mode opens the reset bypass (NAND2, OA21 and four wire
+# buffers) to tile_reset[0]_reg_fanout_1, and run e21's sign-off timed it
+# at -66.4 ps at SS. The flow's stages report setup in the functional
+# mode, where the bypass is held off, and the merged mode's worst setup
+# lies elsewhere, so no stage looked at it. The merged mode read here
+# (test_mode free, after the clock tree, so that at_mean_arrival finds its
+# register) times the bypass as sign-off does (-65.7 ps on e21's trim
+# database). Each path from rst_n short of 10 ps has its data cells
+# swapped to SLVT, registers and clock gates aside, until it meets or none
+# is left. A Vt swap keeps the footprint and pins: nothing is routed
+# again. ring_rst_n, against ring_clk, is left to sign-off.
+set reset_need 10.0
+set reset_swaps 0
+for {set round 0} {$round < 4} {incr round} {
+  set changed 0
+  foreach end [find_timing_paths -from [get_ports rst_n] -path_delay max -group_path_count 50 \
+                 -endpoint_path_count 1 -sort_by_slack -corner ss] {
+    set slack [sta::time_sta_ui [$end slack]]
+    if {$slack >= $reset_need} continue
+    foreach pin [[$end path] pins] {
+      set cell [get_cells -quiet -of_objects $pin]
+      if {$cell eq ""} continue
+      set ref [get_property $cell ref_name]
+      if {![regexp {^(.*)_ASAP7_75t_(R|L)$} $ref -> base vt]} continue
+      if {[regexp {^(SDF|DFF|DHL|DLL|ICG)} $base]} continue
+      set target ${base}_ASAP7_75t_SL
+      if {[[ord::get_db] findMaster $target] eq "NULL"} continue
+      replace_cell [get_full_name $cell] $target
+      incr changed
+      incr reset_swaps
+      lappend lines [format "reset: %s %s -> %s (path to %s at %.1f ps, held to %.1f)" \
+        [get_full_name $cell] $ref $target [get_full_name [$end pin]] $slack $reset_need]
+    }
+  }
+  if {!$changed} break
+}
+set reset_worst [sta::time_sta_ui [[lindex [find_timing_paths -from [get_ports rst_n] -path_delay max \
+  -group_path_count 1 -sort_by_slack -corner ss] 0] slack]]
+lappend lines [format "reset: %d cells swapped to SLVT; worst path from rst_n %.1f ps in this reading, held to %.1f ps" \
+  $reset_swaps $reset_worst $reset_need]
+if {$reset_worst < $reset_need} {
+  puts [format "eco_trim: warning: the worst path from rst_n (%.1f ps) is still short of %.1f ps" $reset_worst $reset_need]
+}
+
+# ----------------------------------------------------------------------------
 # Last slew repair
 # ----------------------------------------------------------------------------
 
