@@ -111,6 +111,9 @@ e21   3f691a2  eco       1,997 cells; route left 195 violations      +8.7    0  
 e21   3f691a2  fix       stopped on RSZ-0074; rerun of 0dd3df6       +12.6   0         +5.0     --        0    68153      top_e21.rst
 e21   3f691a2  hold      5 strip pads, 71 hold buffers               +12.6   0         +4.6     --        0    68158      top_e21.rst
 e21   3f691a2  trim      slew repair (bc178ef): one INVx8, routed    +12.7   0         +4.6     --        0    68158      top_e21.rst
+e21   3f691a2  release   stopped: shift setup -66.4 ps from rst_n    +12.7   0         +4.6     --        --   68158      top_e21.rst
+e21   3f691a2  trim      reset path to SLVT (05753d9), 7 cells       +12.7   0         +4.6     --        0    68158      top_e21.rst
+e21   3f691a2  signoff   OPEN: 28 passed, goals (die area) open      +12.7   0         +4.4     --        0    68158      serow_mxu_signoff_e21.txt
 ====  =======  ========  ==========================================  ======  ========  =======  ========  ===  =========  =====================
 
 Rows e7 and e8 "routed" are the flow's report on the detailed route's
@@ -157,3 +160,11 @@ sign-off, on its hold miss at FF; its row is the hold stage's report on
 its own extraction. e20's "trim" row is that stage's report after its
 hold round and route; its "signoff" row is sign-off's (setup in func at
 SS, hold at FF). Both runs are recorded in top_e19_e20.rst.
+Run e21 is ``make signoff`` of 50aa116 from an empty build folder, with
+the fix stage built again at 0dd3df6 (after it stopped on RSZ-0074) and
+the trim stage at bc178ef and 05753d9, each time by make from the stage
+that changed (top_e21.rst, section 1). Its rows are the flow's own
+reports; the "release" row is the release run of the second trim build,
+stopped after its ``slack`` check failed (figures of the flow's report,
+the miss is sign-off's), and the last "trim" row is the database that
+the sign-off below it judges.

@@ -26,16 +26,23 @@ outside the repository.
   the release run beside it: the trim stage's report showed a slew miss
   that sign-off would fail (section 3).
 - Commit bc178ef adds a last slew repair to the trim stage. In the same
-  folder, ``make top`` rebuilt the trim stage and every stage after it,
-  and then the two later steps of ``make signoff`` were run as that
-  target runs them (``make -k -j 2 signoff-top scan-shift-top``, then the
-  own checks at ``-j 4``); the tile's sign-off was not run a third time.
+  folder, ``make top`` rebuilt the trim stage and every stage after it
+  (03:03), and then the later steps of ``make signoff`` were started as
+  that target runs them (``make -k -j 2 signoff-top scan-shift-top``); the
+  tile's sign-off was not run a third time. I started the engine's
+  release run beside them, and the out-of-memory killer ended the
+  sign-off run (section 6). The release run found a setup miss in the
+  shift mode that no stage had reported; I stopped it at 04:32.
+- Commit 05753d9 makes the trim stage time the reset port's paths as
+  sign-off does and swap the cells of a short one to SLVT. ``make top``
+  rebuilt the trim stage and every stage after it (04:33), then
+  ``make -k -j 2 signoff-top scan-shift-top`` and the own checks at
+  ``-j 4`` ran as ``make signoff`` runs them.
 
 So every engine stage was built once from an empty folder, the fix stage
-and the trim stage each a second time after the commit that changed them,
-and no stage was edited or assembled by hand. It is still not one
-uninterrupted ``make signoff``: the log of the release run holds three
-starts.
+a second time and the trim stage a third time after the commits that
+changed them, and no stage was edited or assembled by hand. It is not one
+uninterrupted ``make signoff``: the run's log holds four starts.
 
 The fix stage's error: its setup repair after the hold repair stopped on
 ``RSZ-0074 Failed to build tree from global routes for pin
@@ -72,15 +79,15 @@ Stage          WNS (ps)  TNS (ps)  Hold FF  Cell area  Router  Stage time  Clock
 5_eco          +8.7      0         -11.4    68147      195     4241 s      --
 5_fix          +12.6     0         +5.0     68153      0       1798 s      602.2 / 137.4 ps
 5_hold         +12.6     0         +4.6     68158      0       1679 s      594.3 / 96.2 ps
-5_trim         +12.7     0         +4.6     68158      0       about 15 m  594.3 / 96.2 ps
+5_trim         +12.7     0         +4.6     68158      0       about 19 m  594.3 / 96.2 ps
 =============  ========  ========  =======  =========  ======  ==========  =================
 
 "Router" is the global route's overflow (2, one on M4 and one on M6) or
 the detailed route's violations at the stage's end. The clock column is
 the flow's clock table: insertion and skew over every flop, a tile's
-flops at its pin plus its view's tree. The trim row is its second build
-(commit bc178ef); its first build (0dd3df6) gave the same timing without
-the slew repair.
+flops at its pin plus its view's tree. The trim row is its third build
+(commit 05753d9); its first build (0dd3df6) and its second (bc178ef)
+gave the same figures in the functional mode.
 
 - Floorplan: outline 290.520 x 342.900 um (99,619 um2), tile channels
   10.248 to 11.976 um as placed. ``scripts/checks/floorplan.tcl`` on the
@@ -125,6 +132,15 @@ the slew repair.
   no slew, capacitance or fan-out miss at SS or FF; setup +12.7 ps, hold
   +5.4 ps at SS and +4.6 ps at FF. The views stage's TT report reads 0 of
   8,703 clock pins over 60 ps (worst 41.7 ps, a tile's clk pin).
+- Trim stage, third build (05753d9): the same slew repair, and the reset
+  port's paths timed as sign-off times them (section 6). The path from
+  ``rst_n`` to ``tile_reset[0]_reg_fanout_1`` read -65.7 ps in the
+  stage's merged mode (sign-off: -66.4 ps in the shift mode); its seven
+  data cells went to SLVT (``input14420``, ``_57728_`` NAND2x1,
+  ``_57729_`` OA21x2 and the four wire buffers ``wire15394`` to
+  ``wire15397``), after which it read +68.4 ps. Hold through those cells
+  at FF read +150.3 ps in a probe of the same change on the second build.
+  Functional figures as before, and no electrical miss.
 
 4 Clock arrivals by stage
 =========================
@@ -182,11 +198,121 @@ are not fixed. No hold buffer lies on a broadcast path or a tile output.
 6 Engine sign-off
 =================
 
-The engine's sign-off of the second trim build (``make -k -j 2
-signoff-top scan-shift-top``, -j 8) was started with ``signoff run
-signoff/serow_mxu.toml --release -j 4`` beside it and the engine's scan
-shift. About 10 minutes in, the kernel's out-of-memory killer ended the
-sign-off run (8.4 GB resident in its own process, with the release run's
-8.9 GB, their simulators and synthesis runs beside). The release run and
-the scan shift went on. The sign-off is run again alone once the release
-run is done.
+Second trim build. The engine's sign-off (``make -k -j 2 signoff-top
+scan-shift-top``, -j 8) was started with ``signoff run
+signoff/serow_mxu.toml --release -j 4 --out build/release/serow_mxu``
+beside it and the engine's scan shift. About 10 minutes in, the kernel's
+out-of-memory killer ended the sign-off run (8.4 GB resident in its own
+process, with the release run's 8.9 GB and both runs' simulator builds
+beside). Two full sign-off runs of the engine do not fit in 47 GB side
+by side; ``make signoff`` never starts them so. The scan shift passed
+(20 chains, 0 errors). The release run went on and, before I stopped it,
+had passed lock, size, design, structure, crossings, lvs, placement,
+equiv, bench, coverage, grid, parasitics, electrical, corners, power,
+macros, rtl, gatesim, clocks (16 of 16), exceptions, constrained and sdc,
+and failed ``slack``, 41 of 42 items:
+
+- setup in the shift mode at SS, -66.4 ps: ``rst_n`` to
+  ``tile_reset[0]_reg_fanout_1/D``, 1 of 24,693 endpoints. The port's
+  input delay is set against the register nearest the mean clock
+  arrival (``at_mean_arrival``), so the path starts at that register's
+  late arrival (538.4 ps) and has 1000 ps of max delay
+  (``-ignore_clock_latency``) less 35 ps of setup. The test-mode reset
+  bypass to that far copy of the tile reset took 493.0 ps (input buffer,
+  NAND2x1, OA21x2 and four wire buffers of 52 to 76 ps each). In the
+  functional mode the bypass is held off, and every stage reports setup
+  in that mode; the merged mode's worst setup (-163.2 ps) lies on other
+  paths, and the stages repair setup in the functional mode only. In run e20 the same path met.
+
+Third trim build (05753d9). ``make -k -j 2 signoff-top scan-shift-top``
+gave **SIGNOFF OPEN** for ``serow_mxu`` (not signed off): 28 checks
+passed and ``goals`` is open on the die area alone, which
+signoff/pending lists (99,619 um2 against 95,000); excerpt in
+``serow_mxu_signoff_e21.txt``. It took about 53 minutes, with the scan shift
+beside it.
+
+- Setup +12.7 ps at SS (func, requantizer into the output queue); the
+  shift mode's reset path +67.6 ps at SS.
+- Hold +4.4 ps at FF (``u_config_ring.chain[174]_reg`` into
+  ``shadow[174]_reg``), +5.4 ps at SS.
+- Port-register skew 49.0 ps at SS against 50 (``act_hdr_valid_q_reg``
+  at 548.5 ps, mean 499.5 ps; TT 46.3, FF 47.1 ps), 0 of 3,340 over.
+- Clock-pin slew at TT 34.6 ps against 60; data slew 309.2 ps at SS
+  against 320 (``place11665/A``), no capacitance or fan-out miss.
+- IR drop 1.32% (VDD) and 1.27% (VSS) against 1.6% (the SRAMs' current
+  is an estimate); routing, DRC, LVS, equivalence, bench, coverage,
+  mutants and gate-level simulation pass.
+
+Sign-off's ``--record`` rewrote the engine's rows of runs/signoff.csv;
+e21 is not signed off, so that change was not committed, and the file
+keeps release 1.0's figures. No release run was made of this database:
+the session's time ran out after its own checks (section 8).
+
+7 Own checks
+============
+
+``make -k -j 4`` of the own checks of ``make signoff``, after the
+sign-off above, on both sign-off runs' netlists and parasitics; ``make
+scan-shift-top`` beside the sign-off:
+
+==========================  ======  ============================================================
+Check                       Result  Figure
+==========================  ======  ============================================================
+stage table, tile           pass
+stage table, engine (flat)  pass    in +174.7, mul +52.3, tree +76.8, acc +96.8 ps; spread 44.6
+flat timing, func, SS       pass    setup +12.7 ps, hold +5.4 ps, 54,082 endpoints
+flat timing, func, FF       pass    setup +202.4 ps, hold +4.4 ps
+flat timing, shift, SS      pass    setup +55.9 ps, hold +22.9 ps
+flat timing, shift, FF      pass    setup +384.3 ps, hold +7.0 ps
+flat clock, SS              fail    insertion 594.3 ps against 590; skew 96.2 ps against 100
+flat clock, FF              pass    insertion 378.5 ps, skew 79.4 ps
+loads and clone list        pass    24 at most; worst D or QN slack on the final flat netlist +50.8
+tile model                  pass    every difference within 5.0 ps at SS and FF
+Vt mix                      pass    SLVT 2.70% of all levels (final databases)
+floorplan, tile and engine  pass    tile channels 10.248 to 11.976 um
+scan inputs                 pass
+tests of the flat checks    pass    each bad input fails as expected
+scan shift, tile            pass    2 chains, 0 errors
+scan shift, engine          pass    20 chains, 0 errors
+four-state                  pass    out_active 6 clock edges after rst_n
+==========================  ======  ============================================================
+
+The flat clock's earliest flop is ``u_drain.g_scale[54].entry_q[7]_reg``
+(498.1 ps) and its latest ``u_sequencer.pending_exp_a[6]_reg`` (594.3
+ps), as in the flow's table (section 4). The checks rewrote the generated
+runs/serow_mxu_stages.txt and runs/serow_mxu_clones.txt with e21's
+figures. ``make handoff`` wrote the hand-off views of both levels from
+e21's final databases.
+
+8 What e21 gives, and next
+==========================
+
+e21 is the first engine with tile t10 whose every stage was built from
+an empty build folder by make and whose sign-off fails nothing but the
+die-area goal (SIGNOFF OPEN). Two flow defects were found on the way and
+fixed in the stage that showed them: the fix stage's rebuffering stopped
+on a stored global route (0dd3df6), and one strip driver was left over
+the slew limit (bc178ef); a third, a shift-mode setup miss on the reset
+bypass that no stage timed, was found by the release run and mended in
+the trim stage (05753d9). It is not release 1.1: the own flat clock
+misses by 4.3 ps, no release run was made of the final database, and the
+run was not one uninterrupted ``make signoff``.
+
+Next, in this order:
+
+- The flat clock's insertion (594.3 ps against 590) sits at the
+  sequencer's flops under ``clk_split_99``, which the detailed route made
+  28 ps later than the global route's estimate. The plan's balance on
+  routed clock nets (clock nets routed first, with a double-spacing rule)
+  is what answers it; a smaller step is the trim stage's SLVT swap made
+  to cover every register later than 585 ps, not only port registers.
+- The fix stage's slew repair should move an x8 in by the legalizer when
+  its SLVT swap still leaves the pin over 320 ps, rather than leaving it
+  to the trim stage.
+- The flow's stages should report setup in the shift mode too: the reset
+  bypass miss was seen only by sign-off.
+- Thin margins of e21's sign-off: port-register skew 49.0 ps against 50
+  (2% under) and hold +4.4 ps at FF.
+- Then one uninterrupted ``make signoff`` of one commit from an empty
+  build folder, ``signoff run --release`` at both levels, CI from a fresh
+  clone, and release 1.1.
