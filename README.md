@@ -14,9 +14,9 @@ in [doc/specification.rst](doc/specification.rst), the port-level behaviour
 in [doc/interface.rst](doc/interface.rst) and what chip integration needs in
 [doc/integration.rst](doc/integration.rst).
 
-<img src="runs/serow_mxu_e20.png" width="320" alt="routed serow_mxu, metal layers M2 to M7">
+<img src="runs/serow_mxu_e21.png" width="320" alt="routed serow_mxu, metal layers M2 to M7">
 
-*The engine of run e20 (290.7 x 342.9 um, e18's floorplan; not signed
+*The engine of run e21 (290.520 x 342.900 um; SIGNOFF OPEN, not signed
 off), M2 to M7: sixteen tiles with the broadcast on M6 and M7 over them,
 the channels, and the south band with its four SRAMs. Release 1.0's
 engine (run e10) is runs/serow_mxu.png; the tile is
@@ -24,121 +24,106 @@ runs/mxu_tile_t10.png.*
 
 ## Status
 
-**Release 1.0 (commit ecefb89) is signed off at both levels. No engine
-with the current tile (t10) is signed off yet: the last engine, run e20,
-passes every sign-off item but its die-area goal, and the release needs
-a clean `make signoff` of one commit, which has not been run since the
-last fixes.**
+**Release 1.0 (commit ecefb89) is still the signed-off release. Run e21,
+built from an empty build folder at the current flow, gives SIGNOFF
+PASS for the tile and SIGNOFF OPEN for the engine: every sign-off check
+passes but the die-area goal, which signoff/pending lists. Release 1.1
+is not made: the project's flat clock check misses by 4.3 ps, and no
+release run was made of e21's final database.**
 
-- Run e20 is `make signoff` of commit eff33ad in a checkout whose build
-  folder held run e18's engine, so make restarted at the engine's trim
-  stage; run e19 (97ef012) had restarted it at the hold stage
-  ([runs/top_e19_e20.rst](runs/top_e19_e20.rst)). Neither is a clean
-  build. Run e18, the last clean one, is `make signoff` of 8bacfe5 from
-  an empty build folder ([runs/top_e18.rst](runs/top_e18.rst)).
-- `mxu_tile` (run t10, RTL 3f691a2) gave **SIGNOFF PASS** (27 checks) in
-  e18 and again in e20: setup +67.5 ps, hold +12.2 ps.
-- `serow_mxu` (e20) gave SIGNOFF FAIL in its run, on two rows of
-  signoff/pending whose items now pass (port-register skew 38.2 ps
-  against 50, e18 58.2; clock-pin slew at TT 29.4 ps against 60, e18
-  107.0); those rows were then removed. Every other item passed: setup
-  +11.5 ps, hold +1.9 ps at FF, no slew miss, routing, DRC and LVS clean,
-  IR drop 1.32% / 1.28% ([runs/serow_mxu_signoff_e20.txt](runs/serow_mxu_signoff_e20.txt)).
-  Open under `signoff`: the die area, 99,675 um2 against 95,000
-  (signoff/pending). A full sign-off run with the updated signoff/pending
-  was not made; `signoff run --only clocks,goals` on e20 with it passed
-  `clocks` (16 of 16 items), and cannot judge the goals alone.
-- Own checks of e20: the flat clock passes for the first time (587.0 ps
-  and 94.0 ps at SS against 590 and 100; e18 590.6 and 117.1), as do
-  the flat stage table (mul +49.0 ps, spread 47.9 ps), flat timing in
-  both modes at SS and FF, loads, Vt mix, tile model, scan shift through
-  every chain of both levels and the four-state simulation. It fails the
-  engine's floorplan: e20 keeps e18's floorplan, with a tile channel of
-  12.024 um against 12.
-- What changed for e19 and e20: the hold stage corrects the clock before
-  its repair (the far leaf buffer moved to its flops; delay pads on strip
-  gates that lead the flat mean by more than 40 ps; SLVT ahead of tiles
-  later than 580 ps), and the trim stage repairs hold again and routes
-  where the hold stage's route left less than 1 ps (e19: -5.5 ps at FF).
-- Committed after e20 and not yet in any full run (commit 027d20f and
-  later): the floorplan's nominal channel one site under 12 um, read back
-  after `place_macro` (alone on e18's inputs: 10.248 to 11.976 um); the
-  tree stage, rather than the fix stage, takes out idle clock buffers
-  (e18's late removal put the west H-tree leaves on M4 and made tile
-  column 0 up to 19 ps later); the engine's stages at 12 threads (e20's
-  trim stage alone: 31.1 minutes against 42.0 at 8, same figures); one
-  shared legalize-and-route file for the four ECO stages, whose DRT-1231
-  retry in the ECO stage now clears only the named cell's nets (run with
-  routing stubbed only). Since
-  97ef012, `make signoff` runs the engine's scan shift beside its
-  sign-off (as in e20).
-- Weaknesses carried from earlier runs and not rechecked on e20: the port
-  hold buffers (6,111 at e16's tree stage, traced to the strips' clock at
-  FF, not fixed) and the tile views' output hold, up to 7.8 ps optimistic
-  against flat timing. Thin margins in e20: sign-off's hold, 1.9 ps at
-  FF (the output queue's read-pointer copies into `out_data`, whose
-  capture clock comes 82 ps after the launch at FF), and data slew,
-  311.4 ps against 320 at SS (2.7% under); the flat clock's insertion,
-  587.0 ps against 590 (0.5% under), set by the sequencer's latest flop
-  `u_sequencer.pending_exp_a[7]_reg`.
-- The global router's loss of M6 over the tiles has its cause: the
-  router's transition-layer rule halves M6 over the tiles' full M5
-  obstruction (`scripts/probes/grt_capacity.sh`); the flow keeps no M6
-  and M7 reserve since 2efa803.
-- Runs e11 to e17, toward release 1.1, are in
-  [runs/top_e11_e15.rst](runs/top_e11_e15.rst) and
-  [runs/top_e16.rst](runs/top_e16.rst).
-- CI (`.ci/run`) passed from a fresh clone of 0f28f21 with an empty HOME
-  (10 passed, 0 failed, about 27 minutes); the commits after it change
-  only README.md and runs/.
+- Run e21 ([runs/top_e21.rst](runs/top_e21.rst)) is `make signoff` of
+  50aa116 from an empty build folder. Three stages were built again by
+  make after the commit that fixed them, each time from the changed stage
+  on: the fix stage (0dd3df6, its setup repair stopped on RSZ-0074 while
+  rebuffering) and the trim stage twice (bc178ef, a strip driver left at
+  366.9 ps against the 320 ps slew limit; 05753d9, a setup miss of -66.4
+  ps in the shift mode on the reset bypass from `rst_n`, found by the
+  release run). So every stage comes from committed files by make, but
+  not from one uninterrupted `make signoff`.
+- `mxu_tile` (t10, RTL 3f691a2): **SIGNOFF PASS** (27 checks) and
+  `signoff run --release` **SIGNOFF PASS** (28 checks) in e21; setup
+  +67.5 ps, hold +12.2 ps
+  ([runs/mxu_tile_release_t10.txt](runs/mxu_tile_release_t10.txt)).
+- `serow_mxu` (e21, flow 05753d9): **SIGNOFF OPEN**, 28 checks passed,
+  `goals` open on the die area (99,619 um2 against 95,000, pending):
+  setup +12.7 ps, hold +4.4 ps at FF, port-register skew 49.0 ps against
+  50, TT clock-pin slew 34.6 ps, data slew 309.2 ps against 320, IR drop
+  1.32% / 1.27%, routing, DRC, LVS, equivalence, bench, coverage,
+  mutants and gate-level simulation pass
+  ([runs/serow_mxu_signoff_e21.txt](runs/serow_mxu_signoff_e21.txt)).
+- Own checks of e21: the stage table (mul +52.3 ps, spread 44.6 ps),
+  flat timing in both modes at SS and FF (func setup +12.7 ps, hold +4.4
+  ps at FF), loads and the clone list, Vt mix (2.70%), floorplan and
+  channels (10.248 to 11.976 um), tile model, scan shift through every
+  chain of both levels and the four-state simulation pass. The flat
+  clock fails at SS: insertion 594.3 ps against 590 (skew 96.2 ps
+  passes), at the sequencer's flops, which the detailed route made 28 ps
+  later than the global route's estimate; it is listed in
+  signoff/pending.
+- Thin margins of e21 (within 2% to 5% of a limit): port-register skew
+  49.0 ps against 50 (2% under, `act_hdr_valid_q_reg` on a far split
+  buffer that the trim stage already swapped to SLVT), data slew 309.2 ps
+  against 320 (3.4% under, a strip segment's repeater input), hold +4.4
+  ps at FF (configuration ring into its shadow register).
+- The run e21 record gives the clock arrivals at placement, global
+  route, detailed route and the final database
+  ([runs/serow_mxu_clock_e21.txt](runs/serow_mxu_clock_e21.txt)) and the
+  hold buffers by class (port 6,762 and scan 5,863 on the final database,
+  not fixed at their cause).
+- Not done for release 1.1: a release run of e21's final database, CI
+  from a fresh clone of the current commit (the last CI pass is 0f28f21:
+  10 passed, 0 failed; the later commits change the engine's fix and trim
+  stages, a record script, signoff/pending and documents, none of which
+  CI runs) and one uninterrupted `make signoff`.
+- Runs e11 to e20 toward release 1.1 are in
+  [runs/top_e11_e15.rst](runs/top_e11_e15.rst),
+  [runs/top_e16.rst](runs/top_e16.rst),
+  [runs/top_e18.rst](runs/top_e18.rst) and
+  [runs/top_e19_e20.rst](runs/top_e19_e20.rst).
 
 ## Targets and results
 
 Each figure names its run (see [runs/runs.rst](runs/runs.rst)) and commit.
-Run e20 is `make signoff` of commit eff33ad on run e18's build, restarted
-at the engine's trim stage, after run e19 (97ef012) had restarted it at
-the hold stage ([runs/top_e19_e20.rst](runs/top_e19_e20.rst)); its
-floorplan, placement, tree and routes are e18's. Run e18 is `make
-signoff` of commit 8bacfe5 from an empty build folder: tile t10 (RTL
-3f691a2) rebuilt and signed off, then the engine built, signed off and
-checked in the same command ([runs/top_e18.rst](runs/top_e18.rst)). Run
-e10 (release 1.0) is RTL 788e835, e9's database (flow 1b66ae8) taken
+Run e21 is `make signoff` of 50aa116 from an empty build folder, with the
+fix stage built again at 0dd3df6 and the trim stage at bc178ef and
+05753d9 (the engine's final database is flow 05753d9, RTL 3f691a2; tile
+t10 rebuilt in the same folder) ([runs/top_e21.rst](runs/top_e21.rst)).
+Run e10 (release 1.0) is RTL 788e835, e9's database (flow 1b66ae8) taken
 through the fix, hold and trim stages of flow ccd6911; run t8 is RTL
 788e835 with the flow and bench of 310b328. The State column judges run
-e20 and names release 1.0's state where it differs; no clean build of
-this commit has been run. Figures that rest on the SRAM's typical-only
-Liberty view (engine timing through the SRAMs, the SRAMs' current) are
-estimates.
+e21 and names release 1.0's state where it differs. Figures that rest on
+the SRAM's typical-only Liberty view (engine timing through the SRAMs,
+the SRAMs' current) are estimates.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Throughput, sustained workload | 512 MAC/cycle (384 accepted) | 512 MAC/cycle, 4 tile columns | bench `+test=workload` in the sign-off of t8, e10, e18 and e20 | met |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | t10, rebuilt and signed off in e18 ([runs/mxu_tile_signoff_e18.txt](runs/mxu_tile_signoff_e18.txt)) and signed off again in e20; t8 for release 1.0 | met |
-| Tile setup at SS / hold at FF | >= 0 | +67.5 / +12.2 ps (sign-off) | t10 (e18) | met |
-| Tile outline | die within the 60% outline | 59.40 um side, 52.7 um^2 under the goal | t10 (e18) | met |
+| Throughput, sustained workload | 512 MAC/cycle (384 accepted) | 512 MAC/cycle, 4 tile columns | bench `+test=workload` in the sign-off of t8, e10 and e21 | met |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks; release run SIGNOFF PASS, 28 checks ([runs/mxu_tile_release_t10.txt](runs/mxu_tile_release_t10.txt)); t8 for release 1.0 | t10 in e21 | met |
+| Tile setup at SS / hold at FF | >= 0 | +67.5 / +12.2 ps (sign-off) | t10 in e21 | met |
+| Tile outline | die within the 60% outline | 59.40 um side, 52.7 um^2 under the goal | t10 in e21 | met |
 | Tile static IR drop | 0.4% | VDD 0.095%, VSS 0.085% | t10 (e18, [runs/mxu_tile_signoff_e18.txt](runs/mxu_tile_signoff_e18.txt)) | met |
-| Engine sign-off | SIGNOFF PASS | e20: SIGNOFF FAIL, 27 passed, `clocks` failed only on two pending rows whose items pass (removed since), `goals` open (die area) ([runs/serow_mxu_signoff_e20.txt](runs/serow_mxu_signoff_e20.txt)); e18: SIGNOFF FAIL on port skew and TT clock slew; release 1.0: SIGNOFF PASS, 29 checks (e10) | e20 | open (met in release 1.0) |
-| Engine outline | <= 95,000 um^2 | 99,675 um^2 (290.682 x 342.900 um); 027d20f's floorplan alone 99,619 um^2; e10 88,710 um^2 | e18, e20 | open (met in release 1.0) |
-| Channels between tiles | <= 12 um | 10.248 to 12.024 um (`make check-floorplan-top` fails on e20, which keeps e18's floorplan); 027d20f's floorplan stage alone 10.248 to 11.976 um, in no full run yet; e10 10.03 to 10.27 | e20 | open (met in release 1.0) |
-| Engine setup at SS, func | >= 0 | +11.5 ps (requantizer) | sign-off of e20 | met |
-| Engine hold | >= 0 | met at every corner in both modes, worst +1.9 ps at FF (output queue into `out_data`) | sign-off of e20 | met |
-| Stage table, flat, at SS | every stage meets, spread < 120 ps | in +184.8, mul +49.0, tree +76.8, acc +96.8 ps; spread 47.9 ps; e10: mul -34.1, spread 235.8 | `make check-stages-top` on e20 | met (open in release 1.0) |
-| Flat timing, tiles included | >= 0 | func: setup +11.5 ps at SS, hold +1.9 ps at FF; shift: hold +27.3 (SS) and +6.1 ps (FF); e10: setup -34.1, hold -0.7 | `make check-flat-timing` on e20 | met (open in release 1.0) |
-| Clock insertion, engine pin to any flop | <= 590 ps | flat 587.0 ps at SS over 25,769 flops (FF 374.9); e18 590.6; e10 633.1 | `make check-flat-clock` on e20 | met (open in release 1.0) |
-| Clock skew, tiles included | <= 100 ps | flat 94.0 ps at SS (FF 73.7); e18 117.1; e10 140.9 | `make check-flat-clock` on e20 | met (open in release 1.0) |
-| Clock pin slew at TT | <= 60 ps | 29.4 ps, 0 of 8,683 pins over; e18 107.0 ps; e10 47.7 ps | sign-off of e20 | met |
-| Port register skew | <= 50 ps from the mean | 38.2 ps at SS (TT 36.5, FF 37.3), 0 of 3,339 over; e18 58.2 ps; e10 48.9 ps | sign-off of e20 | met |
-| Slew, capacitance, fan-out | within the kit's limits | 0 pins over at every corner (worst data slew 311.4 ps at SS against 320) | sign-off of e20 | met |
-| Engine static IR drop | 1.6% per rail | VDD 1.32%, VSS 1.28% (the SRAMs' current is an estimate) | sign-off of e20 | met |
-| Engine routing, DRC, LVS | clean | routing, DRC, LVS and parasitics pass; every routed stage of e19 and e20 ended with 0 router violations | sign-off of e20 | met |
-| Register loads | <= 24 | pass: worst slack at QN after cloning +12.2 ps, +49.0 ps at D or QN on the final flat netlist | `make check-loads` on e20 | met |
-| SLVT share over all levels | <= 28% | 2.69% of 312,189 cells (e20's final databases) | `make check-vt` | met |
-| Scan enable and chains | every scan flop on scan_en and a chain | pass: 8,679 scan flops, scan_en through a tree, deepest 9 repeaters | `make check-floorplan-top` on e18's 3_place.odb | met |
-| Scan shift, four-state simulation | pass | tile 2 chains and engine 20 chains shift with 0 errors; four-state passes | `make scan-shift-tile scan-shift-top four-state` on t10 and e20 | met |
+| Engine sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 passed, `goals` open on the die area (pending) ([runs/serow_mxu_signoff_e21.txt](runs/serow_mxu_signoff_e21.txt)); release 1.0: SIGNOFF PASS (e10) | e21 | open (met in release 1.0) |
+| Engine outline | <= 95,000 um^2 | 99,619 um^2 (290.520 x 342.900 um); e10 88,710 um^2 with the earlier tile | e21 | open (met in release 1.0) |
+| Channels between tiles | <= 12 um | 10.248 to 11.976 um | `make check-floorplan-top` on e21 | met |
+| Engine setup at SS, func | >= 0 | +12.7 ps (requantizer into the output queue) | sign-off of e21 | met |
+| Engine hold | >= 0 | met at every corner in both modes, worst +4.4 ps at FF (configuration ring into its shadow register) | sign-off of e21 | met |
+| Stage table, flat, at SS | every stage meets, spread < 120 ps | in +174.7, mul +52.3, tree +76.8, acc +96.8 ps; spread 44.6 ps; e10: mul -34.1, spread 235.8 | `make check-stages-top` on e21 | met (open in release 1.0) |
+| Flat timing, tiles included | >= 0 | func: setup +12.7 ps at SS, hold +4.4 ps at FF; shift: setup +55.9 ps at SS, hold +22.9 (SS) and +7.0 ps (FF); e10: setup -34.1, hold -0.7 | `make check-flat-timing` on e21 | met (open in release 1.0) |
+| Clock insertion, engine pin to any flop | <= 590 ps | flat 594.3 ps at SS over 25,769 flops (FF 378.5); e20 587.0; e10 633.1 | `make check-flat-clock` on e21 | open (pending) |
+| Clock skew, tiles included | <= 100 ps | flat 96.2 ps at SS (FF 79.4); e10 140.9 | `make check-flat-clock` on e21 | met (open in release 1.0) |
+| Clock pin slew at TT | <= 60 ps | 34.6 ps, 0 of 8,683 pins over | sign-off of e21 | met |
+| Port register skew | <= 50 ps from the mean | 49.0 ps at SS (TT 46.3, FF 47.1), 0 of 3,340 over | sign-off of e21 | met |
+| Slew, capacitance, fan-out | within the kit's limits | 0 pins over at every corner (worst data slew 309.2 ps at SS against 320) | sign-off of e21 | met |
+| Engine static IR drop | 1.6% per rail | VDD 1.32%, VSS 1.27% (the SRAMs' current is an estimate) | sign-off of e21 | met |
+| Engine routing, DRC, LVS | clean | routing, DRC, LVS and parasitics pass; every routed stage of e21 but the ECO stage ended with 0 router violations (the ECO stage's 195 were cleared by the fix stage's route) | sign-off of e21 | met |
+| Register loads | <= 24 | pass: 24 at most; worst slack at D or QN on the final flat netlist +50.8 ps | `make check-loads` on e21 | met |
+| SLVT share over all levels | <= 28% | 2.70% (e21's final databases) | `make check-vt` on e21 | met |
+| Scan enable and chains | every scan flop on scan_en and a chain | pass | `make check-floorplan-top` on e21 | met |
+| Scan shift, four-state simulation | pass | tile 2 chains and engine 20 chains shift with 0 errors; four-state passes | `make scan-shift-tile scan-shift-top four-state` on e21 | met |
 
 The tile (t10) has 15,451 placed cells (no taps or fill), against the
-plan's estimate of 24,000; the engine is therefore 312,189 cells flat in
-run e20 (16 x 15,451 + 64,973), not 400,000. `COLUMNS` is at its
+plan's estimate of 24,000; the engine is therefore about 312,000 cells
+flat (16 x 15,451 and the top's cells; 312,189 in run e20), not 400,000. `COLUMNS` is at its
 largest value of 4, and nothing was added or removed to reach a size.
 
 Known weaknesses of release 1.0 beyond the sign-off items: the scan enable is a chain of
@@ -160,6 +145,12 @@ the clock is still balanced on placement estimates.
 
 ## Release
 
+**Release 1.1 is not made.** Run e21 (flow 05753d9) passes every
+sign-off check of both levels but the engine's die-area goal, and every
+own check but the flat clock's insertion (594.3 ps against 590); the
+tile's release run passed, and no release run of the engine's final
+database was made ([runs/top_e21.rst](runs/top_e21.rst), section 8).
+
 **Release 1.0** is commit ecefb89, which adds its record (a `v1.0` tag was made in the working checkout only). It is
 run e10 of the engine (RTL 788e835, e9's database through its ECO stage
 with flow 1b66ae8, then the fix, hold and trim stages of flow ccd6911) and
@@ -173,7 +164,7 @@ reports registers it leaves out instead of skipping them silently.
 
 What stays open in the release, with its figure and reason (recorded in
 runs/top_e10.rst; signoff/pending now lists the open items of the current
-commit, under which the stage table, flat timing and the flat clock pass in run e20): the project's own flat checks of the engine, that is
+commit, the die-area goal and the flat clock's insertion in run e21): the project's own flat checks of the engine, that is
 the stage table (mul -34.1 ps, spread 235.8 ps against 120), flat clock
 insertion and skew (633.1 and 140.9 ps at SS against 590 and 100) and
 flat timing (setup -34.1 ps at SS, hold -0.7 ps at FF); sign-off, which
@@ -205,6 +196,7 @@ packages among them and fails when another is missing.
 | `make check-tile-model` | the tile's Liberty views against its own netlist and parasitics at SS and FF, over the transitions the engine presents |
 | `make scan-shift-tile scan-shift-top four-state` | scan shift through every chain, four-state simulation after reset |
 | `CHECK_DB=build/serow_mxu/4_cts.odb openroad -exit scripts/checks/hold_classes.tcl` | the engine's hold buffers counted by class (port, broadcast, tile output, top to top, scan) for the run records |
+| `python3 scripts/clock_table.py RUN OUT` | the engine's clock arrivals at placement, global route, detailed route and the final database, from the flow's clock reports, for the run records |
 
 A stage is rebuilt when the content of its inputs changes, not their dates.
 `build/` holds every result and is never committed.
