@@ -237,8 +237,9 @@ way, and the findings below continue the numbering.
        mul -34.1 ps, spread 235.8 ps. Run t10 (RTL 3f691a2): mul ends after
        each product's own compression, 1,106 flops, 59.40 um; the tile's
        own table reads mul +64.0, tree +76.8, acc +96.9 ps (spread 32.9,
-       pass) and the tile signed off. The engine's flat table with t10 was
-       not yet run.
+       pass) and the tile signed off. Run e21 (engine flat on t10, clean
+       build): in +174.7, mul +52.3, tree +76.8, acc +96.8 ps, spread
+       44.6 ps (pass).
    * - R19
      - The tile's registers sit about 165 ps behind its clock pin, and the
        strip registers are balanced to them. An input budget of 330 ps
@@ -254,8 +255,8 @@ way, and the findings below continue the numbering.
        e8: the tile's mul slack is +63.0 ps alone and -52.6 ps flat at the
        far pair; flat func setup -53.1 ps at SS (open). Run e10: -34.1 ps
        flat. From run t9 the tile's operand budget is 400 ps against the
-       mean (e10's flat far-tile arrival plus 20 ps); flat timing with it
-       was not yet run.
+       mean (e10's flat far-tile arrival plus 20 ps). Run e21: flat func
+       setup +12.7 ps at SS and mul +52.3 ps flat (pass).
    * - R20
      - The near tile's hold was claimed from recoding logic that the
        activation path does not have. From the strip register to tile
@@ -268,7 +269,8 @@ way, and the findings below continue the numbering.
        ``make check-flat-timing``). Run e8: func hold -4.5 ps at FF flat
        (open); shift hold passes flat. Run e10: -0.7 ps at FF, from a tile
        output. From run t9 the minimum is 0 ps, with the strips 40 ps
-       early; flat hold with it was not yet run.
+       early. Run e21: func hold +4.4 ps flat at FF, shift hold +7.0 ps
+       (pass).
    * - R21
      - Without per-tile copies an activation bit feeds the selection of four
        Booth rows in each of four tiles, 32 loads and a scan pin flat through
@@ -283,7 +285,9 @@ way, and the findings below continue the numbering.
        124 weight registers at 25 to 29, since the flow's count stopped at a
        CKINVDC inside the tile (open; fixed in the flow, not rerun). Run
        e10: pass, 24 at most. Run e12's placement with tile t10: pass,
-       1,536 copies and 1,652 input registers at 24 at most.
+       1,536 copies and 1,652 input registers at 24 at most. Run e21's
+       final database: pass, 24 at most, worst D or QN slack of the clone
+       list +50.8 ps flat.
    * - R22
      - Headers in cycles 10 and 11 and beats in cycles 11 and 12: pass A is
        closed short by the first beat of B, and B by the first beat of C.
@@ -324,7 +328,9 @@ and the findings below continue the numbering.
      - scripts/checks/tile_model.tcl (``make check-tile-model``): run t10,
        clock insertion within 0.4 ps of flat at SS and FF over clock slews
        of 20 to 100 ps. scripts/checks/flat_clock.tcl and the clock table of
-       each engine stage report (flow/top/session.tcl).
+       each engine stage report (flow/top/session.tcl). Run e21: clock
+       table at every stage (runs/serow_mxu_clock_e21.txt); flat clock
+       594.3 ps and 96.2 ps at SS, insertion open (signoff/pending).
    * - R24
      - At the window's late end the port hold buffers return. The port path
        is about 27 ps at SS and 12 ps at FF, and a strip register clocked at
@@ -337,6 +343,9 @@ and the findings below continue the numbering.
      - scripts/checks/hold_classes.tcl (hold buffers by class in each run
        record) and scripts/checks/flat_timing.tcl (hold at FF). The tile's
        minimum input delay is 0 ps from run t10 (constraints/mxu_tile).
+       Run e21: port class 6,162 at the tree stage and 6,762 on the final
+       database, not fixed at its cause (runs/top_e21.rst, section 5);
+       flat hold at FF +4.4 ps.
    * - R25
      - The tile budget's 20 ps margin was half the strip window. A far-tile
        arrival measured with its launching register 40 ps early grows by
@@ -348,7 +357,7 @@ and the findings below continue the numbering.
      - scripts/checks/flat_stages.tcl on the routed engine, with the tile
        budget and its derivation in the run record. The budget of run t10,
        400 ps, is e10's flat arrival (about 380 ps with strips up to 50 ps
-       late) plus 20 ps.
+       late) plus 20 ps. Run e21: mul +52.3 ps flat at SS.
    * - R26
      - The skew budget left no room for strips below the tiles. Tiles span
        about 70 ps around the mean, so strips 40 ps before the mean and other
@@ -357,4 +366,7 @@ and the findings below continue the numbering.
      - Every top group other than the strips lands no earlier than the
        strips and at most 25 ps after the latest tile flop.
      - scripts/checks/flat_clock.tcl, with the arrival span of each group in
-       the clock table of each engine stage report.
+       the clock table of each engine stage report. Run e21's final
+       database: strips from 500.9 ps, the drain's earliest flop 498.1 ps
+       (2.8 ps before them, a miss of the rule), the latest top flop 594.3
+       ps, 23.9 ps after the latest tile flop (570.4 ps).
