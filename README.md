@@ -70,11 +70,10 @@ release run was made of e21's final database.**
   ([runs/serow_mxu_clock_e21.txt](runs/serow_mxu_clock_e21.txt)) and the
   hold buffers by class (port 6,762 and scan 5,863 on the final database,
   not fixed at their cause).
-- Not done for release 1.1: a release run of e21's final database, CI
-  from a fresh clone of the current commit (the last CI pass is 0f28f21:
-  10 passed, 0 failed; the later commits change the engine's fix and trim
-  stages, a record script, signoff/pending and documents, none of which
-  CI runs) and one uninterrupted `make signoff`.
+- CI (`.ci/run`) passed from a fresh clone of 7b7f9c3 with an empty
+  HOME: 10 passed, 0 failed, about 27 minutes.
+- Not done for release 1.1: a release run of e21's final database and
+  one uninterrupted `make signoff`.
 - Runs e11 to e20 toward release 1.1 are in
   [runs/top_e11_e15.rst](runs/top_e11_e15.rst),
   [runs/top_e16.rst](runs/top_e16.rst),
