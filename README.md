@@ -32,8 +32,8 @@ is not made: the project's flat clock check misses by 4.3 ps, and no
 release run was made of e21's final database.**
 
 - Run e21 ([runs/top_e21.rst](runs/top_e21.rst)) is `make signoff` of
-  50aa116 from an empty build folder. Three stages were built again by
-  make after the commit that fixed them, each time from the changed stage
+  50aa116 from an empty build folder. Make built stages again three
+  times after the commit that fixed one, each time from the changed stage
   on: the fix stage (0dd3df6, its setup repair stopped on RSZ-0074 while
   rebuffering) and the trim stage twice (bc178ef, a strip driver left at
   366.9 ps against the 320 ps slew limit; 05753d9, a setup miss of -66.4
@@ -117,7 +117,7 @@ the SRAMs' current) are estimates.
 | Engine routing, DRC, LVS | clean | routing, DRC, LVS and parasitics pass; every routed stage of e21 but the ECO stage ended with 0 router violations (the ECO stage's 195 were cleared by the fix stage's route) | sign-off of e21 | met |
 | Register loads | <= 24 | pass: 24 at most; worst slack at D or QN on the final flat netlist +50.8 ps | `make check-loads` on e21 | met |
 | SLVT share over all levels | <= 28% | 2.70% (e21's final databases) | `make check-vt` on e21 | met |
-| Scan enable and chains | every scan flop on scan_en and a chain | pass | `make check-floorplan-top` on e21 | met |
+| Scan enable and chains | every scan flop on scan_en and a chain | pass: 8,679 scan flops, each on scan_en and a chain; scan_en through a tree, deepest 10 repeaters | `make check-floorplan-top` on e21 | met |
 | Scan shift, four-state simulation | pass | tile 2 chains and engine 20 chains shift with 0 errors; four-state passes | `make scan-shift-tile scan-shift-top four-state` on e21 | met |
 
 The tile (t10) has 15,451 placed cells (no taps or fill), against the
