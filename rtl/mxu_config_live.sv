@@ -37,19 +37,22 @@ module mxu_config_live #(
     .data_out (request_sync)
   );
 
-  // A request still high after a compute reset is acknowledged without a
-  // copy, because armed only rises once the request has been seen low.
+  // The acknowledge follows the request through a compute reset, so a
+  // request raised before or during the reset is acknowledged and the ring
+  // side is free again within its busy bound. armed is cleared by the reset
+  // and rises only once the request has been seen low, so such a request is
+  // acknowledged without a copy.
   assign copy = request_sync && !acknowledge && armed;
 
   always_ff @(posedge clk) begin
+    acknowledge <= request_sync;
+  end
+
+  always_ff @(posedge clk) begin
     if (config_reset) begin
-      acknowledge <= 1'b0;
-      armed       <= 1'b0;
-    end else begin
-      acknowledge <= request_sync;
-      if (!request_sync) begin
-        armed <= 1'b1;
-      end
+      armed <= 1'b0;
+    end else if (!request_sync) begin
+      armed <= 1'b1;
     end
   end
 

@@ -63,10 +63,13 @@ module mxu_config_ring (
   logic                 update_accept;
 
   assign busy          = request || acknowledge_ring;
-  // The synchronizer output also blocks the update, because it asserts at
-  // once while the segment resets follow one edge later; a request raised in
-  // that edge would reach the compute side as a copy.
-  assign update_accept = ring_update && !busy && !ring_reset && !segment_reset[SEGMENTS-1];
+  // Only registered terms decide an update, because request and the shadow
+  // gate's enable latch sample it at different instants. The ring reset
+  // enters through the segment reset, one edge after the synchronizer
+  // asserts, so an update at the first edge after ring_rst_n falls is taken
+  // whole (shadow, request and its copy) or, when the fall lies in the
+  // setup window of the edge before, ignored whole.
+  assign update_accept = ring_update && !busy && !segment_reset[SEGMENTS-1];
 
   always_ff @(posedge ring_clk) begin
     if (segment_reset[SEGMENTS-1]) begin

@@ -38,7 +38,7 @@ module mxu_requantizer (
   assign lower_minus_upper = in_scale_lower - in_scale_upper;
   assign upper_larger      = in_scale_upper >= in_scale_lower;
   assign scale_distance    = upper_larger ? upper_minus_lower : lower_minus_upper;
-  assign half_shift        = (scale_distance > 9'd32) ? 6'd32 : scale_distance[5:0];
+  assign half_shift        = (scale_distance > 9'd48) ? 6'd48 : scale_distance[5:0];
 
   logic        r0_valid;
   logic [15:0][31:0] r0_value;
@@ -127,8 +127,8 @@ module mxu_requantizer (
     logic [8:0] sum_lower;
     sum_upper       = {1'b0, low_shift} + {3'd0, r0_shift_upper};
     sum_lower       = {1'b0, low_shift} + {3'd0, r0_shift_lower};
-    low_total_upper = (sum_upper > 9'd32) ? 6'd32 : sum_upper[5:0];
-    low_total_lower = (sum_lower > 9'd32) ? 6'd32 : sum_lower[5:0];
+    low_total_upper = (sum_upper > 9'd48) ? 6'd48 : sum_upper[5:0];
+    low_total_lower = (sum_lower > 9'd48) ? 6'd48 : sum_lower[5:0];
   end
 
   logic        r1_valid;
@@ -208,8 +208,8 @@ module mxu_requantizer (
       total_upper = r1_low_total_upper;
       total_lower = r1_low_total_lower;
     end else begin
-      total_upper = (sum_upper > 7'd32) ? 6'd32 : sum_upper[5:0];
-      total_lower = (sum_lower > 7'd32) ? 6'd32 : sum_lower[5:0];
+      total_upper = (sum_upper > 7'd48) ? 6'd48 : sum_upper[5:0];
+      total_lower = (sum_lower > 7'd48) ? 6'd48 : sum_lower[5:0];
     end
   end
 
@@ -243,13 +243,15 @@ module mxu_requantizer (
   // ---- Stage 3: row shift and dropped bits ---------------------------------
 
   // One 48-bit shift of {v, 16 zeros} gives q in its upper 32 bits and the
-  // top 16 dropped bits (f16) in its lower 16 bits. Bits dropped below f16
-  // only matter to the tie test of nearest-even.
-  logic [15:0] below_mask_upper;
-  logic [15:0] below_mask_lower;
+  // top 16 dropped bits (f16) in its lower 16 bits. The shift is capped at
+  // 48, where q and f16 are all sign bits, as they are for any longer shift,
+  // so f16 is exact for every shift. Bits dropped below f16 only matter to
+  // the tie test of nearest-even; they are v's bits below t - 16.
+  logic [31:0] below_mask_upper;
+  logic [31:0] below_mask_lower;
 
-  assign below_mask_upper = (r2_total_upper > 6'd16) ? 16'((17'd1 << (r2_total_upper - 6'd16)) - 17'd1) : 16'd0;
-  assign below_mask_lower = (r2_total_lower > 6'd16) ? 16'((17'd1 << (r2_total_lower - 6'd16)) - 17'd1) : 16'd0;
+  assign below_mask_upper = (r2_total_upper > 6'd16) ? 32'((33'd1 << (r2_total_upper - 6'd16)) - 33'd1) : 32'd0;
+  assign below_mask_lower = (r2_total_lower > 6'd16) ? 32'((33'd1 << (r2_total_lower - 6'd16)) - 33'd1) : 32'd0;
 
   logic [15:0][7:0]  quotient;
   logic [15:0][15:0] fraction;
@@ -261,7 +263,7 @@ module mxu_requantizer (
     logic [47:0] shifted;
     logic [31:0] q;
     logic [5:0]  total;
-    logic [15:0] below_mask;
+    logic [31:0] below_mask;
 
     assign total      = (k < 8) ? r2_total_upper : r2_total_lower;
     assign below_mask = (k < 8) ? below_mask_upper : below_mask_lower;
@@ -270,7 +272,7 @@ module mxu_requantizer (
 
     assign quotient[k]     = q[7:0];
     assign fraction[k]     = shifted[15:0];
-    assign sticky[k]       = (|shifted[14:0]) || (|(r2_value[k][15:0] & below_mask));
+    assign sticky[k]       = (|shifted[14:0]) || (|(r2_value[k] & below_mask));
     assign saturate_pos[k] = !q[31] && ((|q[30:7]) || (&q[6:0]));
     assign saturate_neg[k] = q[31] && (!(&q[30:7]) || !(|q[6:0]));
   end

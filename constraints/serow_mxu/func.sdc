@@ -87,9 +87,12 @@ set_output_delay {*}$ring -min 0    [get_ports {ring_out scan_out[19]}]
 # Asynchronous resets
 # ----------------------------------------------------------------------------
 
-# rst_n and ring_rst_n assert asynchronously and are released through the
-# reset synchronizers, so their paths are bounded to one compute period
-# and have no hold requirement.
+# rst_n and ring_rst_n fall at any time against both clocks. A fall reaches
+# the synchronizer's clear pins and, through their clear-to-output arcs,
+# only the first level of its reset tree (make check-reset-paths), where a
+# register that samples it late asserts one edge later, within the minimum
+# reset length. The launch at 0 only gives an arrival, bounded to one
+# compute period, and there is no hold requirement.
 set_input_delay {*}$compute 0 [get_ports rst_n]
 set_input_delay {*}$ring    0 [get_ports ring_rst_n]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]

@@ -80,9 +80,12 @@ set_output_delay {*}$ring -min 0    [get_ports {ring_out scan_out[19]}]
 # Asynchronous resets
 # ----------------------------------------------------------------------------
 
-# rst_n and ring_rst_n assert asynchronously and are released through the
-# reset synchronizers, so their paths are bounded to one compute period
-# and have no hold requirement.
+# With test_mode high the resets bypass their synchronizers: each port
+# drives the D pins of the first level of its reset tree (tile_reset and
+# branch_reset for rst_n, segment_reset for ring_rst_n) and the
+# synchronizers' clear pins. They act as static test controls, so their
+# paths are bounded to one compute period from a launch at 0 and have no
+# hold requirement.
 set_input_delay {*}$compute 0 [get_ports rst_n]
 set_input_delay {*}$ring    0 [get_ports ring_rst_n]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
