@@ -184,7 +184,7 @@ Status is read by one ``ring_capture`` cycle followed by shifts, the last
 engine's bit 0 leaving first; the configuration fields then show the
 shadow, the last value written. A new update must wait at least 8
 ``ring_clk`` cycles and 8 ``clk`` cycles after the previous one, otherwise
-it is dropped and sets ``update_lost``; after a sequence of updates,
+it may be dropped, which sets ``update_lost``; after a sequence of updates,
 software reads ``update_lost`` once to confirm that none was dropped. An
 update whose copy would fall inside a compute reset is acknowledged without
 a copy.

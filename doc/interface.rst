@@ -214,7 +214,7 @@ as follows.
 .. code-block:: text
 
    S        = max(SU, SL)
-   delta_k  = min(32, S - S_k)            (S_k = SU for k < 8, SL otherwise)
+   delta_k  = min(48, S - S_k)            (S_k = SU for k < 8, SL otherwise)
    a_k      = v_k >>> delta_k
    M        = max over k of |a_k|         (33 bits, so |-2^31| is exact)
    L        = bit length of M             (0 for M = 0)
@@ -243,7 +243,7 @@ together, so that every dropped bit takes part in rounding.
 
 .. code-block:: text
 
-   t   = min(32, delta_k + s')
+   t   = min(48, delta_k + s')
    q   = floor(v_k / 2^t)                 (arithmetic shift)
    f   = v_k mod 2^t                      (the t dropped bits, unsigned)
 
@@ -390,10 +390,13 @@ at bits 272:257.
 9.3 Status bits
 ---------------
 
-The status bits are sticky. Each is set in the cycle of its event and
-cleared by a copy whose status field holds a 1 at its position. When a
-clear and a set of the same bit fall in one cycle, the set wins. The bits
-are listed below by their position in the status field.
+The status bits are sticky. Each is set in the cycle of its event. A bit set
+by a beat or a header is set one ``clk`` edge after the edge that samples it
+(``exp_above`` two edges after), and ``credit_overflow`` at the edge that
+samples its credit. A bit is cleared by a copy whose status field holds a 1
+at its position. When a clear and a set of the same bit fall in one cycle,
+the set wins. The bits are listed below by their position in the status
+field.
 
 ===  ===============  ======  ===============================================================
 Bit  Name             Domain  Set when
@@ -446,9 +449,9 @@ A copy does the following in one cycle.
 * ``round_mode`` and the seeds are taken, and every LFSR is loaded (7.3).
 * Every compute-domain status bit whose shadow status bit is 1 is cleared.
 
-The new ``pass_blocks``, ``sweep_groups`` and ``round_mode`` take effect at
-the next opening of pass 0 that falls after the copy cycle. A copy in the
-cycle in which pass 0 opens takes effect from the following sweep. The seeds
+The new ``pass_blocks``, ``sweep_groups`` and ``round_mode`` take effect
+from the first pass 0 whose first beat is sampled at the copy's ``clk``
+edge or later. The seeds
 and the status clear act at once. The copy falls 3 or 4 ``clk`` edges after the
 ``ring_clk`` edge of the update, and its exact cycle depends on the phase
 of the two clocks. A testbench that checks stochastic output or the first
@@ -477,13 +480,15 @@ items below.
 * Pipeline valids, the pass state (no pass open, no header pending, pass
   0), the drain and the requantizer. Partial results in flight are lost.
 * The output queue, the credit count (0) and ``out_active`` (low).
-* ack and armed, so a request that is high at the release is acknowledged
-  without a copy.
+* armed, so a request raised before the release is acknowledged without
+  a copy.
 * The live configuration (reset values of 9.2), the LFSRs (reset seeds) and
   status bits 0 to 10.
 
 It leaves the ring chain, the shadow, req and ``update_lost`` as they are.
-The SRAM contents and the accumulators are not reset.
+ack follows req_s through the reset, so the ring side of an update in flight
+is free within the bound of 9.4. The SRAM contents and the accumulators are
+not reset.
 
 In the built engine ``out_active`` falls at the 3rd ``clk`` edge after
 ``rst_n`` falls and rises at the 5th ``clk`` edge after ``rst_n`` rises
@@ -504,12 +509,17 @@ a copy (9.4), so software repeats the update after ``out_active`` rises.
 
 ``ring_rst_n`` is released in the same way in the ``ring_clk`` domain. A
 ring reset alone clears the chain, req and ``update_lost``. It never changes
-the shadow or the live configuration, and it never causes a copy. Commands
-sampled while ``ring_rst_n`` is low are ignored. Counting the first rising
-``ring_clk`` edge after ``ring_rst_n`` rises as edge 1, commands sampled at
-edges 1 to 3 are ignored and a command at edge 4 or later is accepted.
-``ring_out`` is 0 from the 2nd ``ring_clk`` edge after ``ring_rst_n`` falls
-until the first accepted shift or capture.
+the shadow or the live configuration, and it never causes a copy. Its fall
+reaches the chain, req and ``update_lost`` through registers at the 1st
+``ring_clk`` edge after it, so a command sampled at that edge still acts,
+and commands sampled from the 2nd edge until the release are ignored. An
+update at the 1st edge is taken whole, the shadow and req together, and its
+copy follows as in 9.4. When the fall lies in the setup window of the edge
+before, the update at the 1st edge is either taken whole or ignored whole.
+Counting the first rising ``ring_clk`` edge after ``ring_rst_n`` rises as
+edge 1, commands sampled at edges 1 to 3 are ignored and a command at edge 4
+or later is accepted. ``ring_out`` is 0 from the 2nd ``ring_clk`` edge after
+``ring_rst_n`` falls until the first accepted shift or capture.
 
 An update whose request is still in flight when ``ring_rst_n`` falls
 either ends in exactly one copy of the shadow it wrote, or in none. It is
@@ -525,7 +535,7 @@ and the far side of the handshake.
 Reset        Minimum low time                              What it must clear
 ===========  ============================================  =====================================
 rst_n        64 ``clk`` cycles, ``ring_clk`` running or    synchronizer, reset tree, pipeline,
-             stopped                                       drain, ack and armed
+             stopped                                       drain and armed
 ring_rst_n   8 ``ring_clk`` cycles and 64 ``clk`` cycles   synchronizer, reset tree, req, and ack
                                                            falling behind req
 ===========  ============================================  =====================================
@@ -546,7 +556,7 @@ Handshake state at reset     After a compute reset alone                   After
 idle (req low, ack low)      no copy, live configuration at reset values   no copy, live configuration unchanged
 req high, not yet copied     acknowledged without a copy, so the update    one copy or none, then idle
                              must be repeated
-copied, req and ack high     ack rises again, no second copy               the copy stands, then idle
+copied, req and ack high     ack stays high, no second copy                the copy stands, then idle
 req low, ack still high      ack falls, armed sets, idle                   idle once ack falls
 ===========================  ============================================  =====================================
 
@@ -577,11 +587,12 @@ credit at count 15, no send        ignored, ``credit_overflow``
 column at full queue and a send    the column is dropped, ``out_drop``
 ring_update and ring_shift         the shadow takes the chain before the shift, the chain shifts
 ring_update and ring_capture       the shadow takes the chain before the capture, the chain takes the
-                                   old shadow and the status
+                                   old shadow and the status bits as they stood before the edge
 ring_capture and ring_shift        capture wins, no shift
 ring_update while busy             ignored, ``update_lost`` (the set wins over its own clear)
 copy in mid-sweep                  fields act from the next sweep, seeds and status clear act at once
-copy in the cycle pass 0 opens     fields act from the following sweep
+copy as pass 0 opens               fields act from the following sweep when the copy falls at the edge
+                                   after the one that samples the first beat of pass 0
 copy and LFSR step                 the column uses the old state, the lanes load the seeds
 clear and set of one status bit    the set wins, the bit stays 1
 =================================  ===================================================================
