@@ -50,6 +50,7 @@ HEADER_LOST = 1 << 9
 HEADER_WORDS = 24
 SWEEP_REALIGN_SEED = 16
 SHORT_PASS_SEED = 17
+DEEP_SHIFT_SEED = 24
 
 
 # ----------------------------------------------------------------------------
@@ -110,6 +111,15 @@ def targeted_pass(header_act, header_wgt, blocks, targets, act_exps=None, wgt_ex
     beats = [targeted_beat(targets, act_exps, wgt_exps)]
     beats += [zero_beat(header_act, header_wgt) for _ in range(blocks - 1)]
     return (header_act, header_wgt, beats)
+
+
+def uniform_beat(rng, header_act, header_wgt, act_ranges, wgt_range, columns=model.COLUMNS):
+    """Beat with every block exponent at its header and lanes drawn from act_ranges[row] and wgt_range."""
+    act_blocks = [model.pack_block([rng.randint(*act_ranges[row]) for _ in range(model.MANTISSAS)], header_act)
+                  for row in range(model.HALF_ROWS)]
+    wgt_blocks = [model.pack_block([rng.randint(*wgt_range) for _ in range(model.MANTISSAS)], header_wgt)
+                  for _ in range(columns)]
+    return act_blocks, wgt_blocks
 
 
 def grid(value=0):
@@ -310,6 +320,29 @@ def saturation_passes():
     return [targeted_pass(120, 120, 4, upper), targeted_pass(120, 120, 4, lower)]
 
 
+def deep_shift_passes(rng):
+    # Sweep 0: row 0 at 2^20 + r gives s = 14 and E = 131, and the lower half
+    # 40 below it holds about 9 x 2^26, a total shift of 54. Sweep 1: both
+    # halves at S = 97, out of range low, so every shift is 133 - 97 = 36.
+    blocks = 64
+    upper_first = [[16] * model.MANTISSAS] + [[rng.randint(-1, 1) for _ in range(16)] for _ in range(7)]
+    act_blocks = [model.pack_block(m, 125) for m in upper_first]
+    wgt_blocks = [model.pack_block([64] * model.MANTISSAS, 125) for _ in range(model.COLUMNS)]
+    upper = [(act_blocks, wgt_blocks)]
+    upper.append(targeted_beat([[rng.randint(0, 3)] * model.COLUMNS] +
+                               [[rng.randint(-3, 3) for _ in range(model.COLUMNS)] for _ in range(7)],
+                               [125] * model.HALF_ROWS, [125] * model.COLUMNS))
+    upper += [zero_beat(125, 125) for _ in range(blocks - 2)]
+    lower = [uniform_beat(rng, 105, 105, [(64, 127)] * model.HALF_ROWS, (64, 127)) for _ in range(blocks)]
+
+    signs = [rng.choice((-1, 1)) for _ in range(2 * model.HALF_ROWS)]
+    low_range = [[(-127, -64) if sign < 0 else (64, 127) for sign in signs[half * 8:half * 8 + 8]]
+                 for half in range(2)]
+    below = [[uniform_beat(rng, 49, 48, low_range[half], (64, 127)) for _ in range(blocks)] for half in range(2)]
+    return [(125, 125, upper, {"sweep": 1}), (105, 105, lower),
+            (49, 48, below[0], {"sweep": 1}), (49, 48, below[1])]
+
+
 def random_passes(rng, groups, blocks, sweeps, spread):
     passes = []
     for _ in range(sweeps * 2 * groups):
@@ -367,6 +400,9 @@ def main():
         ("random_stochastic", "random blocks, 3 groups, 5 beats, 2 sweeps, one zero seed",
          config(pass_blocks=5, sweep_groups=3, round_mode=1, seeds=seeds_random),
          random_passes(rng, 3, 5, 2, 3)),
+        ("deep_shift_stochastic", "stochastic total shifts of 54 and 36, 64 beats, 2 sweeps",
+         config(pass_blocks=64, round_mode=1, seeds=[seed or 1 for seed in seeds_random]),
+         deep_shift_passes(random.Random(DEEP_SHIFT_SEED))),
         ("config_clamp", "pass_blocks 100 and sweep_groups 0 clamp to 64 and 1",
          config(pass_blocks=100, sweep_groups=0), random_passes(rng, 1, 64, 1, 4)),
         ("sweep_realign", "L1 headers lost, U1 taken as a first half, L2 sweep bit realigns",

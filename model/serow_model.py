@@ -134,7 +134,7 @@ def requantize(values, scale_upper, scale_lower, round_mode, randoms):
     deltas = []
     for k in range(MANTISSAS):
         own = scale_upper if k < HALF_ROWS else scale_lower
-        deltas.append(min(32, scale - own))
+        deltas.append(min(48, scale - own))
 
     largest = max(abs(v >> delta) for v, delta in zip(values, deltas))
     shift = max(0, largest.bit_length() - 7)
@@ -155,9 +155,11 @@ def requantize(values, scale_upper, scale_lower, round_mode, randoms):
         exponent_out = exponent
         total_shift = shift
 
+    # A shift of 48 leaves q and the top 16 dropped bits at their sign
+    # values, as every longer shift does, so 48 stands for all of them.
     mantissas = []
     for k in range(MANTISSAS):
-        t = min(32, deltas[k] + total_shift)
+        t = min(48, deltas[k] + total_shift)
         m = round_shift(values[k], t, round_mode, randoms[k])
         if saturate_high:
             m = 127 if m > 0 else (-127 if m < 0 else 0)

@@ -4,6 +4,7 @@
 # ----------------------------------------------------------------------------
 
 import filecmp
+import math
 import os
 import random
 import shutil
@@ -157,6 +158,73 @@ def test_out_of_range():
 
     word, _ = model.requantize([-(1 << 31)] + [0] * 15, 510, 0, 1, [0xFFFF] * 16)
     check("largest magnitude 2^31", block_fields(word)[1] == 254)
+
+
+def exact_mantissa(value, shift, round_mode, random):
+    scaled = Fraction(value, 1 << shift)
+    quotient = math.floor(scaled)
+    fraction = scaled - quotient
+    if round_mode == 0:
+        half = Fraction(1, 2)
+        up = fraction > half or (fraction == half and quotient % 2 == 1)
+    else:
+        up = math.floor(fraction * (1 << 16)) + random >= 1 << 16
+    return max(-127, min(127, quotient + int(up)))
+
+
+def exact_column(values, scale_upper, scale_lower, round_mode, randoms):
+    scale = max(scale_upper, scale_lower)
+    deltas = [scale - (scale_upper if k < 8 else scale_lower) for k in range(16)]
+    largest = max(abs(v >> d) for v, d in zip(values, deltas))
+    shift = max(0, largest.bit_length() - 7)
+    exponent = scale + shift - 133
+    extra = shift - exponent if exponent < 0 else shift
+    mantissas = [exact_mantissa(v, d + extra, round_mode, r) for v, d, r in zip(values, deltas, randoms)]
+    return mantissas, exponent
+
+
+def test_deep_shift():
+    # Upper row 0 at 2^20 + r gives s = 14 and E = 131, and the lower half at
+    # scale 40 below has a total shift of 54, so every lower element is worth
+    # under 2^-24 of an output unit and never rounds up.
+    rng = random.Random(24)
+    ones = 0
+    exponents = set()
+    for _ in range(400):
+        values = [(1 << 20) + rng.randint(0, 1000)] + [rng.randint(-100000, 100000) for _ in range(7)]
+        values += [rng.randint(1, 15) * (1 << 26) + rng.randint(0, (1 << 20) - 1) for _ in range(8)]
+        randoms = [0xFFFF] * 16 if rng.random() < 0.25 else [rng.randint(1, 0xFFFF) for _ in range(16)]
+        word, out_range = model.requantize(values, 250, 210, 1, randoms)
+        mantissas, exponent = block_fields(word)
+        exponents.add((exponent, out_range))
+        ones += sum(1 for m in mantissas[8:] if m == 1)
+    check("deep shift case exponent 131", exponents == {(131, False)}, str(exponents))
+    check("deep shift stochastic rounds lower half to 0", ones == 0, "%d of 3200 are 1" % ones)
+
+    # Every mantissa against the exact quotient and fraction, with half
+    # distances up to 120 and columns far out of range low.
+    rng = random.Random(25)
+    misses = {0: 0, 1: 0}
+    deep = 0
+    for _ in range(3000):
+        scale_upper = rng.randint(0, 300)
+        scale_lower = max(0, scale_upper - rng.randint(-120, 120))
+        values = [rng.randint(-(1 << rng.randint(0, 31)), (1 << rng.randint(0, 31)) - 1) for _ in range(16)]
+        mode = rng.randint(0, 1)
+        randoms = [rng.randint(1, 0xFFFF) for _ in range(16)]
+        mantissas, exponent = block_fields(model.requantize(values, scale_upper, scale_lower, mode, randoms)[0])
+        expected, exact_exponent = exact_column(values, scale_upper, scale_lower, mode, randoms)
+        if exact_exponent > 254:
+            continue
+        scale = max(scale_upper, scale_lower)
+        deep += sum(1 for k in range(16) if scale - (scale_upper if k < 8 else scale_lower) > 32
+                    or exact_exponent < -20)
+        if mantissas != expected:
+            misses[mode] += 1
+    check("deep shift cases reached", deep > 1000, "%d elements" % deep)
+    check("nearest-even equals exact rounding at every shift", misses[0] == 0, "%d columns differ" % misses[0])
+    check("stochastic uses the exact dropped fraction at every shift", misses[1] == 0,
+          "%d columns differ" % misses[1])
 
 
 def test_value_bound():
@@ -518,6 +586,7 @@ def main():
     test_saturation()
     test_out_of_range()
     test_value_bound()
+    test_deep_shift()
     test_sequencer()
     test_short_pass()
     test_sweep_bit()
