@@ -16,7 +16,7 @@ CHECK_TOP_PLACED  := $(firstword $(wildcard build/serow_mxu/3_place.odb) build/s
 CHECK_TOP_FINAL   := $(firstword $(wildcard build/serow_mxu/6_final.odb) build/serow_mxu/3_place.odb)
 CHECK_TILE_VIEW   := build/mxu_tile/views/mxu_tile_ss.lib
 
-.PHONY: check-floorplan-tile check-floorplan-top check-vt check-loads check-clone-slack check-stages-tile check-stages-top check-scan-ports checks checks-test
+.PHONY: check-floorplan-tile check-floorplan-top check-vt check-loads check-clone-slack check-stages-tile check-stages-top check-scan-ports check-reset-paths checks checks-test
 
 check-floorplan-tile: $(call check_needs,$(CHECK_TILE_GPL))
 	@mkdir -p $(CHECK_OUT)
@@ -65,7 +65,19 @@ check-scan-ports: | kit
 	CHECK_TILE_DB=build/mxu_tile/final.odb CHECK_TOP_DB=build/serow_mxu/6_final.odb \
 	  $(CHECK_RUN) scripts/checks/scan_ports.tcl 2>&1 | tee $(CHECK_OUT)/scan_ports.txt; exit $${PIPESTATUS[0]}
 
-checks: check-floorplan-tile check-floorplan-top check-vt check-loads check-stages-tile check-scan-ports
+# Flops that a reset clears asynchronously reach reset registers only, on
+# the synthesis netlist and on the final one once it is written
+CHECK_RESET_NETLISTS := build/serow_mxu/synth.v $(wildcard build/serow_mxu/6_final.v)
+
+check-reset-paths: $(call check_needs,build/serow_mxu/synth.v) | kit
+	@mkdir -p $(CHECK_OUT)
+	@status=0; for netlist in $(CHECK_RESET_NETLISTS); do \
+	  CHECK_NETLIST=$$netlist $(FLAT_RUN) scripts/checks/reset_paths.tcl 2>&1 \
+	    | tee $(CHECK_OUT)/reset_paths_$$(basename $$netlist .v).txt; \
+	  status=$$(( status | $${PIPESTATUS[0]} )); done; exit $$status
+
+checks: check-floorplan-tile check-floorplan-top check-vt check-loads check-stages-tile check-scan-ports \
+  check-reset-paths
 
 # Each check seen to fail on a damaged copy
 checks-test: $(call check_needs,$(CHECK_TILE_PLACED) $(CHECK_TILE_VIEW)) | kit
@@ -105,3 +117,14 @@ check-flat-clock: | kit
 # Both flat checks seen to fail: a 600 ps clock, and 700 ps of source latency
 checks-test-flat: | kit
 	OPENROAD="$(FLAT_RUN)" sh tests/checks/flat.sh
+
+# The engine's Liberty views against flat timing of the engine with its
+# tiles, at data and clock transitions between the views' grid points
+.PHONY: check-top-model
+
+check-top-model: $(call check_needs,$(TOP_OUT)/views/serow_mxu.lef) | kit
+	@mkdir -p $(CHECK_OUT)
+	@status=0; for corner in ss ff; do \
+	  TOP_MODEL_CORNER=$$corner $(FLAT_RUN) scripts/checks/top_model.tcl 2>&1 \
+	    | tee $(CHECK_OUT)/top_model_$$corner.txt; \
+	  status=$$(( status | $${PIPESTATUS[0]} )); done; exit $$status

@@ -74,6 +74,28 @@ expect floorplan_scan_enable "SE off scan_en" \
 expect scan_ports_data "tile scan_in.*reaches .*/D" \
   CHECK_TILE_DB=$BAD/tile_scan.odb CHECK_TOP_DB=$TOP_DB $OPENROAD scripts/checks/scan_ports.tcl
 
+# Reset paths: a small netlist in which the synchronizer output reaches a
+# register's D and a clock gate's enable, and a register of the reset alone
+# drives a port; copies with an unknown cell, the clears tied off and a
+# line that does not parse; no netlist
+sed 's/AND2x2_ASAP7_75t_R /AND2x9_ASAP7_75t_R /' tests/cases/reset_paths_bad.v > $BAD/reset_cell.v
+sed 's/[.]RESETN(rst_n)/.RESETN(high)/' tests/cases/reset_paths_bad.v > $BAD/reset_tied.v
+sed 's/^endmodule/endmodul/' tests/cases/reset_paths_bad.v > $BAD/reset_parse.v
+expect reset_paths_register "request_reg/D .*D also reads update" \
+  CHECK_NETLIST=tests/cases/reset_paths_bad.v $STA scripts/checks/reset_paths.tcl
+expect reset_paths_gate "u_shadow_gate/ENA (ICGx1_ASAP7_75t_R)" \
+  CHECK_NETLIST=tests/cases/reset_paths_bad.v $STA scripts/checks/reset_paths.tcl
+expect reset_paths_port "status_reg/D .*its output reaches port status_out" \
+  CHECK_NETLIST=tests/cases/reset_paths_bad.v $STA scripts/checks/reset_paths.tcl
+expect reset_paths_cell "cell AND2x9_ASAP7_75t_R of 2 instance(s) is missing" \
+  CHECK_NETLIST=$BAD/reset_cell.v $STA scripts/checks/reset_paths.tcl
+expect reset_paths_tied "no flop with an asynchronous clear or set" \
+  CHECK_NETLIST=$BAD/reset_tied.v $STA scripts/checks/reset_paths.tcl
+expect reset_paths_parse "syntax error" \
+  CHECK_NETLIST=$BAD/reset_parse.v $STA scripts/checks/reset_paths.tcl
+expect reset_paths_missing "netlist build/checks/bad/none.v is missing" \
+  CHECK_NETLIST=$BAD/none.v $STA scripts/checks/reset_paths.tcl
+
 # Stages: the tile timed at 600 ps
 expect stages_tight "stage mul misses" \
   CHECK_DB=$TILE_DB CHECK_SDC=$BAD/tight.sdc $OPENROAD scripts/checks/stages.tcl
