@@ -42,12 +42,15 @@ of a finding has no test or check yet, it says so.
        request while armed. A ring reset clears the chain and request only.
      - bench run resets: a compute reset at each of 64 clk cycles after an
        update, a ring reset at 16 points after an update with the copy told
-       by a status bit and the rounding lanes, an update at the first edge of
-       a ring reset, and each reset alone in mid-traffic; bench run
-       reset_edges: both resets together at each of 64 clk cycles after an
-       update, a ring reset at 16 points after an update followed by an
-       update at the first ready ring edge, and the status and ring state
-       that each reset alone must keep
+       by a status bit and the rounding lanes, an update at the 1st edge
+       after a ring reset falls (taken whole) and at the 2nd (ignored), and
+       each reset alone in mid-traffic; bench run reset_edges: both resets
+       together at each of 64 clk cycles after an update, a ring reset at 16
+       points after an update followed by an update at the first ready ring
+       edge, a compute reset 4.55 ns before to 6.45 ns after an update
+       followed by its repeat once ``out_active`` rises, and the status and
+       ring state that each reset alone must keep; make check-reset-paths
+       (the ring reset reaches the update only through registers)
    * - R3
      - ``pass_blocks`` = 2 overlaps drains on the single SRAM port,
        ``sweep_groups`` = 65 wraps the address, and a zero seed locks its
@@ -102,8 +105,10 @@ of a finding has no test or check yet, it says so.
      - medium
      - Each mantissa is shifted once by its half's distance plus the column
        shift, with every dropped bit in the rounding.
-     - model self-test (R8 checks); cases r8_nearest and r8_stochastic;
-       bench run sweeps (the R8 case in both modes)
+     - model self-test (R8 checks, and exact rounding up to a total shift
+       of 120); cases r8_nearest, r8_stochastic and deep_shift_stochastic;
+       bench run sweeps (the R8 case in both modes, and 40 sweeps with a
+       lower-half shift of 54 that may never round up)
    * - R9
      - The stage plan missed the 120 ps spread, and the accumulate stage as
        planned took about 860 ps in RVT.
