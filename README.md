@@ -24,6 +24,15 @@ runs/mxu_tile_t10.png.*
 
 ## Status
 
+**The engine's RTL changed after run e21** (commit 517d834): the
+acknowledge of the configuration handshake follows the request through a
+compute reset, stochastic rounding uses the exact dropped fraction for
+total shifts above 32 bits, and the ring reset reaches the update
+decision only through registers (interface 7, 9 and 10). The tile's RTL
+is unchanged. Every engine figure below is of run e21, that is of the
+RTL before 517d834, until run e22 of the current RTL is recorded; the
+bench, the model and the cases of this commit do not pass on e21's RTL.
+
 **Release 1.0 (commit ecefb89) is still the signed-off release. Run e21,
 built from an empty build folder at the current flow, gives SIGNOFF
 PASS for the tile and SIGNOFF OPEN for the engine: every sign-off check
