@@ -134,7 +134,7 @@ signoff-top: top
 
 # The flat checks read the parasitics that both sign-off runs extract
 OWN_CHECKS := checks check-stages-tile check-stages-top check-flat-timing check-flat-clock checks-test-flat \
-  check-tile-model scan-shift-tile four-state
+  check-tile-model check-top-model scan-shift-tile four-state
 own-checks: tile top
 	$(MAKE) -k -j 4 $(OWN_CHECKS) scan-shift-top
 
