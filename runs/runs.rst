@@ -35,6 +35,7 @@ t10   3f691a2  signoff   rebuilt, signed off in e18 (PASS, 27)       +67.5   0  
 t10   3f691a2  signoff   signed off again in e20 (PASS, 27)          +67.5   0      +12.2    --        0    2022       top_e19_e20.rst
 t10   3f691a2  signoff   rebuilt, signed off in e21 (PASS, 27)       +67.5   0      +12.2    --        0    2022       top_e21.rst
 t10   3f691a2  release   release run in e21 (PASS, 28)               +67.5   0      +12.2    --        0    2022       mxu_tile_release_t10.txt
+t10   3f691a2  signoff   rebuilt in e22, second sign-off (PASS, 27)  +67.5   0      +12.2    --        0    2022       top_e22.rst
 ====  =======  ========  ==========================================  ======  =====  =======  ========  ===  =========  =====================
 
 Engine (``serow_mxu``)
@@ -114,6 +115,13 @@ e21   3f691a2  trim      slew repair (bc178ef): one INVx8, routed    +12.7   0  
 e21   3f691a2  release   stopped: shift setup -66.4 ps from rst_n    +12.7   0         +4.6     --        --   68158      top_e21.rst
 e21   3f691a2  trim      reset path to SLVT (05753d9), 7 cells       +12.7   0         +4.6     --        0    68158      top_e21.rst
 e21   3f691a2  signoff   OPEN: 28 passed, goals (die area) open      +12.7   0         +4.4     --        0    68158      serow_mxu_signoff_e21.txt
+e22   517d834  cts       make signoff of 517d834, empty build        +3.8    0         +4.4     --        --   68616      top_e22.rst
+e22   517d834  routed    detailed route, 0 violations                -14.5   -104.5    -34.2    --        0    68630      top_e22.rst
+e22   517d834  eco       867 cells; route left 781 violations        +4.4    0         +0.9     --        781  68693      top_e22.rst
+e22   517d834  fix       53 Vt swaps, 16 resizes; route left 402     +3.2    0         +4.1     --        402  68698      top_e22.rst
+e22   517d834  hold      8 strip pads, 231 hold buffers              +3.2    0         +4.8     --        0    68714      top_e22.rst
+e22   517d834  trim      2 leaves, 7 reset cells, 1 INVx8            +3.2    0         +4.8     --        0    68714      top_e22.rst
+e22   517d834  signoff   FAIL: electrical (slew 325.1), hold -1.3    +3.2    0         -1.3     --        0    68714      top_e22.rst
 ====  =======  ========  ==========================================  ======  ========  =======  ========  ===  =========  =====================
 
 Rows e7 and e8 "routed" are the flow's report on the detailed route's

@@ -24,21 +24,30 @@ runs/mxu_tile_t10.png.*
 
 ## Status
 
-**The engine's RTL changed after run e21** (commit 517d834): the
-acknowledge of the configuration handshake follows the request through a
-compute reset, stochastic rounding uses the exact dropped fraction for
-total shifts above 32 bits, and the ring reset reaches the update
-decision only through registers (interface 7, 9 and 10). The tile's RTL
-is unchanged. Every engine figure below is of run e21, that is of the
-RTL before 517d834, until run e22 of the current RTL is recorded; the
-bench, the model and the cases of this commit do not pass on e21's RTL.
+**Release 1.0 (commit ecefb89) is still the signed-off release. The
+engine's RTL changed after run e21** (commit 517d834): the acknowledge of
+the configuration handshake follows the request through a compute reset,
+stochastic rounding uses the exact dropped fraction for total shifts
+above 32 bits, and the ring reset reaches the update decision only
+through registers (interface 7, 9 and 10). The engine's Liberty views now
+carry the 5% OCV, count no output load twice and keep the scan arcs
+(c3f4110, runs/top_model.rst). The tile's RTL is unchanged.
 
-**Release 1.0 (commit ecefb89) is still the signed-off release. Run e21,
-built from an empty build folder at the current flow, gives SIGNOFF
-PASS for the tile and SIGNOFF OPEN for the engine: every sign-off check
-passes but the die-area goal, which signoff/pending lists. Release 1.1
-is not made: the project's flat clock check misses by 4.3 ps, and no
-release run was made of e21's final database.**
+**Run e22** ([runs/top_e22.rst](runs/top_e22.rst)) is one `make
+signoff` from an empty build folder, started at 517d834 (the RTL above
+and e21's flow scripts), that ran to its end without a stop. The tree
+moved on while it ran: the engine's sign-off read the bench and model of
+0258575, and its view stage ran c3f4110's recipe. The tile gives
+**SIGNOFF PASS** (27 checks) in a second `make signoff-tile` with that
+bench; the first, in `make signoff`, failed on the old bench. The engine gives **SIGNOFF FAIL**, not
+signed off: 16 pins over the 320 ps slew limit at SS (worst 325.1 ps)
+and hold at FF -1.3 ps at 3 endpoints (`out_data[112]_reg/D`), besides
+the die-area goal in signoff/pending. Both misses need an ECO stage on
+the final database that was not made in this run. Until then e21's
+engine figures below are of the RTL before 517d834, and the current
+engine is not closed.
+
+The items below are run e21's, of the RTL before 517d834.
 
 - Run e21 ([runs/top_e21.rst](runs/top_e21.rst)) is `make signoff` of
   50aa116 from an empty build folder. Make built stages again three
@@ -90,6 +99,16 @@ release run was made of e21's final database.**
   [runs/top_e19_e20.rst](runs/top_e19_e20.rst).
 
 ## Targets and results
+
+Run e22 is the only engine run of the current RTL (517d834). Its
+sign-off of the final database reads setup +3.2 ps at SS (requantizer
+stage 2; shift mode +106.6 ps), hold -1.3 ps at FF at 3 endpoints, 16
+pins over the 320 ps slew limit (worst 325.1 ps, one compute-reset clone
+net), and the die 99,619 um^2 (the same floorplan); so the engine rows
+below are open at the current RTL whatever they say of e21. The engine's
+views pass `make check-top-model` on e22 (largest difference 2.4 ps at
+SS), and `make check-reset-paths` passes on its netlist
+([runs/top_e22.rst](runs/top_e22.rst), [runs/top_model.rst](runs/top_model.rst)).
 
 Each figure names its run (see [runs/runs.rst](runs/runs.rst)) and commit.
 Run e21 is `make signoff` of 50aa116 from an empty build folder, with the
