@@ -121,7 +121,7 @@ e22   517d834  eco       867 cells; route left 781 violations        +4.4    0  
 e22   517d834  fix       53 Vt swaps, 16 resizes; route left 402     +3.2    0         +4.1     --        402  68698      top_e22.rst
 e22   517d834  hold      8 strip pads, 231 hold buffers              +3.2    0         +4.8     --        0    68714      top_e22.rst
 e22   517d834  trim      2 leaves, 7 reset cells, 1 INVx8            +3.2    0         +4.8     --        0    68714      top_e22.rst
-e22   517d834  signoff   FAIL: electrical (slew 325.1), hold -1.3    +3.2    0         -1.3     --        0    68714      top_e22.rst
+e22   517d834  signoff   FAIL: slew 325.1, hold -1.3, skew 59.7      +3.2    0         -1.3     --        0    68714      top_e22.rst
 ====  =======  ========  ==========================================  ======  ========  =======  ========  ===  =========  =====================
 
 Rows e7 and e8 "routed" are the flow's report on the detailed route's

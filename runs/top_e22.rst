@@ -111,8 +111,10 @@ in e22 they left it at 128.8 ps.
 5 Engine sign-off
 =================
 
-The sign-off of the final database failed two checks beside the
-die-area goal that signoff/pending lists. Its lines read::
+The sign-off of the final database gave **SIGNOFF FAIL**: 25 passed,
+failed slack, clocks and electrical, and ``goals`` open on the die area
+that signoff/pending lists (excerpt in ``serow_mxu_signoff_e22.txt``; the
+tile's second sign-off in ``mxu_tile_signoff_e22.txt``). Its lines read::
 
     FAIL  electrical   11 of 13 items passed
             fail slew/func/SS: 16 pins over; worst _61489_/B 0.3251 ns (at most 0.32), _61405_/B 0.3248 ns (at most 0.32)
@@ -120,6 +122,8 @@ die-area goal that signoff/pending lists. Its lines read::
     FAIL  slack        40 of 42 items passed
             fail hold/func/FF: -0.001349 ns (at least 0), u_output_queue.read_pointer[0]_reg_fanout_23/QN to out_data[112]_reg/D; 3 of 24871 endpoints miss, by 0.003205 ns in all
             fail hold/shift/FF: -0.001349 ns (at least 0), u_output_queue.read_pointer[0]_reg_fanout_23/QN to out_data[112]_reg/D; 3 of 24875 endpoints miss, by 0.003205 ns in all
+    FAIL  clocks       15 of 16 items passed
+            fail port_skew/func/SS/clk: 0.059661 ns (at most 0.05), act_hdr_valid_q_reg/CLK at 0.5585, mean 0.4989; 1 of 3338 port registers over
 
 - Slew: the 16 pins are the loads of one net,
   ``u_config_live.config_reset_reg_fanout_5_q``, which an SDFHx1 drives
@@ -132,17 +136,24 @@ die-area goal that signoff/pending lists. Its lines read::
   output registers miss by 1.3 ps at FF. The flow's own extraction read
   +4.8 ps at FF on the same database, so the trim stage's hold round (at
   less than 1 ps) did not run.
+- Port skew: ``act_hdr_valid_q_reg`` is 59.7 ps after the port
+  registers' mean at SS (TT 48.8, FF 44.4 ps, both within 50). The trim
+  stage's SLVT swap of its two clock buffers took it from 564.2 to 558.5
+  ps only; e21's same swap left it 49.0 ps after the mean.
 - Passed: lock, size, design, structure, crossings, LVS, grid,
   equivalence, placement, coverage, bench (14 runs on the bench of
-  0258575), parasitics, corners, power, gate-level simulation, RTL;
-  the other checks (routing, DRC, IR drop, clocks, mutants, levels,
-  goals and the rest) were still running when this section was written.
+  0258575), mutants, gate-level simulation, RTL, parasitics, corners,
+  power, IR drop (1.32% / 1.27%), routing, DRC, macros, constrained,
+  exceptions, sdc and levels. Setup at SS is +3.2 ps in func
+  (``r0_shift_upper[5]_reg_fanout_7`` to ``r1_magnitude_or[23]_reg``)
+  and +106.6 ps in shift; TT clock-pin slew 38.5 ps.
 - runs/signoff.csv was rewritten by ``--record`` and not committed.
 
-Both misses want an ECO stage on the trim database: the reset clone's
-driver one size up (or its loads split), and a hold buffer or a slower
-cell on the three paths with the sign-off's own margin. Neither was
-made in this run.
+The three misses want an ECO stage on the trim database: the reset
+clone's driver one size up (or its loads split), a hold buffer or a
+slower cell on the three paths with the sign-off's own margin, and the
+late port register's clock leaf moved or split. None was made in this
+run.
 
 6 Own checks
 ============
@@ -158,8 +169,8 @@ final database (runs/top_model.rst).
 7 What e22 gives, and what stays open
 =====================================
 
-- The engine is not signed off at the current RTL: the slew and hold
-  misses of section 5 and the die-area goal (pending).
+- The engine is not signed off at the current RTL: the slew, hold and
+  port-skew misses of section 5 and the die-area goal (pending).
 - The flat clock check fails again (insertion 603.1 ps and skew 128.8 ps
   on the flow's final report, against 590 and 100), now on both
   figures; e21's hold-stage corrections, which brought skew under 100

@@ -40,10 +40,13 @@ moved on while it ran: the engine's sign-off read the bench and model of
 0258575, and its view stage ran c3f4110's recipe. The tile gives
 **SIGNOFF PASS** (27 checks) in a second `make signoff-tile` with that
 bench; the first, in `make signoff`, failed on the old bench. The engine gives **SIGNOFF FAIL**, not
-signed off: 16 pins over the 320 ps slew limit at SS (worst 325.1 ps)
-and hold at FF -1.3 ps at 3 endpoints (`out_data[112]_reg/D`), besides
-the die-area goal in signoff/pending. Both misses need an ECO stage on
-the final database that was not made in this run. Until then e21's
+signed off: 25 checks pass, and three fail, namely 16 pins over the
+320 ps slew limit at SS (worst 325.1 ps), hold at FF -1.3 ps at 3
+endpoints (`out_data[112]_reg/D`) and port-register skew 59.7 ps against
+50 at SS (`act_hdr_valid_q_reg`), besides the die-area goal in
+signoff/pending ([runs/serow_mxu_signoff_e22.txt](runs/serow_mxu_signoff_e22.txt)).
+The misses need an ECO stage on the final database that was not made in
+this run. Until then e21's
 engine figures below are of the RTL before 517d834, and the current
 engine is not closed.
 
@@ -104,7 +107,8 @@ Run e22 is the only engine run of the current RTL (517d834). Its
 sign-off of the final database reads setup +3.2 ps at SS (requantizer
 stage 2; shift mode +106.6 ps), hold -1.3 ps at FF at 3 endpoints, 16
 pins over the 320 ps slew limit (worst 325.1 ps, one compute-reset clone
-net), and the die 99,619 um^2 (the same floorplan); so the engine rows
+net), port-register skew 59.7 ps at SS against 50, and the die 99,619
+um^2 (the same floorplan); so the engine rows
 below are open at the current RTL whatever they say of e21. The engine's
 views pass `make check-top-model` on e22 (largest difference 2.4 ps at
 SS), and `make check-reset-paths` passes on its netlist
