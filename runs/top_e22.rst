@@ -158,13 +158,31 @@ run.
 6 Own checks
 ============
 
-The own checks run after the sign-off in ``make signoff``; they had not
-run when this section was written, except ``make scan-shift-top``
-(beside the sign-off): **pass**, 20 chains of 2212, 743 or 744 and 608
-flops, 26,480 flops on chains and the 4 synchronizer flops off them.
-``make check-reset-paths`` passed on synth.v of e22 (runs in the
-commit of the check, 56b48fa); ``make check-top-model`` passed on the
-final database (runs/top_model.rst).
+The own checks of ``make signoff`` ran after the engine's sign-off,
+and ``make scan-shift-top`` beside it. The table gives their results on
+e22's final databases and sign-off parasitics.
+
+=============================  ======  =====================================================
+Check                          Result  Figures
+=============================  ======  =====================================================
+check-flat-timing, func SS     pass    setup +1.1 ps, hold +6.9 ps
+check-flat-timing, func FF     fail    hold -1.3 ps (the sign-off's three paths)
+check-flat-timing, shift       pass    SS setup +95.7, hold +27.6 ps; FF hold +7.2 ps
+check-flat-clock, SS           fail    insertion 603.1 ps (590), skew 128.8 ps (100)
+check-flat-clock, FF           pass    373.4 / 78.6 ps
+check-stages-top               pass    in +193.0, mul +29.4, tree +76.8, acc +96.8, spread 67.4
+checks (floorplan, Vt, loads)  pass    channels 10.248 to 11.976 um; SLVT 2.68%; clones +29.4 ps
+check-reset-paths              pass    synth.v and 6_final.v, reset tree only
+check-scan-ports               pass
+check-tile-model               pass    within 5.0 ps at SS and FF
+checks-test-flat               pass    both bad inputs fail as expected
+scan-shift-tile, -top          pass    2 and 20 chains
+four-state                     pass
+=============================  ======  =====================================================
+
+``make check-top-model`` and ``make checks-test`` (with the reset-path
+check's seven bad inputs) were run by hand after ``make signoff``, as
+the closing lines of this record say.
 
 7 What e22 gives, and what stays open
 =====================================

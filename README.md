@@ -109,9 +109,13 @@ stage 2; shift mode +106.6 ps), hold -1.3 ps at FF at 3 endpoints, 16
 pins over the 320 ps slew limit (worst 325.1 ps, one compute-reset clone
 net), port-register skew 59.7 ps at SS against 50, and the die 99,619
 um^2 (the same floorplan); so the engine rows
-below are open at the current RTL whatever they say of e21. The engine's
+below are open at the current RTL whatever they say of e21. Of the own
+checks on e22, the flat clock fails at SS (insertion 603.1 ps, skew
+128.8 ps) and flat timing fails hold at FF by the sign-off's 1.3 ps;
+the stage table (mul +29.4 ps, spread 67.4 ps), loads, Vt mix (2.68%),
+floorplan, scan shift, four-state and the tile model pass. The engine's
 views pass `make check-top-model` on e22 (largest difference 2.4 ps at
-SS), and `make check-reset-paths` passes on its netlist
+SS), and `make check-reset-paths` passes on its netlists
 ([runs/top_e22.rst](runs/top_e22.rst), [runs/top_model.rst](runs/top_model.rst)).
 
 Each figure names its run (see [runs/runs.rst](runs/runs.rst)) and commit.
