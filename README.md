@@ -14,13 +14,13 @@ in [doc/specification.rst](doc/specification.rst), the port-level behaviour
 in [doc/interface.rst](doc/interface.rst) and what chip integration needs in
 [doc/integration.rst](doc/integration.rst).
 
-<img src="runs/serow_mxu_e21.png" width="320" alt="routed serow_mxu, metal layers M2 to M7">
+<img src="runs/serow_mxu_e22.png" width="320" alt="routed serow_mxu of run e22, every layer">
 
-*The engine of run e21 (290.520 x 342.900 um; SIGNOFF OPEN, not signed
-off), M2 to M7: sixteen tiles with the broadcast on M6 and M7 over them,
-the channels, and the south band with its four SRAMs. Release 1.0's
-engine (run e10) is runs/serow_mxu.png; the tile is
-runs/mxu_tile_t10.png.*
+*The engine of run e22 (290.520 x 342.900 um; SIGNOFF FAIL, not signed
+off), every layer: sixteen tiles with the broadcast over them, the
+channels, and the south band with its four SRAMs. Run e21's engine is
+runs/serow_mxu_e21.png, release 1.0's (run e10) runs/serow_mxu.png; the
+tile is runs/mxu_tile_t10.png.*
 
 ## Status
 
