@@ -180,9 +180,11 @@ scan-shift-tile, -top          pass    2 and 20 chains
 four-state                     pass
 =============================  ======  =====================================================
 
-``make check-top-model`` and ``make checks-test`` (with the reset-path
-check's seven bad inputs) were run by hand after ``make signoff``, as
-the closing lines of this record say.
+``make check-top-model`` and ``make checks-test`` were run after ``make
+signoff``, because this commit's list of own checks did not hold the
+first when the run began. ``check-top-model`` passed at SS and FF
+(every difference within 5.0 ps), and ``checks-test`` saw all 22 bad
+inputs fail as expected, the reset-path check's seven among them.
 
 7 What e22 gives, and what stays open
 =====================================

@@ -50,6 +50,9 @@ this run. Until then e21's
 engine figures below are of the RTL before 517d834, and the current
 engine is not closed.
 
+CI (`.ci/run`) passed from a fresh clone of 1fa6fe1 with an empty HOME:
+10 passed, 0 failed, in about 24 minutes.
+
 The items below are run e21's, of the RTL before 517d834.
 
 - Run e21 ([runs/top_e21.rst](runs/top_e21.rst)) is `make signoff` of
@@ -91,8 +94,6 @@ The items below are run e21's, of the RTL before 517d834.
   ([runs/serow_mxu_clock_e21.txt](runs/serow_mxu_clock_e21.txt)) and the
   hold buffers by class (port 6,762 and scan 5,863 on the final database,
   not fixed at their cause).
-- CI (`.ci/run`) passed from a fresh clone of 7b7f9c3 with an empty
-  HOME: 10 passed, 0 failed, about 27 minutes.
 - Not done for release 1.1: a release run of e21's final database and
   one uninterrupted `make signoff`.
 - Runs e11 to e20 toward release 1.1 are in
