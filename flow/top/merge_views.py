@@ -11,94 +11,19 @@ import os
 import re
 import sys
 
+# The Liberty reader and writer are the tile's
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tile"))
+from merge_views import (Group, cell_pins, number_list, read_liberty, set_table,  # noqa: E402
+                         table_index, table_lines, table_values, template_group, write_liberty)
+
 
 def fail(message):
     sys.exit(f"merge_views: {message}")
 
 
-class Group:
-    def __init__(self, line, parent):
-        self.line = line
-        self.parent = parent
-        self.children = []
-        head = line.strip()[:-1].strip()
-        self.name = head.split("(")[0].strip()
-        self.args = head[head.find("(") + 1:head.rfind(")")].strip().strip('"') if "(" in head else ""
-
-    def groups(self, name):
-        return [child for child in self.children if isinstance(child, Group) and child.name == name]
-
-    def attribute(self, name):
-        for child in self.children:
-            if isinstance(child, str) and child.split(":")[0].strip() == name:
-                return child.split(":", 1)[1].strip().rstrip(";").strip().strip('"')
-        return None
-
-
 # ----------------------------------------------------------------------------
 # Reading
 # ----------------------------------------------------------------------------
-
-def read_liberty(path):
-    root = Group("file () {", None)
-    node = root
-    with open(path) as stream:
-        for number, line in enumerate(stream, 1):
-            text = line.rstrip("\n")
-            stripped = text.strip()
-            if stripped.endswith("{"):
-                group = Group(text, node)
-                node.children.append(group)
-                node = group
-            elif stripped == "}":
-                if node.parent is None:
-                    fail(f"{path}:{number}: unbalanced brace")
-                node = node.parent
-            else:
-                node.children.append(text)
-    if node is not root:
-        fail(f"{path}: file ends inside {node.name}")
-    libraries = root.groups("library")
-    if len(libraries) != 1:
-        fail(f"{path}: {len(libraries)} library groups")
-    return libraries[0]
-
-
-def quoted_numbers(group, key):
-    for child in group.children:
-        if isinstance(child, str) and child.strip().startswith(key):
-            body = child[child.find('"') + 1:child.rfind('"')]
-            return [float(value) for value in body.split(",")]
-    return None
-
-
-def table_values(group):
-    values = quoted_numbers(group, "values")
-    if values is None:
-        fail(f"table {group.name} without values")
-    return values
-
-
-def table_index(group, template):
-    index = quoted_numbers(group, "index_1")
-    if index is None and template is not None:
-        index = quoted_numbers(template, "index_1")
-    if index is None:
-        fail(f"table {group.name} without index_1")
-    return index
-
-
-def cell_pins(cell):
-    pins = {}
-    for child in cell.children:
-        if not isinstance(child, Group):
-            continue
-        if child.name == "pin":
-            pins[child.args] = child
-        elif child.name == "bus":
-            for pin in child.groups("pin"):
-                pins[pin.args] = pin
-    return pins
 
 
 def timing_groups(pin):
@@ -139,52 +64,6 @@ def read_margins(path):
 # ----------------------------------------------------------------------------
 # Writing
 # ----------------------------------------------------------------------------
-
-def number_list(values):
-    return ", ".join(f"{value:.5f}" for value in values)
-
-
-def table_lines(indent, rows, index_1, index_2=None):
-    pad = " " * indent
-    lines = [f'{pad}index_1("{number_list(index_1)}");']
-    if index_2 is not None:
-        lines.append(f'{pad}index_2("{number_list(index_2)}");')
-    if len(rows) == 1:
-        lines.append(f'{pad}values("{number_list(rows[0])}");')
-        return lines
-    for number, row in enumerate(rows):
-        opening = f'{pad}values(' if number == 0 else f'{pad}       '
-        closing = ");" if number == len(rows) - 1 else ", \\"
-        lines.append(f'{opening}"{number_list(row)}"{closing}')
-    return lines
-
-
-def set_table(group, template, lines):
-    indent = len(group.line) - len(group.line.lstrip())
-    group.line = f"{' ' * indent}{group.name}({template}) {{"
-    group.children = lines
-
-
-def write_liberty(group, stream, top=True):
-    if not top:
-        stream.write(group.line + "\n")
-    for child in group.children:
-        if isinstance(child, Group):
-            write_liberty(child, stream, False)
-        else:
-            stream.write(child + "\n")
-    if not top:
-        indent = len(group.line) - len(group.line.lstrip())
-        stream.write(" " * indent + "}\n")
-
-
-def template_group(name, variables, indexes, parent):
-    group = Group(f"  lu_table_template({name}) {{", parent)
-    for number, variable in enumerate(variables, 1):
-        group.children.append(f"    variable_{number} : {variable};")
-    for number, index in enumerate(indexes, 1):
-        group.children.append(f'    index_{number}("{number_list(index)}");')
-    return group
 
 
 # ----------------------------------------------------------------------------

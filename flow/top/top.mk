@@ -41,7 +41,7 @@ $(eval $(call content_stamp,$(TOP_STAMPS)/fix,flow/top/eco_fix.tcl flow/top/eco_
 $(eval $(call content_stamp,$(TOP_STAMPS)/hold,flow/top/eco_hold.tcl flow/top/eco_route.tcl $(TOP_COMMON) $(TOP_SDC)))
 $(eval $(call content_stamp,$(TOP_STAMPS)/trim,flow/top/eco_trim.tcl flow/top/eco_route.tcl $(TOP_COMMON) $(TOP_SDC)))
 $(eval $(call content_stamp,$(TOP_STAMPS)/finish,flow/top/finish.tcl $(TOP_COMMON)))
-$(eval $(call content_stamp,$(TOP_STAMPS)/views,flow/top/views.tcl flow/top/view_margins.tcl flow/top/merge_views.py \
+$(eval $(call content_stamp,$(TOP_STAMPS)/views,flow/top/views.tcl flow/top/view_margins.tcl flow/top/merge_views.py flow/tile/merge_views.py \
   flow/top/stream.py constraints/serow_mxu/views.sdc $(TOP_COMMON) $(TOP_SDC)))
 
 # ----------------------------------------------------------------------------
