@@ -46,7 +46,9 @@ endpoints (`out_data[112]_reg/D`) and port-register skew 59.7 ps against
 50 at SS (`act_hdr_valid_q_reg`), besides the die-area goal in
 signoff/pending ([runs/serow_mxu_signoff_e22.txt](runs/serow_mxu_signoff_e22.txt)).
 The misses need an ECO stage on the final database that was not made in
-this run. Until then e21's
+this run; each stands in signoff/pending with its figure, so a sign-off
+of the same database would now read OPEN, which is still not signed off.
+The flat hold miss at FF has its own pending row (`flat_timing`). Until then e21's
 engine figures below are of the RTL before 517d834, and the current
 engine is not closed.
 
