@@ -228,10 +228,11 @@ packages among them and fails when another is missing.
 | `make tile` | tile from RTL to routed database, GDS, LEF and Liberty at SS, TT and FF |
 | `make top` | engine from RTL to its views, with the tile views |
 | `make signoff` | both levels from a clean checkout: the tile, then its `signoff` beside the engine's flow, the engine's `signoff` with the engine's scan shift beside it, then the project's other own checks |
-| `make checks` | floorplan, Vt mix, register loads, stage table, scan inputs |
+| `make checks` | floorplan, Vt mix, register loads, stage table, scan inputs, asynchronous reset paths |
 | `make handoff` | every hand-off view of both levels into build/handoff (GDS, LEF, Liberty SS/TT/FF, netlist, SPEF, SDC per mode) |
 | `make check-flat-timing check-flat-clock` | flat timing in both modes at SS and FF, insertion and skew to every flop (after both sign-off runs) |
 | `make check-tile-model` | the tile's Liberty views against its own netlist and parasitics at SS and FF, over the transitions the engine presents |
+| `make check-top-model` | the engine's Liberty views against flat timing of the same database at SS and FF |
 | `make scan-shift-tile scan-shift-top four-state` | scan shift through every chain, four-state simulation after reset |
 | `CHECK_DB=build/serow_mxu/4_cts.odb openroad -exit scripts/checks/hold_classes.tcl` | the engine's hold buffers counted by class (port, broadcast, tile output, top to top, scan) for the run records |
 | `python3 scripts/clock_table.py RUN OUT` | the engine's clock arrivals at placement, global route, detailed route and the final database, from the flow's clock reports, for the run records |
