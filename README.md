@@ -52,8 +52,8 @@ The flat hold miss at FF has its own pending row (`flat_timing`). Until then e21
 engine figures below are of the RTL before 517d834, and the current
 engine is not closed.
 
-CI (`.ci/run`) passed from a fresh clone of 1fa6fe1 with an empty HOME:
-10 passed, 0 failed, in about 24 minutes.
+CI (`.ci/run`) passed from a fresh clone of 2072a99 with an empty HOME:
+10 passed, 0 failed, in about 18 minutes.
 
 The items below are run e21's, of the RTL before 517d834.
 
