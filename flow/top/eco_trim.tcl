@@ -15,7 +15,9 @@
 # SLVT, nearest first, at most two and only buffers that drive four
 # clock pins or fewer, so that the mean and other registers barely move.
 # A Vt swap keeps the footprint and pins, so nothing is routed again and
-# the extracted parasitics stay valid.
+# the extracted parasitics stay valid. A register still later than that
+# has its own split buffer moved one level up the tree (below), and the
+# two clock nets are routed again with the stage's other edits.
 
 source flow/top/session.tcl
 source flow/top/eco_route.tcl
@@ -29,7 +31,20 @@ top_dont_use
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M5 0.25
 set_global_routing_layer_adjustment M6-M7 0.0   ;# as grt.tcl: no reserve on M6 and M7
-read_spef $top_out/5_hold.spef
+
+# The parasitics are read once for each corner. Read once without -corner
+# in this two-corner session, they left the fast corner's hold about 6 ps
+# kinder than sign-off's, which reads one corner a session: on run e22's
+# final database, with the same SPEF (byte for byte, but for its date),
+# hold at FF read +4.8 ps so and -1.3 ps per corner, as sign-off did. The
+# earlier stages read it once; their hold repair at FF stood on that
+# kinder reading, and this stage repairs what it left.
+proc trim_read_spef {file} {
+  foreach corner {ss ff} {
+    read_spef -corner $corner $file
+  }
+}
+trim_read_spef $top_out/5_hold.spef
 
 # The merged mode of the ECO stage (func without the false path from the
 # compute scan inputs, scan_en and test_mode free), so that the hold round
@@ -102,6 +117,7 @@ if {[dict size $port_registers] < 1000} {
   error "eco_trim: only [dict size $port_registers] registers on port paths found"
 }
 
+set still_late {}
 set mean [mean_clock_arrival clk ss]
 set lines [list [format "mean clock arrival at SS %.1f ps, %d registers on port paths" $mean [dict size $port_registers]]]
 set swapped 0
@@ -148,10 +164,277 @@ dict for {name inst} $port_registers {
     set iterm [$driver findITerm A]
   }
   lappend lines [format "%s: %.1f -> %.1f ps (mean %.1f)" [string map {\\ {}} $name] $before $now $mean]
+  if {$now - $mean > $trim_lead} {
+    lappend still_late [list $name $inst $now]
+  }
 }
 set mean_after [mean_clock_arrival clk ss]
 lappend lines [format "%d registers on port paths without a clk arrival, left out" $other_clock]
 lappend lines [format "%d buffers swapped to SLVT; mean now %.1f ps" $swapped $mean_after]
+
+# ----------------------------------------------------------------------------
+# Edits that need a route
+# ----------------------------------------------------------------------------
+
+# Fillers out and the incremental route opened at the first edit that
+# moves a cell or changes a net; the cells' masters are kept to find what
+# changed (eco_route.tcl)
+set editing 0
+proc trim_start_edits {} {
+  global block before editing
+  if {$editing} return
+  remove_fillers
+  global_route -start_incremental
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [[$inst getMaster] getName]
+  }
+  set editing 1
+}
+
+# The driver of a net, or "" if it has none among the cells
+proc trim_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# ----------------------------------------------------------------------------
+# Clock moves: split buffers up the tree, delay pads ahead of them
+# ----------------------------------------------------------------------------
+
+# Two readings ask for clock moves that a Vt swap cannot give.
+#
+# Port registers. In run e22 the swaps above left act_hdr_valid_q_reg
+# 59.7 ps after the mean at SS in sign-off's reading (limit 50). Its clock
+# comes from clk_split_86, a BUFx12f beside it in the west strip (x = 11
+# um) that drives it alone, fed from the leaf buffer
+# clkbuf_4_11__f_clk_free_south_west_clk_regs 73 um away (x = 84 um): at
+# SS that leaf buffer takes 31.6 ps and its long net 20.7 ps more to the
+# split buffer.
+#
+# The flat window. The engine's clock is held to 590 ps of insertion and
+# 100 ps of skew at SS over every flop, the tiles' included (make
+# check-flat-clock, on the late, derated arrivals). On e22's final
+# database only 33 of the top's 8,178 flops lay outside 495 to 585 ps:
+# the latest three (603.1, 597.2 and 591.0 ps: u_sequencer.pending_exp_a[1]_reg,
+# act_hdr_valid_q_reg and ctl_beat_reg) on split buffers of the same far
+# leaf net, and the earliest (474.3 to 486.1 ps) the clones of
+# ctl_exp_a[*]_reg, each on a split buffer of its own; the tiles' flops
+# lay within 538 to 570 ps.
+#
+# So: (a) a port register still more than trim_lead after the mean, and a
+# flop of the top later than flat_late_goal, has the split buffer that
+# drives its clock net (with at most three other clock pins) moved one
+# level up the tree, to the net that feeds the buffer ahead of it: one
+# buffer less on its clock path, at the cost of a second long wire on the
+# upper net, whose other loads come a few ps later. (b) A flop of the
+# top earlier than flat_early_goal has a delay pad (the hold stage's
+# strip pad, a BUFx2) put ahead of the buffer that drives its clock net,
+# where every flop on that net stays before flat_late_goal. Either is
+# made only where the setup slack that it takes (into the flops for a
+# move, out of them for a pad) leaves move_setup_reserve. The moved and
+# new clock nets lose their wires and are routed with the stage's other
+# edits; the hold round below reads the new clock arrivals (the new nets
+# on pin loads alone until this stage's extraction, reports/5_trim.txt).
+set flat_late_goal  585.0
+set flat_early_goal 492.0
+set move_setup_reserve 5.0
+set pad_estimate 30.0
+
+# The buffer that drives the clock net of a flop, with the net's other
+# clock pins, or "" where the driver is not a buffer or drives more than
+# four pins
+proc trim_split_of {inst} {
+  set leaf [[$inst findITerm CLK] getNet]
+  set split [trim_driver $leaf]
+  if {$split eq "" || ![regexp {^BUF} [[$split getMaster] getName]]} {
+    return ""
+  }
+  if {[llength [$leaf getITerms]] > 5} {
+    return ""
+  }
+  return $split
+}
+
+# The flops on a split buffer's output net
+proc trim_split_flops {split} {
+  set flops {}
+  foreach iterm [[[$split findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} {
+      lappend flops [$iterm getInst]
+    }
+  }
+  return $flops
+}
+
+# Worst setup slack into (side in) or out of (side out) a set of flops
+proc trim_flop_slack {flops side} {
+  set worst 1e9
+  foreach inst $flops {
+    set name [string map {\\ {}} [$inst getName]]
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+      set pin_name [[$iterm getMTerm] getName]
+      if {$pin_name eq "CLK"} continue
+      if {$side eq "in" ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
+      set slack [get_property [get_pins $name/$pin_name] slack_max]
+      if {$slack ne "" && $slack ne "INF" && $slack < $worst} {
+        set worst $slack
+      }
+    }
+  }
+  return $worst
+}
+
+# Late arrival (derated, as make check-flat-clock reads it) at a flop's
+# clock pin
+proc trim_late {inst} {
+  return [get_property [get_pins "[string map {\\ {}} [$inst getName]]/CLK"] arrival_max_rise]
+}
+
+# Flops of the top (the tiles, SRAMs and clock gates aside) by arrival
+set top_flops {}
+foreach pin [all_registers -clock clk -clock_pins] {
+  set inst [[sta::sta_to_db_pin $pin] getInst]
+  set master [$inst getMaster]
+  if {[$master isBlock] || [string match ICG* [$master getName]]} continue
+  lappend top_flops [list [get_property $pin arrival_max_rise] $inst]
+}
+set top_flops [lsort -real -index 0 $top_flops]
+if {[llength $top_flops] < 5000} {
+  error "eco_trim: only [llength $top_flops] flops of the top found"
+}
+lappend lines [format "flat window: %d flops of the top from %.1f to %.1f ps at SS (late, derated); goals %.1f to %.1f ps" \
+  [llength $top_flops] [lindex $top_flops 0 0] [lindex $top_flops end 0] $flat_early_goal $flat_late_goal]
+
+# Split buffers to move, each once: the port registers still late, then
+# the flops after the late goal
+set to_move [dict create]
+foreach entry $still_late {
+  lassign $entry name inst now
+  dict set to_move $inst [format "port register %s %.1f ps after the mean" [string map {\\ {}} $name] [expr {$now - $mean}]]
+}
+foreach entry [lreverse $top_flops] {
+  lassign $entry late inst
+  if {$late <= $flat_late_goal} break
+  if {![dict exists $to_move $inst]} {
+    dict set to_move $inst [format "%s at %.1f ps (late goal %.1f)" [string map {\\ {}} [$inst getName]] $late $flat_late_goal]
+  }
+}
+set moved_splits {}
+set moved_clock_nets {}
+dict for {inst why} $to_move {
+  set split [trim_split_of $inst]
+  if {$split eq ""} {
+    lappend lines "clock move: $why: no split buffer of its own, left"
+    continue
+  }
+  if {[lsearch -exact $moved_splits $split] >= 0} continue
+  set feed [[$split findITerm A] getNet]
+  set upper [trim_driver $feed]
+  if {$upper eq "" || ![regexp {^BUF} [[$upper getMaster] getName]]} {
+    lappend lines "clock move: $why: [$split getName] is not fed by a buffer, left"
+    continue
+  }
+  set up_net [[$upper findITerm A] getNet]
+  if {$up_net eq "NULL" || [$up_net getSigType] ne "CLOCK"} {
+    lappend lines "clock move: $why: [$upper getName] has no clock net at its input, left"
+    continue
+  }
+  set split_name [string map {\\ {}} [$split getName]]
+  set upper_name [string map {\\ {}} [$upper getName]]
+  set gain [expr {[trim_arrival $split_name/A] - [trim_arrival $upper_name/A]}]
+  set slack [trim_flop_slack [trim_split_flops $split] in]
+  if {$slack < $gain + $move_setup_reserve} {
+    lappend lines [format "clock move: %s: %s left, setup into its flops %.1f ps against a gain of up to %.1f ps" \
+      $why $split_name $slack $gain]
+    continue
+  }
+  trim_start_edits
+  set held [list [$split isDoNotTouch] [$feed isDoNotTouch] [$up_net isDoNotTouch]]
+  $split setDoNotTouch 0
+  $feed setDoNotTouch 0
+  $up_net setDoNotTouch 0
+  set pin [$split findITerm A]
+  $pin disconnect
+  $pin connect $up_net
+  $split setDoNotTouch [lindex $held 0]
+  $feed setDoNotTouch [lindex $held 1]
+  $up_net setDoNotTouch [lindex $held 2]
+  set ::trim_dirty 1
+  lappend moved_splits $split
+  foreach net [list $feed $up_net] {
+    if {[lsearch -exact $moved_clock_nets $net] < 0} {
+      lappend moved_clock_nets $net
+    }
+  }
+  lappend lines [format "clock move: %s: %s from %s (after %s) to %s, up to %.1f ps earlier; setup into its flops %.1f ps" \
+    $why $split_name [$feed getName] $upper_name [$up_net getName] $gain $slack]
+}
+
+# Delay pads ahead of the buffers of the earliest flops
+set pad_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set padded {}
+set added_pads 0
+foreach entry $top_flops {
+  lassign $entry early inst
+  if {$early >= $flat_early_goal} break
+  set label [string map {\\ {}} [$inst getName]]
+  set split [trim_split_of $inst]
+  if {$split eq ""} {
+    lappend lines [format "clock pad: %s at %.1f ps: no buffer of its own, left" $label $early]
+    continue
+  }
+  if {[lsearch -exact $padded $split] >= 0} continue
+  set flops [trim_split_flops $split]
+  set latest 0.0
+  foreach flop $flops {
+    set latest [expr {max($latest, [trim_late $flop])}]
+  }
+  set slack [trim_flop_slack $flops out]
+  if {$latest + $pad_estimate > $flat_late_goal || $slack < $pad_estimate + $move_setup_reserve} {
+    lappend lines [format "clock pad: %s at %.1f ps: left (latest flop on %s %.1f ps, setup out of its flops %.1f ps)" \
+      $label $early [$split getName] $latest $slack]
+    continue
+  }
+  trim_start_edits
+  set feed [[$split findITerm A] getNet]
+  set name clk_pad_trim_[incr added_pads]
+  set pad [odb::dbInst_create $block $pad_master $name]
+  set net [odb::dbNet_create $block ${name}_clk]
+  $net setSigType CLOCK
+  lassign [$split getLocation] x y
+  $pad setLocation $x $y
+  $pad setPlacementStatus PLACED
+  set held [list [$split isDoNotTouch] [$feed isDoNotTouch]]
+  $split setDoNotTouch 0
+  $feed setDoNotTouch 0
+  set pin [$split findITerm A]
+  $pin disconnect
+  [$pad findITerm A] connect $feed
+  [$pad findITerm Y] connect $net
+  $pin connect $net
+  $split setDoNotTouch [lindex $held 0]
+  $feed setDoNotTouch [lindex $held 1]
+  $pad setDoNotTouch 1
+  set ::trim_dirty 1
+  lappend padded $split
+  if {[lsearch -exact $moved_clock_nets $feed] < 0} {
+    lappend moved_clock_nets $feed
+  }
+  set delay [expr {[trim_arrival $name/Y] - [trim_arrival $name/A]}]
+  lappend lines [format "clock pad: %s at %.1f ps: %s ahead of %s (%d flops, latest %.1f ps, setup out %.1f ps), about %.1f ps on pin loads" \
+    $label $early $name [$split getName] [llength $flops] $latest $slack $delay]
+}
+foreach net $moved_clock_nets {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
 
 # ----------------------------------------------------------------------------
 # The reset port's paths as sign-off times them
@@ -216,14 +499,25 @@ if {$reset_worst < $reset_need} {
 # drivers, no free site) at 413.6 ps before its SLVT swap, 375.4 ps
 # estimated after it and 366.9 ps at SS on the routed result (330.5 ps at
 # FF), against the limit of 320 ps on the input of its channel repeater.
-# Here any inverter smaller than x8 that still drives a pin over the limit
-# at SS or FF (the tiles' and SRAMs' pins aside, which their views judge)
-# becomes the x8 inverter of the same Vt, placed by the legalizer, and its
-# nets are routed again with the hold round's route below.
+# Here any inverter smaller than x8 that drives a pin over 95% of the
+# limit at SS or FF (the tiles' and SRAMs' pins aside, which their views
+# judge) becomes the x8 inverter of the same Vt, placed by the legalizer,
+# and its nets are routed again with the hold round's route below.
+#
+# A register's own output is repaired here too. No stage resized one, and
+# run e22's sign-off found 16 pins at 324.0 to 325.1 ps at SS, all on
+# u_config_live.config_reset_reg_fanout_5_q: an SDFHx1 whose QN drives 15
+# cells over 54 um of the compute reset's tree (the flow's reading was
+# the same, since slew at SS does not depend on the fast corner). A scan
+# flop (SDFHx1 to x3) that drives a pin over 95% of the limit takes the
+# next drive of the same Vt, which keeps its pins and function; it is
+# placed by the legalizer and routed again like the inverters. The 5%
+# leaves room for the route's change of those nets.
 set trim_slew_limit 320.0
-proc trim_worst_slew {sta_name} {
+set trim_slew_goal [expr {0.95 * $trim_slew_limit}]
+proc trim_worst_slew {sta_name output} {
   set worst 0.0
-  foreach pin [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $sta_name/Y]]] {
+  foreach pin [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $sta_name/$output]]] {
     if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} continue
     set worst [expr {max($worst, [get_property $pin slew_max])}]
   }
@@ -231,13 +525,24 @@ proc trim_worst_slew {sta_name} {
 }
 set slew_drivers {}
 foreach inst [$block getInsts] {
-  if {![regexp {^INVx(\d+)_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> size vt]} continue
-  if {$size >= 8 || [$inst isDoNotTouch]} continue
-  if {[$inst findITerm Y] eq "NULL" || [[$inst findITerm Y] getNet] eq "NULL"} continue
+  set master [[$inst getMaster] getName]
+  if {[regexp {^INVx(\d+)_ASAP7_75t_(R|L|SL)$} $master -> size vt]} {
+    if {$size >= 8} continue
+    set output Y
+    set target INVx8_ASAP7_75t_$vt
+  } elseif {[regexp {^SDFHx(\d)_ASAP7_75t_(R|L|SL)$} $master -> size vt]} {
+    if {$size >= 4} continue
+    set output QN
+    set target SDFHx[expr {$size + 1}]_ASAP7_75t_$vt
+  } else {
+    continue
+  }
+  if {[$inst isDoNotTouch]} continue
+  if {[$inst findITerm $output] eq "NULL" || [[$inst findITerm $output] getNet] eq "NULL"} continue
   set sta_name [string map {\\ {}} [$inst getName]]
-  set worst [trim_worst_slew $sta_name]
-  if {$worst > $trim_slew_limit} {
-    lappend slew_drivers [list $sta_name [[$inst getMaster] getName] INVx8_ASAP7_75t_$vt $worst]
+  set worst [trim_worst_slew $sta_name $output]
+  if {$worst > $trim_slew_goal} {
+    lappend slew_drivers [list $sta_name $master $target $worst]
   }
 }
 
@@ -252,33 +557,27 @@ foreach inst [$block getInsts] {
 # out_data[112]_reg, whose capture clock comes 82 ps after the launch at
 # FF). A trim by Vt alone, each data-path cell of the worst hold paths
 # swapped to a slower Vt, was tried on e19 outside the flow and helped no
-# endpoint: those paths are RVT already. So where the hold stage's
-# extraction, after the trim above, shows less than 1 ps of hold at FF or
-# SS, hold is repaired again here with buffers (5 ps margin) and the new
-# cells are routed; otherwise nothing is routed and the hold stage's
-# parasitics stay.
+# endpoint: those paths are RVT already. Part of those moves was the
+# reading: the earlier stages read the parasitics once for both corners,
+# which leaves FF hold about 6 ps kinder than sign-off's (see
+# trim_read_spef), so that e22's hold stage met 5 ps at FF in its own
+# reading and sign-off read -1.3 ps on three paths. Here, on the reading
+# per corner, where hold is below 1 ps at FF or SS after the trim above,
+# it is repaired again with buffers to a 6 ps margin (the route's move of
+# 3.3 ps in e18 and a little more) and the new cells are routed; otherwise
+# nothing is routed and the hold stage's parasitics stay.
 set hold_floor 1.0
-set editing 0
-proc trim_start_edits {} {
-  global block before editing
-  remove_fillers
-  global_route -start_incremental
-  set before [dict create]
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] [[$inst getMaster] getName]
-  }
-  set editing 1
-}
+set hold_margin 6.0
 if {[llength $slew_drivers]} {
   trim_start_edits
   foreach entry $slew_drivers {
     lassign $entry sta_name master target worst
     replace_cell $sta_name $target
-    lappend lines [format "slew: %s %s -> %s, %.1f ps before (limit %.1f), moved by the legalizer and routed again" \
-      $sta_name $master $target $worst $trim_slew_limit]
+    lappend lines [format "slew: %s %s -> %s, %.1f ps before (limit %.1f, repaired over %.1f), moved by the legalizer and routed again" \
+      $sta_name $master $target $worst $trim_slew_limit $trim_slew_goal]
   }
 } else {
-  lappend lines [format "slew: no inverter drives a pin over %.1f ps" $trim_slew_limit]
+  lappend lines [format "slew: no inverter or scan flop drives a pin over %.1f ps" $trim_slew_goal]
 }
 # Hold is read after the slew repair's resizes, which speed their paths up
 set hold_before_ff [worst_slack -min -corner ff]
@@ -286,11 +585,10 @@ set hold_before_ss [worst_slack -min -corner ss]
 lappend lines [format "merged mode before the hold round: setup %.1f ps (ss), hold %.1f ps (ss), %.1f ps (ff)" \
   [worst_slack -max -corner ss] $hold_before_ss $hold_before_ff]
 set routed 0
-if {min($hold_before_ff, $hold_before_ss) < $hold_floor} {
-  if {!$editing} {
-    trim_start_edits
-  }
-  catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 1} message
+set hold_before [expr {min($hold_before_ff, $hold_before_ss)}]
+if {$hold_before < $hold_floor || ($editing && $hold_before < $hold_margin)} {
+  trim_start_edits
+  catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 1} message
   puts $message
   lappend lines [format "merged mode after hold repair: setup %.1f ps (ss), hold %.1f ps (ss), %.1f ps (ff)" \
     [worst_slack -max -corner ss] [worst_slack -min -corner ss] [worst_slack -min -corner ff]]
@@ -312,7 +610,7 @@ if {$routed} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
   write_spef $top_out/5_trim.spef
-  read_spef $top_out/5_trim.spef
+  trim_read_spef $top_out/5_trim.spef
 } else {
   file copy -force $top_out/5_hold.spef $top_out/5_trim.spef
 }
@@ -320,6 +618,20 @@ if {$routed} {
 top_read_sdc func
 lappend lines [format "func: setup %.1f ps (ss), hold %.1f ps (ss), %.1f ps (ff)" \
   [worst_slack -max -corner ss] [worst_slack -min -corner ss] [worst_slack -min -corner ff]]
+
+# The port registers' clocks as routed: the latest after the mean at SS
+set ::trim_dirty 1
+set mean_routed [mean_clock_arrival clk ss]
+set latest {}
+dict for {name inst} $port_registers {
+  set arrival [trim_arrival "[string map {\\ {}} $name]/CLK"]
+  if {$arrival eq ""} continue
+  lappend latest [list [expr {$arrival - $mean_routed}] [string map {\\ {}} $name]]
+}
+foreach entry [lrange [lsort -real -decreasing -index 0 $latest] 0 4] {
+  lassign $entry lead label
+  lappend lines [format "routed: %s %.1f ps after the mean of %.1f ps at SS" $label $lead $mean_routed]
+}
 foreach line $lines {
   puts "eco_trim: $line"
 }
