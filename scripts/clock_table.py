@@ -6,7 +6,7 @@
 # Reads the clock table that each engine stage writes at SS
 # (REPORTS/<stage>_clock.txt, REPORTS defaulting to
 # build/serow_mxu/reports) at placement and tree (4_cts), global route
-# (5_2_grt), detailed route (5_route) and the final database (5_trim),
+# (5_2_grt), detailed route (5_route) and the final database (5_sign),
 # and writes one table: the late arrival at each tile's clock pin, the
 # tile's latest flop (pin plus the tree of its Liberty view), each top
 # group's earliest and latest flop, and the insertion and skew over every
@@ -18,7 +18,7 @@ import re
 import sys
 
 STAGES = [("4_cts", "placed"), ("5_2_grt", "global route"),
-          ("5_route", "detailed route"), ("5_trim", "final")]
+          ("5_route", "detailed route"), ("5_sign", "final")]
 
 
 def read_ss(path):
@@ -77,7 +77,7 @@ def main():
         f"# Written by scripts/clock_table.py from {reports}/<stage>_clock.txt (run {run}).",
         "# Clock clk at SS, late arrivals in ps, on each stage's own parasitics",
         "# (placement estimates at 4_cts and 5_2_grt's global routes, extracted",
-        "# wires at 5_route and 5_trim). A tile's latest flop is its pin plus",
+        "# wires at 5_route and 5_sign). A tile's latest flop is its pin plus",
         "# the tree of its Liberty view; each top group gives earliest / latest.",
         "",
         f"{'tile pin / latest flop':<34}{head}",

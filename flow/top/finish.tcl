@@ -3,7 +3,7 @@
 # ============================================================================
 
 source flow/top/session.tcl
-read_db $top_out/5_trim.odb
+read_db $top_out/5_sign.odb
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
@@ -35,4 +35,4 @@ puts "supply pins tied: $tied"
 write_db      $top_out/6_final.odb
 write_def     $top_out/6_final.def
 write_verilog $top_out/6_final.v
-file copy -force $top_out/5_trim.spef $top_out/6_final.spef
+file copy -force $top_out/5_sign.spef $top_out/6_final.spef

@@ -40,6 +40,7 @@ $(eval $(call content_stamp,$(TOP_STAMPS)/eco,flow/top/eco.tcl flow/top/eco_rout
 $(eval $(call content_stamp,$(TOP_STAMPS)/fix,flow/top/eco_fix.tcl flow/top/eco_route.tcl $(TOP_COMMON) $(TOP_SDC)))
 $(eval $(call content_stamp,$(TOP_STAMPS)/hold,flow/top/eco_hold.tcl flow/top/eco_route.tcl $(TOP_COMMON) $(TOP_SDC)))
 $(eval $(call content_stamp,$(TOP_STAMPS)/trim,flow/top/eco_trim.tcl flow/top/eco_route.tcl $(TOP_COMMON) $(TOP_SDC)))
+$(eval $(call content_stamp,$(TOP_STAMPS)/sign,flow/top/eco_sign.tcl flow/top/eco_route.tcl $(TOP_COMMON) $(TOP_SDC)))
 $(eval $(call content_stamp,$(TOP_STAMPS)/finish,flow/top/finish.tcl $(TOP_COMMON)))
 $(eval $(call content_stamp,$(TOP_STAMPS)/views,flow/top/views.tcl flow/top/view_margins.tcl flow/top/merge_views.py flow/tile/merge_views.py \
   flow/top/stream.py constraints/serow_mxu/views.sdc $(TOP_COMMON) $(TOP_SDC)))
@@ -91,7 +92,12 @@ $(TOP_OUT)/5_hold.odb: $(TOP_OUT)/5_fix.odb $(TOP_STAMPS)/hold
 $(TOP_OUT)/5_trim.odb: $(TOP_OUT)/5_hold.odb $(TOP_STAMPS)/trim
 	$(call run_stage,$(OPENROAD_RUN) flow/top/eco_trim.tcl,$(TOP_LOGS)/5_trim.log,$(TOP_TIMES))
 
-$(TOP_OUT)/6_final.odb: $(TOP_OUT)/5_trim.odb $(TOP_STAMPS)/finish
+# Last round on the trim stage's routed database, read per corner as
+# sign-off reads it: late flops' clock buffers by Vt, hold to 3 ps
+$(TOP_OUT)/5_sign.odb: $(TOP_OUT)/5_trim.odb $(TOP_STAMPS)/sign
+	$(call run_stage,$(OPENROAD_RUN) flow/top/eco_sign.tcl,$(TOP_LOGS)/5_sign.log,$(TOP_TIMES))
+
+$(TOP_OUT)/6_final.odb: $(TOP_OUT)/5_sign.odb $(TOP_STAMPS)/finish
 	$(call run_stage,$(OPENROAD_RUN) flow/top/finish.tcl,$(TOP_LOGS)/6_finish.log,$(TOP_TIMES))
 
 # One session a corner, then the stream with the tile and kit cells
@@ -106,7 +112,7 @@ $(TOP_OUT)/views/serow_mxu.lef: $(TOP_OUT)/6_final.odb $(TOP_STAMPS)/views | $(K
 # Targets
 # ----------------------------------------------------------------------------
 
-.PHONY: top top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-fix top-hold top-trim top-views top-clean
+.PHONY: top top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-fix top-hold top-trim top-sign top-views top-clean
 
 top-synth:     $(TOP_OUT)/synth.v
 top-floorplan: $(TOP_OUT)/2_2_pdn.odb
@@ -118,6 +124,7 @@ top-eco:       $(TOP_OUT)/5_eco.odb
 top-fix:       $(TOP_OUT)/5_fix.odb
 top-hold:      $(TOP_OUT)/5_hold.odb
 top-trim:      $(TOP_OUT)/5_trim.odb
+top-sign:      $(TOP_OUT)/5_sign.odb
 top-views:     $(TOP_OUT)/views/serow_mxu.lef
 top:           top-views
 
