@@ -122,6 +122,9 @@ e22   517d834  fix       53 Vt swaps, 16 resizes; route left 402     +3.2    0  
 e22   517d834  hold      8 strip pads, 231 hold buffers              +3.2    0         +4.8     --        0    68714      top_e22.rst
 e22   517d834  trim      2 leaves, 7 reset cells, 1 INVx8            +3.2    0         +4.8     --        0    68714      top_e22.rst
 e22   517d834  signoff   FAIL: slew 325.1, hold -1.3, skew 59.7      +3.2    0         -1.3     --        0    68714      top_e22.rst
+e23   517d834  trim      5 splits up, 7 pads, 84 hold (be942f1)      +3.2    0         -13.4    --        0    68721      top_e23.rst
+e23   517d834  sign      3 clock Vt swaps, 14 hold (65080b6)         +3.2    0         +5.1     --        0    68722      top_e23.rst
+e23   517d834  signoff   FAIL only on 3 e22 pending rows; goals      +3.2    0         +4.0     --        0    68722      top_e23.rst
 ====  =======  ========  ==========================================  ======  ========  =======  ========  ===  =========  =====================
 
 Rows e7 and e8 "routed" are the flow's report on the detailed route's
