@@ -14,150 +14,110 @@ in [doc/specification.rst](doc/specification.rst), the port-level behaviour
 in [doc/interface.rst](doc/interface.rst) and what chip integration needs in
 [doc/integration.rst](doc/integration.rst).
 
-<img src="runs/serow_mxu_e22.png" width="320" alt="routed serow_mxu of run e22, every layer">
+<img src="runs/serow_mxu_e23.png" width="320" alt="routed serow_mxu of run e23, every layer">
 
-*The engine of run e22 (290.520 x 342.900 um; SIGNOFF FAIL, not signed
-off), every layer: sixteen tiles with the broadcast over them, the
-channels, and the south band with its four SRAMs. Run e21's engine is
-runs/serow_mxu_e21.png, release 1.0's (run e10) runs/serow_mxu.png; the
-tile is runs/mxu_tile_t10.png.*
+*The engine of run e23 (290.520 x 342.900 um; SIGNOFF OPEN: every check
+passes and the die-area goal is open, so it is not signed off), every
+layer: sixteen tiles with the broadcast over them, the channels, and the
+south band with its four SRAMs. Release 1.0's engine (run e10) is
+runs/serow_mxu.png; the tile is runs/mxu_tile_t10.png.*
 
 ## Status
 
-**Release 1.0 (commit ecefb89) is still the signed-off release. The
-engine's RTL changed after run e21** (commit 517d834): the acknowledge of
-the configuration handshake follows the request through a compute reset,
+**Release 1.0 (commit ecefb89) is still the signed-off release.** The
+engine's RTL changed after it (commit 517d834): the acknowledge of the
+configuration handshake follows the request through a compute reset,
 stochastic rounding uses the exact dropped fraction for total shifts
 above 32 bits, and the ring reset reaches the update decision only
-through registers (interface 7, 9 and 10). The engine's Liberty views now
+through registers (interface 7, 9 and 10). The engine's Liberty views
 carry the 5% OCV, count no output load twice and keep the scan arcs
 (c3f4110, runs/top_model.rst). The tile's RTL is unchanged.
 
-**Run e22** ([runs/top_e22.rst](runs/top_e22.rst)) is one `make
-signoff` from an empty build folder, started at 517d834 (the RTL above
-and e21's flow scripts), that ran to its end without a stop. The tree
-moved on while it ran: the engine's sign-off read the bench and model of
-0258575, and its view stage ran c3f4110's recipe. The tile gives
-**SIGNOFF PASS** (27 checks) in a second `make signoff-tile` with that
-bench; the first, in `make signoff`, failed on the old bench. The engine gives **SIGNOFF FAIL**, not
-signed off: 25 checks pass, and three fail, namely 16 pins over the
-320 ps slew limit at SS (worst 325.1 ps), hold at FF -1.3 ps at 3
-endpoints (`out_data[112]_reg/D`) and port-register skew 59.7 ps against
-50 at SS (`act_hdr_valid_q_reg`), besides the die-area goal in
-signoff/pending ([runs/serow_mxu_signoff_e22.txt](runs/serow_mxu_signoff_e22.txt)).
-The misses need an ECO stage on the final database that was not made in
-this run; each stands in signoff/pending with its figure, so a sign-off
-of the same database would now read OPEN, which is still not signed off.
-The flat hold miss at FF has its own pending row (`flat_timing`). Until then e21's
-engine figures below are of the RTL before 517d834, and the current
-engine is not closed.
+**Run e23** ([runs/top_e23.rst](runs/top_e23.rst)) is the engine of the
+current RTL: run e22's database (one `make signoff` of 517d834 from an
+empty build folder, [runs/top_e22.rst](runs/top_e22.rst)) from its hold
+stage through a changed trim stage and a new sign stage (flow 65080b6),
+then the finish, the views and the sign-off.
 
-CI (`.ci/run`) passed from a fresh clone of 2072a99 with an empty HOME:
-10 passed, 0 failed, in about 18 minutes.
+Closed in e23:
 
-The items below are run e21's, of the RTL before 517d834.
+- The engine's sign-off gives **SIGNOFF OPEN**, 28 checks passed and
+  `goals` open on the die area alone (signoff/pending)
+  ([runs/serow_mxu_signoff_e23.txt](runs/serow_mxu_signoff_e23.txt)).
+  That is not signed off: only SIGNOFF PASS is.
+- e22's three sign-off misses pass: slew worst 299.4 ps at SS (e22: 16
+  pins up to 325.1 ps against 320), hold +4.0 ps at FF (e22: -1.3 ps),
+  port-register skew 44.3 ps at SS (e22: 59.7 ps against 50).
+- Every own check passes, the flat clock among them for the first time
+  since run e20: insertion 586.3 ps and skew 91.4 ps at SS (e22: 603.1
+  and 128.8 ps against 590 and 100); flat hold +5.1 ps at FF.
+- The tile (t10) is signed off: **SIGNOFF PASS**, 27 checks, in e22.
 
-- Run e21 ([runs/top_e21.rst](runs/top_e21.rst)) is `make signoff` of
-  50aa116 from an empty build folder. Make built stages again three
-  times after the commit that fixed one, each time from the changed stage
-  on: the fix stage (0dd3df6, its setup repair stopped on RSZ-0074 while
-  rebuffering) and the trim stage twice (bc178ef, a strip driver left at
-  366.9 ps against the 320 ps slew limit; 05753d9, a setup miss of -66.4
-  ps in the shift mode on the reset bypass from `rst_n`, found by the
-  release run). So every stage comes from committed files by make, but
-  not from one uninterrupted `make signoff`.
-- `mxu_tile` (t10, RTL 3f691a2): **SIGNOFF PASS** (27 checks) and
-  `signoff run --release` **SIGNOFF PASS** (28 checks) in e21; setup
-  +67.5 ps, hold +12.2 ps
-  ([runs/mxu_tile_release_t10.txt](runs/mxu_tile_release_t10.txt)).
-- `serow_mxu` (e21, flow 05753d9): **SIGNOFF OPEN**, 28 checks passed,
-  `goals` open on the die area (99,619 um2 against 95,000, pending):
-  setup +12.7 ps, hold +4.4 ps at FF, port-register skew 49.0 ps against
-  50, TT clock-pin slew 34.6 ps, data slew 309.2 ps against 320, IR drop
-  1.32% / 1.27%, routing, DRC, LVS, equivalence, bench, coverage,
-  mutants and gate-level simulation pass
-  ([runs/serow_mxu_signoff_e21.txt](runs/serow_mxu_signoff_e21.txt)).
-- Own checks of e21: the stage table (mul +52.3 ps, spread 44.6 ps),
-  flat timing in both modes at SS and FF (func setup +12.7 ps, hold +4.4
-  ps at FF), loads and the clone list, Vt mix (2.70%), floorplan and
-  channels (10.248 to 11.976 um), tile model, scan shift through every
-  chain of both levels and the four-state simulation pass. The flat
-  clock fails at SS: insertion 594.3 ps against 590 (skew 96.2 ps
-  passes), at the sequencer's flops, which the detailed route made 28 ps
-  later than the global route's estimate; it is listed in
-  signoff/pending.
-- Thin margins of e21 (within 2% to 5% of a limit): port-register skew
-  49.0 ps against 50 (2% under, `act_hdr_valid_q_reg` on a far split
-  buffer that the trim stage already swapped to SLVT), data slew 309.2 ps
-  against 320 (3.4% under, a strip segment's repeater input), hold +4.4
-  ps at FF (configuration ring into its shadow register).
-- The run e21 record gives the clock arrivals at placement, global
-  route, detailed route and the final database
-  ([runs/serow_mxu_clock_e21.txt](runs/serow_mxu_clock_e21.txt)) and the
-  hold buffers by class (port 6,762 and scan 5,863 on the final database,
-  not fixed at their cause).
-- Not done for release 1.1: a release run of e21's final database and
-  one uninterrupted `make signoff`.
-- Runs e11 to e20 toward release 1.1 are in
-  [runs/top_e11_e15.rst](runs/top_e11_e15.rst),
-  [runs/top_e16.rst](runs/top_e16.rst),
-  [runs/top_e18.rst](runs/top_e18.rst) and
-  [runs/top_e19_e20.rst](runs/top_e19_e20.rst).
+Open:
+
+- The engine's die area, 99,619 um^2 against 95,000 (4.9% over, the same
+  floorplan since run e16; signoff/pending gives the attempts). With it
+  open, `signoff run --release`, which allows nothing open, cannot pass,
+  so no release run was made and release 1.1 is not made.
+- Thin margins: engine setup +3.2 ps at SS (requantizer stage 2; flat
+  +1.5 ps), hold +4.0 ps at FF (an `act_data` input into its strip
+  register), port-register skew 44.3 ps against 50.
+- The flow's stages up to the hold stage read the extracted parasitics
+  once in a session with two corners, which reads hold at FF about 6 ps
+  kinder than sign-off does (runs/top_e23.rst, section 1); only the trim
+  and sign stages read them once for each corner. Moving that reading
+  into `flow/top/session.tcl` rebuilds the engine from its floorplan,
+  which was not run.
+- The trim stage's clock moves are read by its hold round without the
+  moved nets' wires; the sign stage repairs what that leaves (seven hold
+  misses at FF in e23).
+- The ECO and fix stages' routes restart from about 19,000 violations
+  after DRT-1231 (an hour each in e22).
+
+CI (`.ci/run`) passed from a fresh clone of 747bb90 (the flow and
+pending list of e23) with an empty HOME: 10 passed, 0 failed, in about
+20 minutes.
 
 ## Targets and results
 
-Run e22 is the only engine run of the current RTL (517d834). Its
-sign-off of the final database reads setup +3.2 ps at SS (requantizer
-stage 2; shift mode +106.6 ps), hold -1.3 ps at FF at 3 endpoints, 16
-pins over the 320 ps slew limit (worst 325.1 ps, one compute-reset clone
-net), port-register skew 59.7 ps at SS against 50, and the die 99,619
-um^2 (the same floorplan); so the engine rows
-below are open at the current RTL whatever they say of e21. Of the own
-checks on e22, the flat clock fails at SS (insertion 603.1 ps, skew
-128.8 ps) and flat timing fails hold at FF by the sign-off's 1.3 ps;
-the stage table (mul +29.4 ps, spread 67.4 ps), loads, Vt mix (2.68%),
-floorplan, scan shift, four-state and the tile model pass. The engine's
-views pass `make check-top-model` on e22 (largest difference 2.4 ps at
-SS), and `make check-reset-paths` passes on its netlists
-([runs/top_e22.rst](runs/top_e22.rst), [runs/top_model.rst](runs/top_model.rst)).
-
 Each figure names its run (see [runs/runs.rst](runs/runs.rst)) and commit.
-Run e21 is `make signoff` of 50aa116 from an empty build folder, with the
-fix stage built again at 0dd3df6 and the trim stage at bc178ef and
-05753d9 (the engine's final database is flow 05753d9, RTL 3f691a2; tile
-t10 rebuilt in the same folder) ([runs/top_e21.rst](runs/top_e21.rst)).
-Run e10 (release 1.0) is RTL 788e835, e9's database (flow 1b66ae8) taken
-through the fix, hold and trim stages of flow ccd6911; run t8 is RTL
-788e835 with the flow and bench of 310b328. The State column judges run
-e21 and names release 1.0's state where it differs. Figures that rest on
-the SRAM's typical-only Liberty view (engine timing through the SRAMs,
-the SRAMs' current) are estimates.
+Run e23 is the engine of the current RTL (517d834): run e22's database
+(`make signoff` of 517d834 from an empty build folder, flow scripts of
+05753d9) from its hold stage through the trim stage of be942f1 and the
+sign stage of 65080b6 ([runs/top_e23.rst](runs/top_e23.rst)). The tile
+is t10 (RTL 3f691a2), rebuilt and signed off in e22 with the bench of
+0258575. Run e10 (release 1.0) is RTL 788e835, e9's database (flow
+1b66ae8) taken through the fix, hold and trim stages of flow ccd6911; run
+t8 is RTL 788e835 with the flow and bench of 310b328. The State column
+judges run e23 and names release 1.0's state where it differs. Figures
+that rest on the SRAM's typical-only Liberty view (engine timing through
+the SRAMs, the SRAMs' current) are estimates.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Throughput, sustained workload | 512 MAC/cycle (384 accepted) | 512 MAC/cycle, 4 tile columns | bench `+test=workload` in the sign-off of t8, e10 and e21 | met |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks; release run SIGNOFF PASS, 28 checks ([runs/mxu_tile_release_t10.txt](runs/mxu_tile_release_t10.txt)); t8 for release 1.0 | t10 in e21 | met |
-| Tile setup at SS / hold at FF | >= 0 | +67.5 / +12.2 ps (sign-off) | t10 in e21 | met |
-| Tile outline | die within the 60% outline | 59.40 um side, 52.7 um^2 under the goal | t10 in e21 | met |
+| Throughput, sustained workload | 512 MAC/cycle (384 accepted) | 512 MAC/cycle, 4 tile columns | bench `+test=workload` in the sign-off of t8, e10, e21 and e23 | met |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks ([runs/mxu_tile_signoff_e22.txt](runs/mxu_tile_signoff_e22.txt)); release run SIGNOFF PASS, 28 checks in e21 ([runs/mxu_tile_release_t10.txt](runs/mxu_tile_release_t10.txt)); t8 for release 1.0 | t10 in e22 | met |
+| Tile setup at SS / hold at FF | >= 0 | +67.5 / +12.2 ps (sign-off) | t10 in e22 | met |
+| Tile outline | die within the 60% outline | 59.40 um side, 52.7 um^2 under the goal | t10 | met |
 | Tile static IR drop | 0.4% | VDD 0.095%, VSS 0.085% | t10 (e18, [runs/mxu_tile_signoff_e18.txt](runs/mxu_tile_signoff_e18.txt)) | met |
-| Engine sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 passed, `goals` open on the die area (pending) ([runs/serow_mxu_signoff_e21.txt](runs/serow_mxu_signoff_e21.txt)); release 1.0: SIGNOFF PASS (e10) | e21 | open (met in release 1.0) |
-| Engine outline | <= 95,000 um^2 | 99,619 um^2 (290.520 x 342.900 um); e10 88,710 um^2 with the earlier tile | e21 | open (met in release 1.0) |
-| Channels between tiles | <= 12 um | 10.248 to 11.976 um | `make check-floorplan-top` on e21 | met |
-| Engine setup at SS, func | >= 0 | +12.7 ps (requantizer into the output queue) | sign-off of e21 | met |
-| Engine hold | >= 0 | met at every corner in both modes, worst +4.4 ps at FF (configuration ring into its shadow register) | sign-off of e21 | met |
-| Stage table, flat, at SS | every stage meets, spread < 120 ps | in +174.7, mul +52.3, tree +76.8, acc +96.8 ps; spread 44.6 ps; e10: mul -34.1, spread 235.8 | `make check-stages-top` on e21 | met (open in release 1.0) |
-| Flat timing, tiles included | >= 0 | func: setup +12.7 ps at SS, hold +4.4 ps at FF; shift: setup +55.9 ps at SS, hold +22.9 (SS) and +7.0 ps (FF); e10: setup -34.1, hold -0.7 | `make check-flat-timing` on e21 | met (open in release 1.0) |
-| Clock insertion, engine pin to any flop | <= 590 ps | flat 594.3 ps at SS over 25,769 flops (FF 378.5); e20 587.0; e10 633.1 | `make check-flat-clock` on e21 | open (pending) |
-| Clock skew, tiles included | <= 100 ps | flat 96.2 ps at SS (FF 79.4); e10 140.9 | `make check-flat-clock` on e21 | met (open in release 1.0) |
-| Clock pin slew at TT | <= 60 ps | 34.6 ps, 0 of 8,683 pins over | sign-off of e21 | met |
-| Port register skew | <= 50 ps from the mean | 49.0 ps at SS (TT 46.3, FF 47.1), 0 of 3,340 over | sign-off of e21 | met |
-| Slew, capacitance, fan-out | within the kit's limits | 0 pins over at every corner (worst data slew 309.2 ps at SS against 320) | sign-off of e21 | met |
-| Engine static IR drop | 1.6% per rail | VDD 1.32%, VSS 1.27% (the SRAMs' current is an estimate) | sign-off of e21 | met |
-| Engine routing, DRC, LVS | clean | routing, DRC, LVS and parasitics pass; every routed stage of e21 but the ECO stage ended with 0 router violations (the ECO stage's 195 were cleared by the fix stage's route) | sign-off of e21 | met |
-| Register loads | <= 24 | pass: 24 at most; worst slack at D or QN on the final flat netlist +50.8 ps | `make check-loads` on e21 | met |
-| SLVT share over all levels | <= 28% | 2.70% (e21's final databases) | `make check-vt` on e21 | met |
-| Scan enable and chains | every scan flop on scan_en and a chain | pass: 8,679 scan flops, each on scan_en and a chain; scan_en through a tree, deepest 10 repeaters | `make check-floorplan-top` on e21 | met |
-| Scan shift, four-state simulation | pass | tile 2 chains and engine 20 chains shift with 0 errors; four-state passes | `make scan-shift-tile scan-shift-top four-state` on e21 | met |
+| Engine sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 passed, `goals` open on the die area (pending) ([runs/serow_mxu_signoff_e23.txt](runs/serow_mxu_signoff_e23.txt)); release 1.0: SIGNOFF PASS (e10) | e23 | open (met in release 1.0) |
+| Engine outline | <= 95,000 um^2 | 99,619 um^2 (290.520 x 342.900 um); e10 88,710 um^2 with the earlier tile | e23 | open (met in release 1.0) |
+| Channels between tiles | <= 12 um | 10.248 to 11.976 um | `make check-floorplan-top` on e23 | met |
+| Engine setup at SS, func | >= 0 | +3.2 ps (requantizer stage 2, `r0_shift_upper[5]_reg_fanout_7` to `r1_magnitude_or[23]_reg`); shift +108.9 ps | sign-off of e23 | met |
+| Engine hold | >= 0 | met at every corner in both modes, worst +4.0 ps at FF (`act_data[398]` into its strip register); +5.5 TT, +5.8 SS | sign-off of e23 | met |
+| Stage table, flat, at SS | every stage meets, spread < 120 ps | in +193.4, mul +29.5, tree +76.8, acc +96.8 ps; spread 67.3 ps; e10: mul -34.1, spread 235.8 | `make check-stages-top` on e23 | met (open in release 1.0) |
+| Flat timing, tiles included | >= 0 | func: setup +1.5 ps at SS, hold +5.8 ps (SS) and +5.1 ps (FF); shift: setup +98.6 ps at SS, hold +27.0 (SS) and +5.4 ps (FF); e10: setup -34.1, hold -0.7 | `make check-flat-timing` on e23 | met (open in release 1.0) |
+| Clock insertion, engine pin to any flop | <= 590 ps | flat 586.3 ps at SS over 25,874 flops (FF 367.7); e22 603.1; e10 633.1 | `make check-flat-clock` on e23 | met (open in release 1.0) |
+| Clock skew, tiles included | <= 100 ps | flat 91.4 ps at SS (FF 72.8); e22 128.8; e10 140.9 | `make check-flat-clock` on e23 | met (open in release 1.0) |
+| Clock pin slew at TT | <= 60 ps | 38.5 ps, 0 of 8,788 pins over | sign-off of e23 | met |
+| Port register skew | <= 50 ps from the mean | 44.3 ps at SS (TT 40.8, FF 40.6), 0 of 3,338 over | sign-off of e23 | met |
+| Slew, capacitance, fan-out | within the kit's limits | 0 pins over at every corner (worst data slew 299.4 ps at SS against 320) | sign-off of e23 | met |
+| Engine static IR drop | 1.6% per rail | VDD 1.32%, VSS 1.27% (the SRAMs' current is an estimate) | sign-off of e23 | met |
+| Engine routing, DRC, LVS | clean | routing, DRC, LVS and parasitics pass; the trim and sign stages' routes ended with 0 router violations | sign-off of e23 | met |
+| Register loads | <= 24 | pass: 24 at most; worst slack at D or QN of a cloned register on the final flat netlist +29.5 ps | `make check-loads` on e23 | met |
+| SLVT share over all levels | <= 28% | 2.68% (e23's final databases) | `make check-vt` on e23 | met |
+| Scan enable and chains | every scan flop on scan_en and a chain | pass: 8,784 scan flops, each on scan_en and a chain; scan_en through a tree, deepest 9 repeaters | `make check-floorplan-top` on e23 | met |
+| Scan shift, four-state simulation | pass | tile 2 chains and engine 20 chains shift with 0 errors; four-state passes | `make scan-shift-tile scan-shift-top four-state` on e23 | met |
 
 The tile (t10) has 15,451 placed cells (no taps or fill), against the
 plan's estimate of 24,000; the engine is therefore about 312,000 cells
@@ -183,11 +143,12 @@ the clock is still balanced on placement estimates.
 
 ## Release
 
-**Release 1.1 is not made.** Run e21 (flow 05753d9) passes every
-sign-off check of both levels but the engine's die-area goal, and every
-own check but the flat clock's insertion (594.3 ps against 590); the
-tile's release run passed, and no release run of the engine's final
-database was made ([runs/top_e21.rst](runs/top_e21.rst), section 8).
+**Release 1.1 is not made.** Run e23 (RTL 517d834, flow 65080b6) passes
+every sign-off check of both levels and every own check, but the
+engine's die-area goal is open (99,619 um^2 against 95,000), and `signoff
+run --release` allows nothing open; no release run of e23 was made
+([runs/top_e23.rst](runs/top_e23.rst), section 8). The tile's release run
+passed in e21 (t10, the same tile).
 
 **Release 1.0** is commit ecefb89, which adds its record (a `v1.0` tag was made in the working checkout only). It is
 run e10 of the engine (RTL 788e835, e9's database through its ECO stage
@@ -201,8 +162,8 @@ CI (`.ci/run`) passed from a fresh clone of e5786f8 with an empty HOME
 reports registers it leaves out instead of skipping them silently.
 
 What stays open in the release, with its figure and reason (recorded in
-runs/top_e10.rst; signoff/pending now lists the open items of the current
-commit, the die-area goal and the flat clock's insertion in run e21): the project's own flat checks of the engine, that is
+runs/top_e10.rst; signoff/pending now lists the open item of the current
+commit, the die-area goal of run e23): the project's own flat checks of the engine, that is
 the stage table (mul -34.1 ps, spread 235.8 ps against 120), flat clock
 insertion and skew (633.1 and 140.9 ps at SS against 590 and 100) and
 flat timing (setup -34.1 ps at SS, hold -0.7 ps at FF); sign-off, which
