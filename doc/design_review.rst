@@ -244,7 +244,8 @@ way, and the findings below continue the numbering.
        own table reads mul +64.0, tree +76.8, acc +96.9 ps (spread 32.9,
        pass) and the tile signed off. Run e21 (engine flat on t10, clean
        build): in +174.7, mul +52.3, tree +76.8, acc +96.8 ps, spread
-       44.6 ps (pass).
+       44.6 ps (pass). Run e23 (RTL 517d834): in +193.4, mul +29.5, tree
+       +76.8, acc +96.8 ps, spread 67.3 ps (pass).
    * - R19
      - The tile's registers sit about 165 ps behind its clock pin, and the
        strip registers are balanced to them. An input budget of 330 ps
@@ -261,7 +262,9 @@ way, and the findings below continue the numbering.
        far pair; flat func setup -53.1 ps at SS (open). Run e10: -34.1 ps
        flat. From run t9 the tile's operand budget is 400 ps against the
        mean (e10's flat far-tile arrival plus 20 ps). Run e21: flat func
-       setup +12.7 ps at SS and mul +52.3 ps flat (pass).
+       setup +12.7 ps at SS and mul +52.3 ps flat (pass). Run e23: flat
+       func setup +1.5 ps at SS (the requantizer, a top path) and mul
+       +29.5 ps (pass).
    * - R20
      - The near tile's hold was claimed from recoding logic that the
        activation path does not have. From the strip register to tile
@@ -275,6 +278,7 @@ way, and the findings below continue the numbering.
        (open); shift hold passes flat. Run e10: -0.7 ps at FF, from a tile
        output. From run t9 the minimum is 0 ps, with the strips 40 ps
        early. Run e21: func hold +4.4 ps flat at FF, shift hold +7.0 ps
+       (pass). Run e23: func hold +5.1 ps flat at FF, shift hold +5.4 ps
        (pass).
    * - R21
      - Without per-tile copies an activation bit feeds the selection of four
@@ -292,7 +296,7 @@ way, and the findings below continue the numbering.
        e10: pass, 24 at most. Run e12's placement with tile t10: pass,
        1,536 copies and 1,652 input registers at 24 at most. Run e21's
        final database: pass, 24 at most, worst D or QN slack of the clone
-       list +50.8 ps flat.
+       list +50.8 ps flat. Run e23: pass, 24 at most, +29.5 ps.
    * - R22
      - Headers in cycles 10 and 11 and beats in cycles 11 and 12: pass A is
        closed short by the first beat of B, and B by the first beat of C.
@@ -335,7 +339,10 @@ and the findings below continue the numbering.
        of 20 to 100 ps. scripts/checks/flat_clock.tcl and the clock table of
        each engine stage report (flow/top/session.tcl). Run e21: clock
        table at every stage (runs/serow_mxu_clock_e21.txt); flat clock
-       594.3 ps and 96.2 ps at SS, insertion open (signoff/pending).
+       594.3 ps and 96.2 ps at SS, insertion open (signoff/pending). Run
+       e23: flat clock 586.3 ps and 91.4 ps at SS (pass), after the trim
+       and sign stages' clock moves, pads and Vt swaps on the routed
+       database (runs/top_e23.rst, runs/serow_mxu_clock_e23.txt).
    * - R24
      - At the window's late end the port hold buffers return. The port path
        is about 27 ps at SS and 12 ps at FF, and a strip register clocked at
@@ -350,7 +357,8 @@ and the findings below continue the numbering.
        minimum input delay is 0 ps from run t10 (constraints/mxu_tile).
        Run e21: port class 6,162 at the tree stage and 6,762 on the final
        database, not fixed at its cause (runs/top_e21.rst, section 5);
-       flat hold at FF +4.4 ps.
+       flat hold at FF +4.4 ps. Run e23: flat hold at FF +5.1 ps; the
+       hold buffers were not counted by class.
    * - R25
      - The tile budget's 20 ps margin was half the strip window. A far-tile
        arrival measured with its launching register 40 ps early grows by
@@ -362,7 +370,8 @@ and the findings below continue the numbering.
      - scripts/checks/flat_stages.tcl on the routed engine, with the tile
        budget and its derivation in the run record. The budget of run t10,
        400 ps, is e10's flat arrival (about 380 ps with strips up to 50 ps
-       late) plus 20 ps. Run e21: mul +52.3 ps flat at SS.
+       late) plus 20 ps. Run e21: mul +52.3 ps flat at SS. Run e23: mul
+       +29.5 ps.
    * - R26
      - The skew budget left no room for strips below the tiles. Tiles span
        about 70 ps around the mean, so strips 40 ps before the mean and other
@@ -374,4 +383,8 @@ and the findings below continue the numbering.
        the clock table of each engine stage report. Run e21's final
        database: strips from 500.9 ps, the drain's earliest flop 498.1 ps
        (2.8 ps before them, a miss of the rule), the latest top flop 594.3
-       ps, 23.9 ps after the latest tile flop (570.4 ps).
+       ps, 23.9 ps after the latest tile flop (570.4 ps). Run e23's final
+       database: strips from 505.8 ps, the requantizer's earliest flop
+       494.8 ps and the drain's 500.5 ps (11.0 and 5.3 ps before them,
+       misses of the rule), the latest top flop 586.3 ps, 16.6 ps after
+       the latest tile flop (569.7 ps).
