@@ -232,3 +232,10 @@ again alone; CI in that pair passed (10 passed, 0 failed).
   not limit the moves per net.
 - The ECO and fix stages' routes still restart from about 19,000
   violations after DRT-1231 (e22).
+- Two comments of the scripts that built e23 are not exact, and were
+  left so that the build folder's stages stay those of their commits:
+  ``eco_trim.tcl`` says its hold round runs where hold is below 1 ps,
+  and leaves out that it also runs, to 6 ps, wherever the stage routes
+  anyway (the code and the commit message of be942f1 say both);
+  ``eco_sign.tcl`` calls its Vt rule (buffers on nets of five loads or
+  fewer) the trim stage's port-register rule, which takes four or fewer.

@@ -56,7 +56,7 @@ Closed in e23:
 Open:
 
 - The engine's die area, 99,619 um^2 against 95,000 (4.9% over, the same
-  floorplan since run e16; signoff/pending gives the attempts). With it
+  floorplan since run e21; signoff/pending gives the attempts). With it
   open, `signoff run --release`, which allows nothing open, cannot pass,
   so no release run was made and release 1.1 is not made.
 - Thin margins: engine setup +3.2 ps at SS (requantizer stage 2; flat
