@@ -125,6 +125,8 @@ e22   517d834  signoff   FAIL: slew 325.1, hold -1.3, skew 59.7      +3.2    0  
 e23   517d834  trim      5 splits up, 7 pads, 84 hold (be942f1)      +3.2    0         -13.4    --        0    68721      top_e23.rst
 e23   517d834  sign      3 clock Vt swaps, 14 hold (65080b6)         +3.2    0         +5.1     --        0    68722      top_e23.rst
 e23   517d834  signoff   FAIL only on 3 e22 pending rows; goals      +3.2    0         +4.0     --        0    68722      top_e23.rst
+e23   517d834  signoff   OPEN: 28 passed, goals (die area) open      +3.2    0         +4.0     --        0    68722      serow_mxu_signoff_e23.txt
+e23   517d834  release   FAIL: die area, recorded figures (1.0's)    +3.2    0         +4.0     --        0    68722      serow_mxu_release_e23.txt
 ====  =======  ========  ==========================================  ======  ========  =======  ========  ===  =========  =====================
 
 Rows e7 and e8 "routed" are the flow's report on the detailed route's

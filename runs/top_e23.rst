@@ -51,7 +51,9 @@ repair at FF stood on that kinder reading.
 - ``make top`` at 65080b6: the new sign stage, the finish, the views of
   each corner in a session of its own, and the stream.
 - ``make signoff-top`` (``signoff run signoff/serow_mxu.toml -j 8
-  --record``) and ``make scan-shift-top`` beside it, then the own checks.
+  --record``) and ``make scan-shift-top`` beside it, then the own checks,
+  ``make handoff``, a second ``make signoff-top`` once e22's pending rows
+  were removed, and a release run (section 8).
 
 3 Trim stage (be942f1)
 ======================
@@ -216,9 +218,15 @@ again alone; CI in that pair passed (10 passed, 0 failed).
 
 - Closed: e22's three sign-off misses, the flat clock (insertion and
   skew) and flat hold at FF.
-- Open: the die-area goal (99,619 um^2 against 95,000, pending). With it
-  open, ``signoff run --release`` cannot pass, and no release run was
-  made.
+- Open: the die-area goal (99,619 um^2 against 95,000, pending).
+- Release run: ``signoff run signoff/serow_mxu.toml --release -j 8
+  --out build/signoff/serow_mxu_release`` on the same database, alone,
+  gave **SIGNOFF FAIL**, 28 passed; failed ``goals`` (the die area,
+  which a release run does not take as pending) and ``record`` (die,
+  core and cell area, synthesised cells and excepted endpoints differ
+  from the figures of release 1.0 in runs/signoff.csv, which is
+  rewritten only for a signed-off run). Excerpt in
+  ``serow_mxu_release_e23.txt``. Every other release bar passed.
 - Thin: setup +3.2 ps at SS (+1.5 ps flat), hold +4.0 ps at FF,
   port-register skew 44.3 ps against 50.
 - The stages before the trim stage read the SPEF once in two-corner

@@ -56,9 +56,12 @@ Closed in e23:
 Open:
 
 - The engine's die area, 99,619 um^2 against 95,000 (4.9% over, the same
-  floorplan since run e21; signoff/pending gives the attempts). With it
-  open, `signoff run --release`, which allows nothing open, cannot pass,
-  so no release run was made and release 1.1 is not made.
+  floorplan since run e21; signoff/pending gives the attempts). The
+  release run of e23 (`signoff run --release`) gives **SIGNOFF FAIL**, 28
+  passed, on the die area (a release takes nothing as pending) and on
+  the recorded figures, which are still release 1.0's
+  ([runs/serow_mxu_release_e23.txt](runs/serow_mxu_release_e23.txt));
+  release 1.1 is not made.
 - Thin margins: engine setup +3.2 ps at SS (requantizer stage 2; flat
   +1.5 ps), hold +4.0 ps at FF (an `act_data` input into its strip
   register), port-register skew 44.3 ps against 50.
@@ -145,10 +148,11 @@ the clock is still balanced on placement estimates.
 
 **Release 1.1 is not made.** Run e23 (RTL 517d834, flow 65080b6) passes
 every sign-off check of both levels and every own check, but the
-engine's die-area goal is open (99,619 um^2 against 95,000), and `signoff
-run --release` allows nothing open; no release run of e23 was made
-([runs/top_e23.rst](runs/top_e23.rst), section 8). The tile's release run
-passed in e21 (t10, the same tile).
+engine's die-area goal is open (99,619 um^2 against 95,000). Its release
+run gave SIGNOFF FAIL on that goal and on the recorded figures (release
+1.0's in runs/signoff.csv), with every other release bar passed
+([runs/top_e23.rst](runs/top_e23.rst), section 8). The tile's release
+run passed in e21 (t10, the same tile).
 
 **Release 1.0** is commit ecefb89, which adds its record (a `v1.0` tag was made in the working checkout only). It is
 run e10 of the engine (RTL 788e835, e9's database through its ECO stage
