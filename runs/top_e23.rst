@@ -247,3 +247,14 @@ again alone; CI in that pair passed (10 passed, 0 failed).
   anyway (the code and the commit message of be942f1 say both);
   ``eco_sign.tcl`` calls its Vt rule (buffers on nets of five loads or
   fewer) the trim stage's port-register rule, which takes four or fewer.
+- The sign stage repeats code that the project already has: its opening
+  (session, views, routing layers and adjustments, 12 lines) is the same
+  as that of eco.tcl, eco_fix.tcl, eco_hold.tcl and eco_trim.tcl;
+  ``sign_read_spef`` is ``trim_read_spef`` again; and its loading of the
+  merged mode is the trim stage's. ``sign_swap_up`` takes the reading
+  as an argument, though it is called with only one reading since the
+  port-register part was taken out before the run. The mend is one
+  opening proc and one per-corner reader in ``eco_route.tcl``, used by
+  every ECO stage. That rebuilds the engine from its ECO stage (every
+  stage script and ``eco_route.tcl`` are in the stamps), which could not
+  run within this session, so it was not made.
